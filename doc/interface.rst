@@ -122,7 +122,7 @@ The metric FIFO holds 16 beats. A record is admitted only if the FIFO has room f
 all of its beats when its first beat is ready; otherwise the whole record is
 dropped, ``STATUS.dropped`` is set and ``DROP_COUNT`` is incremented. So a record
 either leaves whole or is counted as dropped. A ``clk_corr`` reset empties the FIFO:
-``metric_valid`` falls in the first cycle of the reset, and a record of which some
+``metric_valid`` falls within four ``clk_corr`` cycles after ``rst_corr_n`` falls, and a record of which some
 beats had already been sent is cut (the consumer must be reset with the block).
 
 Crossing bus
@@ -194,7 +194,8 @@ tiles and the ``pclk`` side's two-flop view of it. The ``presetn`` length covers
 synchroniser and lets the ``clk_corr`` side see the request line fall.
 
 After ``rst_corr_n`` rises, samples presented in the first 8 ``clk_corr`` cycles are
-ignored, and from the 12th cycle on they are accepted. APB accesses get
+ignored, and from the 12th cycle on they are accepted. A sample in cycles 9 to 11
+may be either, depending on the synchroniser. APB accesses get
 ``apb_pslverr`` until the ``pclk`` side has seen the reset end, which takes at most 4
 ``pclk`` cycles; an access that starts in the first cycle after the reset ends may
 therefore be answered either way. After ``presetn`` rises, an access that starts in
@@ -221,7 +222,8 @@ Address    Name              Access  Bits
 0x0018     ``LOST_COUNT``    RC      15:0 lost drains, saturating
 0x001C     ``COLL_COUNT``    RC      15:0 drain collisions, saturating
 0x0020     ``PROMPT_FLOOR``  RW      31:0 prompt power floor
-0x0024     ``SAMPLE_INDEX``  RO      8:0 index of the last accepted sample
+0x0024     ``SAMPLE_INDEX``  RO      8:0 index of the last accepted sample (0 until
+                                     the first)
 0x0100+4g  ``SIG_CFG[g]``    RW      7:0 ``coh_len`` (N_coh - 1), 15:8 ``nc_len``
                                      (N_nc - 1), 20:16 ``shift``
 =========  ================  ======  ==============================================
@@ -293,7 +295,7 @@ never wraps.
 A restart (``CONTROL.restart`` written as 1, or ``enable`` written from 0 to 1)
 loads the initial context: ``cp = kp = 0``, ``A`` and ``B`` their initial states,
 ``n = 0`` and ``D = 0``. It increments the slot's 4-bit assignment number (modulo
-16). While a slot is disabled, its context and sums are held and not used.
+16) once, also when one write sets ``enable`` from 0 to 1 and writes ``restart``. While a slot is disabled, its context and sums are held and not used.
 
 Drains
 ------
@@ -317,7 +319,8 @@ A disturbance is a restart, an enable or disable, or any write to one of the slo
 registers; a write to any ``TAP_MAP`` entry disturbs all four slots of its tile. A
 partial drain clears the signal's coherent and non-coherent counts and its clip
 flag, so the next full drain starts both intervals afresh. The 31-sample rule
-covers the delay line, which holds the old code for 31 samples after a restart.
+covers the delay line, which holds zeros for 31 samples after a restart instead of
+the code.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +351,9 @@ For each full drain of signal g, with N_coh = ``coh_len + 1`` and N_nc =
 3. When that coherent interval is the N_nc-th of the non-coherent interval, a
    record is formed from the power sums, and both counts start again.
 
-The coherent sums of signal g lie in bank ``g mod 3`` of the coherent SRAMs at word
-``(g div 3)*TAPS + tap``, I in bits 31:0 and Q in bits 63:32; the power sums use the
+The coherent sums of signal g lie in bank ``g mod BANKS`` of the coherent SRAMs at
+word ``(g div BANKS)*TAPS + tap``, where ``BANKS`` is 3 up to ``TAPS`` = 16 and 4 at
+``TAPS`` = 20 (which adds one SRAM of each kind), I in bits 31:0 and Q in bits 63:32; the power sums use the
 same bank and word in the power SRAMs. The top takes a drain in 2*TAPS + 20 cycles
 or fewer, within the 94 that separate drains.
 
@@ -413,7 +417,9 @@ Port                  Dir    Width  Function
 ``scan_out``          out    4      scan chain outputs
 ====================  =====  =====  ===================================================
 
-A tile accepts a request whose ``cfg_addr[11:8]`` equals ``tile_id``; a write is
+The top raises ``cfg_valid`` only for APB addresses 0x1000 to 0x1BFF, with
+``cfg_addr`` = ``apb_paddr[11:0]``. A tile accepts a request whose ``cfg_addr[11:8]``
+equals ``tile_id``; a write is
 made at the end of its ``cfg_valid`` cycle. A drain is ``GROUPS`` beats in
 consecutive cycles, groups 0 upwards, and ``drain_*`` outputs are 0 outside them.
 Every output is driven from a register.

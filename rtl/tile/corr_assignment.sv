@@ -1,0 +1,36 @@
+// Assignment number of each slot
+//
+// The number counts restarts modulo 16 and is read in CONTROL. A copy taken
+// at the end of every pass tags the drain, so a restart that lands between the
+// last sample of a period and its drain does not relabel the drained sums.
+module corr_assignment
+  import sdm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [SLOTS-1:0]      restart,
+  input  logic                  slot_done,
+  input  logic                  done_second,
+  output logic [SLOTS-1:0][3:0] assignment,
+  output logic [SLOTS-1:0][3:0] period_assignment
+);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        assignment[s] <= '0;
+      end else if (restart[s]) begin
+        assignment[s] <= assignment[s] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        period_assignment[s] <= '0;
+      end else if (slot_done && done_second == s[0]) begin
+        period_assignment[s] <= assignment[s];
+      end
+    end
+  end
+
+endmodule

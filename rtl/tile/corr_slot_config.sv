@@ -1,0 +1,182 @@
+// Slot and tap map registers of the tile
+//
+// Decodes the configuration bus for this tile, holds every slot register and
+// the tap map, and returns read data one cycle after a read. Each write also
+// reports which slots it disturbs, and a restart request stays pending until
+// the slot's context is next loaded, so it takes effect at the next sample.
+module corr_slot_config
+  import sdm_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [3:0]                  tile_id,
+
+  input  logic                        cfg_valid,
+  input  logic                        cfg_write,
+  input  logic [11:0]                 cfg_addr,
+  input  logic [31:0]                 cfg_wdata,
+  output logic [31:0]                 cfg_rdata,
+
+  input  logic                        context_load,
+  input  logic                        context_second,
+  input  logic [SLOTS-1:0][3:0]       assignment,
+
+  output logic [SLOTS-1:0]            enable,
+  output logic [SLOTS-1:0]            band,
+  output logic [SLOTS-1:0][31:0]      carrier_rate,
+  output logic [SLOTS-1:0][31:0]      code_rate,
+  output logic [SLOTS-1:0][13:0]      lfsr_a_init,
+  output logic [SLOTS-1:0][13:0]      lfsr_a_taps,
+  output logic [SLOTS-1:0][13:0]      lfsr_b_init,
+  output logic [SLOTS-1:0][13:0]      lfsr_b_taps,
+  output logic [SLOTS-1:0][13:0]      a_end_state,
+  output logic [SLOTS-1:0]            a_end_enable,
+  output logic [SLOTS-1:0][13:0]      code_length,
+  output logic [TAPS-1:0][4:0]        tap_map,
+
+  output logic [SLOTS-1:0]            restart,
+  output logic [SLOTS-1:0]            restart_pending,
+  output logic [SLOTS-1:0]            disturb
+);
+
+  // register numbers within a slot
+  localparam int CARRIER_RATE = 0;
+  localparam int CODE_RATE = 1;
+  localparam int LFSR_A = 2;
+  localparam int LFSR_B = 3;
+  localparam int A_END = 4;
+  localparam int CODE_LEN = 5;
+  localparam int CONTROL = 6;
+  localparam int SLOT_WORDS = 8;
+  localparam int MAP_WORDS = 32;
+
+  logic        hit;
+  logic        write;
+  logic        read;
+  logic        map_space;
+  logic [1:0]  slot_select;
+  logic [2:0]  word_select;
+  logic [4:0]  map_select;
+  logic        map_write;
+  logic [31:0] read_word;
+  logic [31:0] slot_word [SLOTS][SLOT_WORDS];
+  logic [31:0] map_word [MAP_WORDS];
+  logic        unused_byte_address;
+
+  // address decode
+  assign hit = cfg_valid && cfg_addr[11:8] == tile_id;
+  assign write = hit && cfg_write;
+  assign read = hit && !cfg_write;
+  assign map_space = cfg_addr[7];
+  assign slot_select = cfg_addr[6:5];
+  assign word_select = cfg_addr[4:2];
+  assign map_select = cfg_addr[6:2];
+  assign map_write = write && map_space && map_select < 5'(TAPS);
+
+  // Registers are word aligned, so the byte address bits are ignored.
+  assign unused_byte_address = ^cfg_addr[1:0];
+
+  // slot registers
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                  slot_write;
+    logic [SLOT_WORDS-1:0] word_write;
+
+    assign slot_write = write && !map_space && slot_select == 2'(s);
+    for (genvar w = 0; w < SLOT_WORDS; w++) begin : g_word
+      assign word_write[w] = slot_write && word_select == 3'(w);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carrier_rate[s] <= '0;
+        code_rate[s] <= '0;
+        lfsr_a_init[s] <= '0;
+        lfsr_a_taps[s] <= '0;
+        lfsr_b_init[s] <= '0;
+        lfsr_b_taps[s] <= '0;
+        a_end_state[s] <= '0;
+        a_end_enable[s] <= 1'b0;
+        code_length[s] <= '0;
+        enable[s] <= 1'b0;
+        band[s] <= 1'b0;
+      end else begin
+        if (word_write[CARRIER_RATE]) begin
+          carrier_rate[s] <= cfg_wdata;
+        end
+        if (word_write[CODE_RATE]) begin
+          code_rate[s] <= cfg_wdata;
+        end
+        if (word_write[LFSR_A]) begin
+          lfsr_a_init[s] <= cfg_wdata[13:0];
+          lfsr_a_taps[s] <= cfg_wdata[29:16];
+        end
+        if (word_write[LFSR_B]) begin
+          lfsr_b_init[s] <= cfg_wdata[13:0];
+          lfsr_b_taps[s] <= cfg_wdata[29:16];
+        end
+        if (word_write[A_END]) begin
+          a_end_state[s] <= cfg_wdata[13:0];
+          a_end_enable[s] <= cfg_wdata[16];
+        end
+        if (word_write[CODE_LEN]) begin
+          code_length[s] <= cfg_wdata[13:0];
+        end
+        if (word_write[CONTROL]) begin
+          enable[s] <= cfg_wdata[0];
+          band[s] <= cfg_wdata[1];
+        end
+      end
+    end
+
+    // restart on request or on enable from 0 to 1
+    assign restart[s] = word_write[CONTROL] && (cfg_wdata[2] || (cfg_wdata[0] && !enable[s]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart_pending[s] <= 1'b0;
+      end else if (restart[s]) begin
+        restart_pending[s] <= 1'b1;
+      end else if (context_load && context_second == s[0]) begin
+        restart_pending[s] <= 1'b0;
+      end
+    end
+
+    // The unused word 7 of a slot is not a register, so writing it is no disturbance.
+    assign disturb[s] = (slot_write && word_select != 3'd7) || map_write;
+
+    // read words
+    assign slot_word[s][CARRIER_RATE] = carrier_rate[s];
+    assign slot_word[s][CODE_RATE] = code_rate[s];
+    assign slot_word[s][LFSR_A] = {2'b0, lfsr_a_taps[s], 2'b0, lfsr_a_init[s]};
+    assign slot_word[s][LFSR_B] = {2'b0, lfsr_b_taps[s], 2'b0, lfsr_b_init[s]};
+    assign slot_word[s][A_END] = {15'b0, a_end_enable[s], 2'b0, a_end_state[s]};
+    assign slot_word[s][CODE_LEN] = {18'b0, code_length[s]};
+    assign slot_word[s][CONTROL] = {20'b0, assignment[s], 6'b0, band[s], enable[s]};
+    assign slot_word[s][7] = '0;
+  end
+
+  // tap map
+  for (genvar n = 0; n < MAP_WORDS; n++) begin : g_map
+    if (n < TAPS) begin : g_tap
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          tap_map[n] <= '0;
+        end else if (map_write && map_select == 5'(n)) begin
+          tap_map[n] <= cfg_wdata[4:0];
+        end
+      end
+
+      assign map_word[n] = {27'b0, tap_map[n]};
+    end else begin : g_unmapped
+      assign map_word[n] = '0;
+    end
+  end
+
+  // read data
+  assign read_word = map_space ? map_word[map_select] : slot_word[slot_select][word_select];
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read ? read_word : '0;
+  end
+
+endmodule
