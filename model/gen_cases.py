@@ -1,0 +1,738 @@
+"""Stimulus and expected results of every testbench run, from the reference model.
+
+Run from the project root as ``python3 model/gen_cases.py``; it rewrites tests/cases/<run>/.
+"""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sdm_model as sdm  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py"
+
+# command codes, as in tb/ahvaz_sdm_tb.sv
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_CORR_RESET = 0x04
+OP_APB_RESET = 0x05
+OP_READY = 0x06
+OP_CHECK_DROPS = 0x08
+OP_SWEEP = 0x09
+OP_FINISH = 0x0A
+
+# command flags
+CONCURRENT = 0x01
+NO_QUIET = 0x02
+SWEEP_CORR = 0x04
+
+# reset options
+FIRST_CYCLE = 0x01
+WRITE_DURING = 0x02
+WITH_PRESETN = 0x04
+QUEUED_RECORD = 0x08
+SAMPLE_DURING = 0x10
+READ_DURING = 0x20
+
+# metric_ready modes
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+
+# bench timing, in ns, for the watchdog
+APB_NS = 130
+QUIET_CYCLES = 160
+CLOCK_NS = 0.889
+
+
+def slot_address(g, register):
+    tile, slot = divmod(g, 4)
+    return sdm.TILE_BASE + 0x100 * tile + 0x20 * slot + register
+
+
+def tap_address(tile, tap):
+    return sdm.TILE_BASE + 0x100 * tile + sdm.TAP_MAP + 4 * tap
+
+
+def sig_cfg(coh, nc, shift):
+    return ((coh - 1) & 0xFF) | (((nc - 1) & 0xFF) << 8) | ((shift & 0x1F) << 16)
+
+
+def centred_map(taps, centre, step, spare):
+    """Prompt at centre, early and late pairs step positions apart, last tap at spare."""
+    positions = [centre]
+    for k in range(1, (taps - 2) // 2 + 1):
+        positions += [centre - step * k, centre + step * k]
+    positions += [spare] * (taps - len(positions))
+    return positions
+
+
+class SlotSetup:
+    """Slot configuration as software writes it."""
+
+    def __init__(self, carrier=0, code_rate=0x40000000, lfsr_a=0, lfsr_b=0,
+                 a_end=0, code_len=1022, band=0):
+        self.carrier = carrier & 0xFFFFFFFF
+        self.code_rate = code_rate & 0xFFFFFFFF
+        self.lfsr_a = lfsr_a
+        self.lfsr_b = lfsr_b
+        self.a_end = a_end
+        self.code_len = code_len
+        self.band = band
+
+    def replica(self):
+        slot = sdm.Slot(16)
+        slot.carrier_rate = self.carrier
+        slot.code_rate = self.code_rate
+        slot.lfsr_a = self.lfsr_a
+        slot.lfsr_b = self.lfsr_b
+        slot.a_end = self.a_end
+        slot.code_len = self.code_len
+        slot.load_context()
+        return slot
+
+
+def random_setup(rng, band):
+    return SlotSetup(
+        carrier=rng.randrange(1 << 32),
+        code_rate=rng.randrange(0x20000000, 0x80000000),
+        lfsr_a=(rng.randrange(1, 1 << 14) << 16) | rng.randrange(1, 1 << 14),
+        lfsr_b=(rng.randrange(1, 1 << 14) << 16) | rng.randrange(1, 1 << 14),
+        code_len=rng.randrange(100, 1 << 14),
+        band=band)
+
+
+class Emitter:
+    """A satellite in the samples: the code and carrier of a slot setup, delayed."""
+
+    def __init__(self, setup, delay, amplitude):
+        self.delay = delay
+        self.amplitude = amplitude
+        self.start(setup)
+
+    def start(self, setup):
+        self.replica = setup.replica()
+        self.chips = [0] * self.delay
+
+    def value(self):
+        self.chips.append(self.replica.chip())
+        chip = self.chips.pop(0)
+        angle = 2 * math.pi * self.replica.cp / 2 ** 32
+        self.replica.advance()
+        return self.amplitude * (1 - 2 * chip) * cmath.exp(1j * angle)
+
+
+class FullScale:
+    """Samples that push the prompt tap of one slot setup to its largest negative sums."""
+
+    def __init__(self, setup, delay):
+        self.replica = setup.replica()
+        self.delay = delay
+        self.chips = [0] * delay
+
+    def nibble(self):
+        self.chips.append(self.replica.chip())
+        chip = self.chips.pop(0)
+        sign = 1 - 2 * chip
+        best = None
+        for nibble in range(16):
+            i_rot, q_rot = sdm.rotate(*sdm.decode_sample(nibble), self.replica.cp)
+            score = -sign * (i_rot + q_rot)
+            if best is None or score > best[0]:
+                best = (score, nibble)
+        self.replica.advance()
+        return best[1]
+
+
+class Band:
+    """One band of samples: emitters plus Gaussian noise, quantised to 2 bits."""
+
+    def __init__(self, rng, noise=1.0):
+        self.rng = rng
+        self.noise = noise
+        self.emitters = []
+        self.full_scale = None
+
+    def nibble(self):
+        if self.full_scale is not None:
+            return self.full_scale.nibble()
+        value = complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+        for emitter in self.emitters:
+            value += emitter.value()
+        threshold = math.sqrt(self.noise ** 2 + sum(e.amplitude ** 2 for e in self.emitters) / 2)
+
+        def level(part):
+            return (3 if abs(part) > threshold else 1) * (-1 if part < 0 else 1)
+        return sdm.encode_sample(level(value.real), level(value.imag))
+
+
+class Case:
+    """A run: samples, commands and the expected records."""
+
+    def __init__(self, name, taps, seed):
+        self.name = name
+        self.taps = taps
+        self.rng = random.Random(seed)
+        self.model = sdm.SdmModel(taps)
+        self.samples = []
+        self.commands = []
+        self.lower = Band(self.rng)
+        self.upper = Band(self.rng)
+        self.since_accepted = None
+        self.paused = True
+        self.estimate_ns = 2000.0
+        self.boundary = 0
+
+    # stimulus
+    def sample(self, spacing=10):
+        lower = self.lower.nibble()
+        upper = self.upper.nibble()
+        if self.paused or self.since_accepted is None:
+            accepted = True
+        else:
+            accepted = self.since_accepted + spacing >= 10
+        if self.paused and spacing < 10:
+            raise ValueError("an early sample must follow a sample directly")
+        self.samples.append((spacing, lower, upper))
+        if accepted:
+            self.model.sample(lower, upper)
+            self.since_accepted = 0
+        else:
+            self.model.early_sample()
+            self.since_accepted += spacing
+        self.paused = False
+        self.estimate_ns += spacing * CLOCK_NS
+
+    def run(self, count, spacing=10):
+        for _ in range(count):
+            self.sample(spacing)
+
+    def run_to(self, number):
+        """Samples until the model has accepted the given number."""
+        while self.model.accepted < number:
+            self.sample()
+
+    def command(self, op, flags=0, address=0, data=0, mask=0):
+        if not flags & CONCURRENT:
+            self.paused = True
+            if not flags & NO_QUIET:
+                self.estimate_ns += QUIET_CYCLES * CLOCK_NS
+        self.commands.append((len(self.samples), op, flags, address, data & 0xFFFFFFFF,
+                              mask & 0xFFFFFFFF))
+
+    def write(self, address, data, flags=0):
+        self.model.write(address, data)
+        self.command(OP_WRITE, flags, address, data)
+        self.estimate_ns += APB_NS
+
+    def read(self, address, mask=0xFFFFFFFF, flags=0):
+        self.command(OP_READ, flags, address, self.model.read(address), mask)
+        self.estimate_ns += APB_NS
+
+    def ready(self, mode, param=0):
+        self.command(OP_READY, CONCURRENT, mode, param)
+
+    def check_drops(self, zero=True):
+        self.command(OP_CHECK_DROPS, 0, 0, len(self.model.records), int(zero))
+        self.estimate_ns += 1000 + 4 * APB_NS
+
+    def corr_reset(self, options, cut=0, flags=NO_QUIET):
+        # The expected records stop at the reset, so none may still be in the engine.
+        formed = [number for number, _, _, record in self.model.drains if record is not None]
+        if not cut and formed and self.model.accepted - formed[-1] < 25:
+            raise ValueError("%s: reset within 25 samples of a record" % self.name)
+        self.command(OP_CORR_RESET, flags, options, len(self.model.records), cut)
+        self.model.reset()
+        self.since_accepted = None
+        self.estimate_ns += 200 + 4 * APB_NS
+
+    def apb_reset(self, address, mask=0xFFFFFFFF):
+        self.command(OP_APB_RESET, CONCURRENT, address, self.model.read(address), mask)
+        self.estimate_ns += 100 + APB_NS
+
+    def sweep(self, address, offsets, corr):
+        initial = self.model.read(address)
+        self.command(OP_SWEEP, SWEEP_CORR if corr else 0, address, offsets, initial)
+        if corr:
+            self.model.reset()
+            self.since_accepted = None
+        self.estimate_ns += offsets * (400 + 5 * APB_NS)
+
+    def finish(self, figures=False):
+        self.command(OP_FINISH, 0, int(figures), len(self.model.records))
+        self.estimate_ns += 2000
+
+    # configuration
+    def configure_slot(self, g, setup, enable=True):
+        base = slot_address(g, 0)
+        if setup.carrier:
+            self.write(base + sdm.CARRIER_RATE, setup.carrier)
+        self.write(base + sdm.CODE_RATE, setup.code_rate)
+        self.write(base + sdm.LFSR_A, setup.lfsr_a)
+        self.write(base + sdm.LFSR_B, setup.lfsr_b)
+        if setup.a_end:
+            self.write(base + sdm.A_END, setup.a_end)
+        self.write(base + sdm.CODE_LEN, setup.code_len)
+        if enable:
+            self.write(base + sdm.CONTROL, 1 | (setup.band << 1))
+
+    def configure_map(self, tile, positions):
+        for tap, position in enumerate(positions):
+            if position:
+                self.write(tap_address(tile, tap), position)
+
+    # output
+    def emit(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = "// generated by %s from model/sdm_model.py; do not edit\n" % COMMAND
+        beats = [beat for record in self.model.records for beat in record]
+        watchdog_ns = int(2 * self.estimate_ns + 20000)
+        info = [self.taps, len(self.samples), len(self.commands), len(self.model.records),
+                len(beats), watchdog_ns]
+        files = {
+            "info.hex": ["%08x" % value for value in info],
+            "samples.hex": ["%02x%x%x" % (spacing, upper, lower)
+                            for spacing, lower, upper in self.samples],
+            "commands.hex": ["%08x%02x%02x%04x%08x%08x" % command for command in self.commands],
+            "records.hex": ["%016x" % beat for beat in beats],
+        }
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header)
+                if name == "info.hex":
+                    handle.write("// TAPS, samples, commands, records, beats, watchdog ns\n")
+                handle.write("\n".join(lines) + ("\n" if lines else ""))
+        return len(self.samples), len(self.commands), len(self.model.records)
+
+
+# runs
+def workload(taps):
+    case = Case("workload", taps, 1)
+    rng = case.rng
+    case.write(sdm.PROMPT_FLOOR, 16)
+    for tile in range(sdm.TILES):
+        if tile % 2:
+            case.configure_map(tile, centred_map(taps, 16, 2, 31))
+        else:
+            case.configure_map(tile, centred_map(taps, 8, 1, 24))
+    emitting = {5: 0, 17: 0, 30: 0, 46: 0, 9: 1, 22: 1, 38: 1}
+    for g in range(sdm.SIGNALS):
+        band = emitting.get(g, g % 2)
+        setup = random_setup(rng, band)
+        if g in emitting:
+            setup.code_rate = 0x40000000 + rng.randrange(-0x100000, 0x100000)
+            setup.carrier = rng.randrange(-0x800000, 0x800000) & 0xFFFFFFFF
+            delay = 8 if (g // 4) % 2 == 0 else 16
+            emitter = Emitter(setup, delay, 0.7)
+            (case.upper if band else case.lower).emitters.append(emitter)
+        case.configure_slot(g, setup)
+        coh, nc = (1, 1) if g < 4 else rng.choice([(1, 1), (2, 1), (1, 2)])
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, rng.choice([0, 1, 2, 3])))
+    case.ready(READY_HIGH)
+    case.run(1280)
+    case.read(sdm.STATUS, 0xA, CONCURRENT)
+    case.run(1280)
+    case.read(sdm.STATUS, 0xF)
+    case.read(sdm.LOST_COUNT)
+    case.read(sdm.COLL_COUNT)
+    case.read(sdm.EARLY_COUNT)
+    case.read(sdm.SAMPLE_INDEX)
+    case.check_drops()
+    case.finish(figures=True)
+    signals = {(record[0] >> 32) & 0x3F for record in case.model.records}
+    assert signals == set(range(sdm.SIGNALS)), "a signal has no record"
+    return case
+
+
+def small_setup(case, signals, coh=1, nc=1, shift=0, emitters=True):
+    """A few slots of one setup each, with their code in the lower band."""
+    rng = case.rng
+    tiles = sorted({g // 4 for g in signals})
+    for tile in tiles:
+        case.configure_map(tile, centred_map(case.taps, 8, 1, 24))
+    for g in signals:
+        setup = random_setup(rng, 0)
+        setup.code_rate = 0x40000000
+        setup.carrier = rng.randrange(-0x400000, 0x400000) & 0xFFFFFFFF
+        if emitters:
+            case.lower.emitters.append(Emitter(setup, 8, 0.6))
+        case.configure_slot(g, setup)
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, shift))
+
+
+def reset_corr(taps):
+    case = Case("reset_corr", taps, 2)
+    signals = [4, 5, 6, 7, 28, 29, 30, 31]
+    small_setup(case, signals)
+    case.ready(READY_HIGH)
+    case.run(1130)
+    case.corr_reset(FIRST_CYCLE | SAMPLE_DURING)
+    case.read(sdm.STATUS)
+    case.read(sdm.EARLY_COUNT)
+    case.read(sdm.SAMPLE_INDEX)
+    case.read(slot_address(29, sdm.CONTROL))
+    case.read(tap_address(7, 3))
+    case.lower.emitters = []
+    small_setup(case, signals)
+    case.run(1150)
+    case.read(sdm.SAMPLE_INDEX)
+    case.corr_reset(WRITE_DURING | SAMPLE_DURING)
+    case.read(sdm.PROMPT_FLOOR)
+    case.read(sdm.SIG_CFG + 4 * 5)
+    case.lower.emitters = []
+    small_setup(case, signals[:4])
+    case.run(620)
+    case.corr_reset(READ_DURING, flags=0)
+    case.read(sdm.ID)
+    case.read(slot_address(4, sdm.CODE_RATE))
+    case.read(sdm.SAMPLE_INDEX)
+    case.check_drops()
+    case.finish()
+    return case
+
+
+def reset_apb(taps):
+    case = Case("reset_apb", taps, 3)
+    signals = [8, 9, 10, 11, 40, 41, 42, 43]
+    small_setup(case, signals, coh=2)
+    case.write(sdm.PROMPT_FLOOR, 0x1234)
+    case.ready(READY_HIGH)
+    case.run(700)
+    case.apb_reset(sdm.SIG_CFG + 4 * 9)
+    case.write(sdm.PROMPT_FLOOR, 0x1234, CONCURRENT)
+    case.read(sdm.PROMPT_FLOOR, flags=CONCURRENT)
+    case.run(600)
+    case.apb_reset(slot_address(41, sdm.LFSR_A))
+    case.read(sdm.ID, flags=CONCURRENT)
+    case.run(900)
+    case.read(sdm.STATUS)
+    case.check_drops()
+    case.finish()
+    return case
+
+
+def reset_both(taps):
+    case = Case("reset_both", taps, 4)
+    signals = [12, 13, 14, 15]
+    small_setup(case, signals)
+    case.ready(READY_HIGH)
+    case.run(800)
+    case.corr_reset(WITH_PRESETN | SAMPLE_DURING)
+    case.read(sdm.SIG_CFG + 4 * 12)
+    case.write(sdm.PROMPT_FLOOR, 0x00C0FFEE)
+    case.sweep(sdm.PROMPT_FLOOR, 12, corr=False)
+    case.write(sdm.PROMPT_FLOOR, 0)
+    case.write(slot_address(47, sdm.CARRIER_RATE), 0x13572468)
+    case.sweep(slot_address(47, sdm.CARRIER_RATE), 12, corr=True)
+    case.read(slot_address(47, sdm.CARRIER_RATE))
+    case.lower.emitters = []
+    small_setup(case, signals)
+    case.run(1150)
+    case.read(sdm.STATUS)
+    case.check_drops()
+    case.finish()
+    return case
+
+
+def lfsr_end(taps):
+    case = Case("lfsr_end", taps, 5)
+    rng = case.rng
+    case.configure_map(2, centred_map(taps, 8, 1, 24))
+    a_taps = 0x2A01
+    base = SlotSetup(code_rate=0x80000000, lfsr_a=(a_taps << 16) | 0x1F3B,
+                     lfsr_b=(0x1C07 << 16) | 0x0A55, code_len=1000)
+    replica = base.replica()
+    states = [replica.a]
+    for _ in range(60):
+        replica.step_code()
+        states.append(replica.a)
+    variants = {
+        8: SlotSetup(**dict(vars(base), a_end=(1 << 16) | states[20])),
+        9: SlotSetup(**vars(base)),
+        10: SlotSetup(**dict(vars(base), a_end=(1 << 16) | states[0], band=1)),
+        11: SlotSetup(**dict(vars(base), a_end=(1 << 16) | states[50], code_len=30, band=1)),
+    }
+    for g, setup in variants.items():
+        setup.carrier = rng.randrange(-0x200000, 0x200000) & 0xFFFFFFFF
+    case.lower.emitters.append(Emitter(variants[8], 8, 0.8))
+    case.upper.emitters.append(Emitter(variants[11], 8, 0.8))
+    for g, setup in variants.items():
+        case.configure_slot(g, setup)
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(1, 1, 0))
+    case.read(slot_address(8, sdm.A_END))
+    case.ready(READY_HIGH)
+    case.run(1700)
+    case.check_drops()
+    case.finish()
+    return case
+
+
+def reassign(taps):
+    case = Case("reassign", taps, 6)
+    rng = case.rng
+    for tile in (3, 4, 5):
+        case.configure_map(tile, centred_map(taps, 8, 1, 24))
+    setups = {}
+    intervals = {20: (2, 1), 21: (1, 2)}
+    for g in range(12, 22):
+        setup = random_setup(rng, 0)
+        setup.code_rate = 0x40000000
+        setup.carrier = rng.randrange(-0x400000, 0x400000) & 0xFFFFFFFF
+        setups[g] = setup
+        case.configure_slot(g, setup)
+        coh, nc = intervals.get(g, (1 if g >= 16 else 2, 1))
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, 0))
+    emitter = Emitter(setups[12], 8, 0.8)
+    case.lower.emitters.append(emitter)
+    case.lower.emitters.append(Emitter(setups[14], 8, 0.6))
+
+    # slot 3 of tile 3 through 16 assignments, wrapping its number
+    case.sample()
+    for _ in range(15):
+        case.write(slot_address(15, sdm.CONTROL), 0x5)
+        case.sample()
+    case.read(slot_address(15, sdm.CONTROL))
+    case.ready(READY_HIGH)
+
+    # g 12: restart mid-period on a new code
+    case.run_to(832)
+    fresh = random_setup(rng, 0)
+    fresh.code_rate = 0x40000000
+    case.write(slot_address(12, sdm.LFSR_A), fresh.lfsr_a)
+    case.write(slot_address(12, sdm.LFSR_B), fresh.lfsr_b)
+    case.write(slot_address(12, sdm.CONTROL), 0x5)
+    setups[12].lfsr_a = fresh.lfsr_a
+    setups[12].lfsr_b = fresh.lfsr_b
+    emitter.start(setups[12])
+
+    # g 13: disabled, then enabled on another satellite
+    case.run_to(900)
+    case.write(slot_address(13, sdm.CONTROL), 0)
+    case.run_to(1000)
+    other = random_setup(rng, 0)
+    other.code_rate = 0x40000000
+    case.configure_slot(13, other)
+
+    # g 14: restart at the sample that drains it
+    case.run_to(140 + 1024)
+    case.write(slot_address(14, sdm.CONTROL), 0x5)
+
+    # g 15: its record waits under metric_ready low while the slot is reassigned
+    case.run_to(150 + 1024 - 2)
+    case.ready(READY_LOW)
+    case.run_to(150 + 1024 + 6)
+    case.write(slot_address(15, sdm.CONTROL), 0x5)
+    case.ready(READY_HIGH)
+
+    # tile 4: a tap map change mid-period disturbs all four slots
+    case.run_to(1400)
+    case.write(tap_address(4, 3), 9)
+
+    # a write 31 samples before g 18's period makes it partial, 32 before g 19's does not
+    case.run_to(1716 - 31)
+    case.write(slot_address(18, sdm.CARRIER_RATE), setups[18].carrier)
+    case.run_to(1726 - 32)
+    case.write(slot_address(19, sdm.CARRIER_RATE), setups[19].carrier)
+    # SIG_CFG writes restart the intervals of g 20 and 21
+    case.run_to(1900)
+    for g, (coh, nc) in intervals.items():
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, 0))
+    case.run_to(2000)
+    case.write(slot_address(17, sdm.CARRIER_RATE), 0x00123456)
+    case.run_to(2260)
+    case.check_drops()
+    case.finish()
+    return case
+
+
+def backpressure(taps):
+    case = Case("backpressure", taps, 7)
+    signals = list(range(4, 20))
+    small_setup(case, signals)
+    case.ready(READY_RANDOM, (6 << 8) | 128)
+    case.run(1100)
+    case.ready(READY_RANDOM, (1500 << 8) | 3)
+    case.run(900)
+    case.ready(READY_HIGH)
+    case.run(20)
+    case.check_drops(zero=False)
+
+    # a record queued in the FIFO when rst_corr_n falls
+    case.ready(READY_LOW)
+    case.run_to(2048 + 40 + 5)
+    case.corr_reset(QUEUED_RECORD, cut=1, flags=0)
+    case.ready(READY_HIGH)
+    case.read(sdm.DROP_COUNT)
+    case.lower.emitters = []
+    small_setup(case, [4, 5])
+    case.ready(READY_RANDOM, (3 << 8) | 200)
+    case.run(620)
+    case.ready(READY_HIGH)
+    case.check_drops(zero=False)
+    case.finish()
+    return case
+
+
+def floor_sat(taps):
+    case = Case("floor_sat", taps, 8)
+    rng = case.rng
+    case.write(sdm.PROMPT_FLOOR, 2)
+    for tile in (1, 2):
+        case.configure_map(tile, centred_map(taps, 8, 1, 20))
+    strong = SlotSetup(carrier=0x20000000, code_rate=0x80000000,
+                       lfsr_a=(0x2A01 << 16) | 0x0321, lfsr_b=(0x1C07 << 16) | 0x3A55,
+                       code_len=2046, band=1)
+    case.upper.full_scale = FullScale(strong, 8)
+    for g, config in ((4, sig_cfg(11, 2, 0)), (5, sig_cfg(11, 1, 0)), (6, sig_cfg(11, 1, 2))):
+        case.configure_slot(g, strong)
+        case.write(sdm.SIG_CFG + 4 * g, config)
+    noise = {7: sig_cfg(1, 1, 31), 8: sig_cfg(1, 1, 31), 9: sig_cfg(1, 2, 31),
+             10: sig_cfg(1, 1, 12), 11: sig_cfg(2, 1, 0)}
+    for g, config in noise.items():
+        case.configure_slot(g, random_setup(rng, 0))
+        case.write(sdm.SIG_CFG + 4 * g, config)
+    case.ready(READY_HIGH)
+    case.run(40 + 512 * 12)
+    case.write(sdm.PROMPT_FLOOR, 0)
+    case.run(512 * 11 + 20)
+    case.read(sdm.STATUS)
+    case.check_drops()
+    case.finish()
+    saturated = [record for record in case.model.records
+                 if ((record[0] >> 32) & 0x3F) == 4 and record[0] >> 43 & 1]
+    assert saturated, "no record of g 4 with a saturated power sum"
+    return case
+
+
+def registers(taps):
+    case = Case("registers", taps, 9)
+    rng = case.rng
+    model = case.model
+    top = [sdm.ID, sdm.STATUS, sdm.EARLY_COUNT, sdm.DROP_COUNT, sdm.LOST_COUNT,
+           sdm.COLL_COUNT, sdm.PROMPT_FLOOR, sdm.SAMPLE_INDEX]
+
+    # reset values
+    for address in top:
+        case.read(address)
+    for g in range(sdm.SIGNALS):
+        case.read(sdm.SIG_CFG + 4 * g)
+    for tile in range(sdm.TILES):
+        for slot in range(4):
+            for register in range(0, sdm.CONTROL + 4, 4):
+                case.read(sdm.TILE_BASE + 0x100 * tile + 0x20 * slot + register)
+        for tap in range(taps):
+            case.read(tap_address(tile, tap))
+
+    # read-back with two patterns in the first and last tiles
+    patterns = (0xFFFFFFFF, 0xA5A55A5A)
+    for pattern in patterns:
+        for tile in (0, sdm.TILES - 1):
+            for slot in range(4):
+                for register in range(0, sdm.CONTROL, 4):
+                    case.write(sdm.TILE_BASE + 0x100 * tile + 0x20 * slot + register,
+                               pattern ^ (slot * 0x01010101))
+            for tap in range(taps):
+                case.write(tap_address(tile, tap), pattern >> tap)
+        for tile in (0, sdm.TILES - 1):
+            for slot in range(4):
+                for register in range(0, sdm.CONTROL, 4):
+                    case.read(sdm.TILE_BASE + 0x100 * tile + 0x20 * slot + register)
+            for tap in range(taps):
+                case.read(tap_address(tile, tap))
+        case.write(sdm.PROMPT_FLOOR, pattern)
+        case.read(sdm.PROMPT_FLOOR)
+
+    # one distinct value a register, to find aliasing in the decoders
+    values = {}
+    for g in range(sdm.SIGNALS):
+        values[sdm.SIG_CFG + 4 * g] = rng.randrange(1 << 32)
+        values[slot_address(g, sdm.CARRIER_RATE)] = rng.randrange(1 << 32)
+    for tile in range(sdm.TILES):
+        values[tap_address(tile, 0)] = rng.randrange(32)
+        values[tap_address(tile, taps - 1)] = rng.randrange(32)
+    for address, value in values.items():
+        case.write(address, value)
+    for address in values:
+        case.read(address)
+
+    # unmapped addresses read 0 and ignore writes; bits 1:0 of the address are ignored
+    unmapped = [0x0004, 0x000C, 0x0028, 0x00FC, 0x0100 + 4 * sdm.SIGNALS, 0x0FFC,
+                0x101C, 0x107C, tap_address(0, taps), 0x10FC,
+                sdm.TILE_BASE + 0x100 * sdm.TILES, 0x1F00, 0x2000, 0x8000 + 0x100, 0xFFFC]
+    for address in unmapped:
+        case.write(address, 0xFFFFFFFF)
+    for address in unmapped:
+        case.read(address)
+    for address in values:
+        case.read(address)
+    case.write(sdm.PROMPT_FLOOR | 2, 0x13579BDF)
+    case.read(sdm.PROMPT_FLOOR | 1)
+
+    # CONTROL: enable, band, restart and the assignment number
+    control = slot_address(6, sdm.CONTROL)
+    case.write(slot_address(6, sdm.LFSR_A), 0x00010001)
+    case.write(control, 0x3)
+    case.run(3)
+    case.read(control)
+    for _ in range(16):
+        case.write(control, 0x7)
+        case.run(1)
+    case.read(control)
+    case.write(control, 0x0)
+    case.run(1)
+    case.write(control, 0x1)
+    case.run(1)
+    case.read(control)
+
+    # early samples, STATUS.early and the RC counter
+    case.run(5)
+    case.read(sdm.SAMPLE_INDEX)
+    for spacing in (10, 9, 10, 9, 5, 12, 1, 9):
+        case.sample(spacing)
+    case.read(sdm.SAMPLE_INDEX)
+    case.read(sdm.STATUS)
+    case.read(sdm.EARLY_COUNT)
+    case.read(sdm.EARLY_COUNT)
+    case.write(sdm.STATUS, 0x0)
+    case.read(sdm.STATUS)
+    case.write(sdm.STATUS, 0x1)
+    case.read(sdm.STATUS)
+    case.write(sdm.EARLY_COUNT, 0)
+    case.read(sdm.EARLY_COUNT)
+    case.write(sdm.DROP_COUNT, 0)
+    case.write(sdm.ID, 0)
+    case.write(sdm.SAMPLE_INDEX, 0x1FF)
+    for address in top:
+        case.read(address)
+    assert model.early_count == 0 and model.read(sdm.SAMPLE_INDEX) != 0
+    case.finish()
+    return case
+
+
+RUNS = [workload, reset_corr, reset_apb, reset_both, lfsr_end, reassign, backpressure,
+        floor_sat, registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--taps", type=int, default=16)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    arguments = parser.parse_args()
+    for run in RUNS:
+        if arguments.runs and run.__name__ not in arguments.runs:
+            continue
+        case = run(arguments.taps)
+        samples, commands, records = case.emit(arguments.out)
+        print("%-13s %6d samples %5d commands %4d records, about %.0f us"
+              % (case.name, samples, commands, records, case.estimate_ns / 1000))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,14 @@
+// Scan flip-flop cell with inverted output
+module SDFHx1_ASAP7_75t_R (
+  output reg QN,
+  input      D,
+  input      SE,
+  input      SI,
+  input      CLK
+);
+
+  always @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+
+endmodule
