@@ -1,0 +1,161 @@
+Ahvaz-SDM design review
+=======================
+
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets. Each row below is a fault that was shown
+with a failing case, together with what changed and what covers it. Rows DR-1 to
+DR-10 come from the review of the plan and rows R2-1 to R2-4 from a second
+review.
+
+The bench runs are selected by ``+test=NAME``. The crossing bus checker runs in
+all of them. A row marked "not run yet" has its fix in the plan but no result
+behind it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - GPS L5 short-cycles LFSR A at 8,190 states within the 10,230-chip code.
+       A dual LFSR that reloads only at the code length runs A one chip late
+       from chip 8,190 on, so a fifth of each code period is wrong and the
+       prompt loses about 1.9 dB.
+     - serious
+     - Each slot has an A end state. A alone is reloaded when it reaches it.
+     - Bench run ``lfsr_end``, with the end state close to A's initial state,
+       checked against the model (not run yet).
+   * - DR-2
+     - A slot is disabled and re-enabled on another satellite, or restarted, in
+       mid-interval. Its first drain was discarded but the top kept its interval
+       counts, so later drains were added onto the old satellite's sums and a
+       mixed record went out as valid. A restart was not tagged at all, and the
+       delay line does not hold the new code in all positions until 31 samples
+       later.
+     - serious
+     - A drain is partial when the slot was disabled in its period or a
+       disturbance took effect in the period or the 31 samples before it. A
+       partial drain is not added and clears the signal's coherent and
+       non-coherent counts (widened by R2-1).
+     - Bench run ``reassign`` (not run yet).
+   * - DR-3
+     - Drains are 96 or 104 cycles apart at ``TAPS`` = 16 and 95 at 20, less a
+       merge stage, not the assumed 100. A drain arrives four taps a cycle, but
+       the single-port coherent stage takes a tap every two cycles and there was
+       no storage, so three beats in four were lost. Done serially the work was
+       about 98 cycles a drain.
+     - serious
+     - A drain buffer of ``TAPS`` x 28 bits at the engine, and the coherent, power
+       and metric stages chained tap by tap (``2*TAPS + 20`` cycles), budgeted
+       against 94 cycles.
+     - Bench run ``workload``, which checks that the engine is idle when each
+       drain arrives and reports the lost drains (not run yet).
+   * - DR-4
+     - With ``metric_ready`` held low, a record was admitted to a FIFO that had
+       room for only part of it. Its last beats were lost, the drop count did
+       not move and a partial record left the block. A reset cut a record with
+       no stated outcome.
+     - serious
+     - A record is admitted only when the FIFO has room for all of it, and is
+       otherwise dropped whole and counted. A ``clk_corr`` reset empties the
+       FIFO.
+     - Bench run ``backpressure``, with long and short stalls and a reset while
+       a record is queued (not run yet).
+   * - DR-5
+     - ASAP7's scan flip-flops have an inverted output only. Three scan stages
+       invert the crossing bus, and 288 inverters to correct it would be logic
+       on a bus that must have none. True-output flip-flops have no scan twin.
+     - serious
+     - Stage 1 is a true-output flip-flop (``DFFHQx4``) and stages 2 and 3 are
+       scan flip-flops whose inversions cancel. Stage 1 is the written exception
+       to full scan, set from the pins and observed through stage 2.
+     - The crossing bus checker in every bench run covers the RTL. Netlist
+       simulation of the three-cycle crossing with every bit toggled both ways,
+       and the scan shift simulation through the chains that hold stages 2 and
+       3 (not built yet).
+   * - DR-6
+     - A weak or absent signal gives a prompt power of 0, 1 or 2. A division by
+       zero has no defined result, and P = 1 with E = 2 saturates both metrics
+       to the worst deformation, a false alarm. Saturated P, E or L gave
+       meaningless metrics with no sign of it.
+     - serious
+     - A prompt power of zero or below a programmable floor gives the reserved
+       code ``16'h8000`` and the floor flag. A saturated P, E or L sets the sat
+       flag.
+     - Bench run ``floor_sat``, with noise-only and full-scale signals (not run
+       yet).
+   * - DR-7
+     - At ``TAPS`` = 20 the map ``g mod 3``, ``(g div 3)*TAPS + tap`` reaches word 260
+       and wraps in 8 bits onto signal 0, while the fourth bank goes unused.
+     - minor
+     - The package derives the bank count from ``TAPS`` (3, or 4 at 20), and the
+       map uses it.
+     - Model self-test, which checks the map for every signal and tap at
+       ``TAPS`` 12, 16 and 20 (not run yet).
+   * - DR-8
+     - A 60 x 105 um tile at 54% holds 3,400 um2, exactly the synthesized
+       estimate, with nothing for scan flip-flops, the clock tree, about 1,100
+       hold buffers and repair. With 8 to 24% growth the placed tile sits at 58
+       to 67%.
+     - serious
+     - Tile about 68 x 109 um with 18% growth allowed, die about 515 x 255 um,
+       both re-derived from the trial placement.
+     - Floorplan check in CI (tile utilization), and the utilization of the
+       routed tile (not run yet).
+   * - DR-9
+     - The die's height summed to 242 um in a 240 um die. A 16 um west strip
+       leaves rows of 14 um or less after the 2 um halo and the core inset,
+       which get no well taps, so the port registers and the bridge fail the
+       placement check.
+     - serious
+     - West strip 22 um. Die height from the sum of its parts plus the core
+       margin (255 um).
+     - Placement check of the first placed top, taps within 30 um (not run
+       yet).
+   * - DR-10
+     - The plan gave 750 ps for logic and wire and left out clock derate, setup
+       and clock to output. About 670 ps remain.
+     - minor
+     - Budget restated as about 670 ps with its derivation.
+     - Placed timing at SS in the trial netlist run (not run yet).
+   * - R2-1
+     - A restart or a tap map change in mid-period was not tagged partial, so
+       one drain summed two satellites.
+     - serious
+     - Any disturbance within the period or the 31 samples before it makes the
+       drain partial. A disturbance is a restart, an enable or disable, any
+       slot register write, or a tap map write, which disturbs all four slots
+       of the tile.
+     - Bench run ``reassign`` (not run yet).
+   * - R2-2
+     - The top's static drop analysis counted the SRAMs' current but not the
+       twelve tiles', so it would pass with most of the block's current left
+       out.
+     - serious
+     - The sign-off power analysis adds each hardened block's power from the
+       block's own run by default, so no setting is needed. This stays open
+       until the top's first static drop run confirms it.
+     - The top's first static drop run (not run yet).
+   * - R2-3
+     - A metric record still queued when its slot was reassigned could be
+       credited to the new satellite.
+     - serious
+     - Each slot has a 4-bit assignment number, incremented at each restart or
+       enable, carried in every drain and in bits 47:44 of every metric beat,
+       and readable in ``CONTROL``.
+     - Bench run ``reassign``, which reassigns a slot with ``metric_ready`` low
+       (not run yet).
+   * - R2-4
+     - Clipping to 16 bits before the squarer gave a wrong metric with no flag.
+     - serious
+     - A sticky clip flag for each signal, cleared at the start of each
+       non-coherent interval and ORed into the sat flag.
+     - Bench run ``floor_sat`` (not run yet).
+
+The other bench runs cover the interface rather than a review finding:
+``reset_corr``, ``reset_apb`` and ``reset_both`` test each reset alone and both
+together at their minimum lengths, and ``registers`` tests the register map.

@@ -1,0 +1,133 @@
+Ahvaz-SDM integration notes
+===========================
+
+Ahvaz-SDM is the receiver's correlator, a hard block of about 515 x 255 um in
+ASAP7 with its long side north. The front end feeds it samples on the west edge,
+the host configures it over APB on the west edge, and it streams metrics to the
+integrity processor on the east edge. The memory write bus from the acquisition
+engine enters on the north edge and leaves on the south edge three cycles
+later. Ports and registers are specified in *Ahvaz-SDM interface*, and the
+design and floorplan in *Ahvaz-SDM specification*.
+
+Clocks and resets
+-----------------
+
+==============  ==============================  ================================
+Input           Needs                           Minimum reset low time
+==============  ==============================  ================================
+``clk_corr``    889 ps functional, 10 ns in
+                scan shift
+``pclk``        10 ns, asynchronous to
+                ``clk_corr``
+``rst_corr_n``  active low, may be asserted     32 ``clk_corr`` and 4 ``pclk``
+                and released at any time        cycles, whichever is longer
+``presetn``     active low, may be asserted     4 ``pclk`` cycles
+                and released at any time
+==============  ==============================  ================================
+
+The block synchronizes both resets itself, so the chip does not need to align
+them to a clock. The two domains can be reset separately. What each reset alone
+does, and when traffic is accepted after it, is given in *Ahvaz-SDM interface*,
+section "Clocks and resets". The metric consumer must be reset together with the
+``clk_corr`` domain, because that reset can cut a record that is partly sent.
+
+Sample streams
+--------------
+
+The front end drives ``sample_valid``, ``sample_lower`` and ``sample_upper`` from
+``clk_corr`` registers, with at most 355 ps from the clock edge to the block's
+pins. The block needs at least 10 cycles between samples. A sample that comes
+sooner is dropped and counted in ``EARLY_COUNT``, and the block keeps no buffer to
+catch up. Samples from a front end on another clock must be brought into
+``clk_corr`` outside the block.
+
+APB
+---
+
+The block is an APB3 slave on ``pclk`` with a 5 ns budget at its pins for inputs
+and outputs. An access takes about eight ``pclk`` cycles because it crosses to
+``clk_corr`` and back, so the host sees wait states on every access.
+``apb_pslverr`` is only raised for an access made while the ``clk_corr`` domain is
+in reset. Status is polled, since the block has no interrupt.
+
+Metric stream
+-------------
+
+The stream is a 64-bit valid/ready interface timed at 310 ps outside the block
+for ``metric_data``, ``metric_valid`` and ``metric_ready``. ``metric_ready`` may be
+held low for as long as the consumer needs. The block never stalls its
+correlation for it. Its 16-beat FIFO holds records until they can leave, and a
+record that does not fit whole is dropped and counted in ``DROP_COUNT``. With
+``TAPS`` = 16 a record is 7 beats. At the highest record rate, one record for
+every drain of every signal, records are at least 94 cycles apart and two fit in
+the FIFO, so a single stall of up to 94 cycles loses nothing when ``metric_ready``
+is otherwise high. Each beat carries the signal number and the slot's
+assignment number, which software uses to match records to the satellite it
+programmed.
+
+Crossing bus
+------------
+
+``mem_wr_in[287:0]`` enters on the north edge and ``mem_wr_out[287:0]`` leaves on the
+south edge exactly three ``clk_corr`` cycles later, with no reset, enable or
+logic. The neighbours have 445 ps outside the block at each end. Both pin rows
+are on M7 and spread over the width of the tile array, with each bit's input and
+output at the same x, so the acquisition engine above and the memory controller
+below can route straight in and out. Inside, the bus runs on M7 over the tiles.
+The bus keeps flowing while the block is in reset. In scan shift mode the output
+shows scan chain content, so the memory controller must not act on it then.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. In shift mode both clocks run at 100 MHz.
+``scan_in[7:4]`` and ``scan_out[7:4]`` are four chains that run through all twelve
+tiles, and ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own chains. The
+first stage of the crossing bus is on no chain. It is loaded from ``mem_wr_in``
+and observed through the second stage.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its power mesh is on M8 (horizontal)
+and M9 (vertical), and its supply pins are on M9, where the chip's grid joins
+it. The block uses every layer of the kit up to M9, so chip signals should be
+routed around it. Inside, the tiles' supply pins are their M5 straps, which the
+mesh reaches through via stacks. The block's share of the static drop limit is
+3% of the supply, measured from its M9 pins, split as 2% in the top and 1% in the
+tiles. The chip's own grid drop comes on top of that.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, under ``build/ahvaz_sdm/``
+for the block and ``build/corr_tile/`` for the tile. The block's netlist and SPEF
+hold the tiles as instances, so a flat analysis reads the tile's netlist and
+SPEF beside them.
+
+=========================  ===================================================
+View                       Contents
+=========================  ===================================================
+GDS                        layout, with the tiles and SRAMs merged in
+LEF                        abstract with pins and obstructions
+Liberty, SS                timing at the slow corner (0.63 V, 100 C)
+Liberty, FF                timing at the fast corner, for hold
+Netlist                    Verilog of the routed design, with scan
+SPEF                       extracted parasitics of the routed design
+SDC                        constraints of function and scan shift modes
+=========================  ===================================================
+
+The SRAMs have a typical timing model only. Their paths inside the block carry a
+10% derate and their figures are estimates. No port path passes through an SRAM.
+
+What the block does not do
+--------------------------
+
+- It does not acquire signals or close tracking loops. Software programs the
+  carrier and code rates of each slot and moves slots between satellites.
+- It does not use or check the memory write bus. It only passes it through.
+- It does not generate or divide clocks, and has no power gating or retention.
+- It has no interrupt, no error protection on its SRAMs and no memory built-in
+  self-test.
+- It does not buffer samples or metric records beyond what is stated above, so
+  an early sample or a record that finds the FIFO full is lost and counted.
