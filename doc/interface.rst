@@ -7,7 +7,8 @@ metrics. This document gives what is seen at the ports and registers of the top,
 from. The data path is defined bit-exactly by the reference model
 (``model/sdm_model.py``); where this text and the model differ, the difference is a
 fault in one of them and must be fixed. The sizing parameter ``TAPS`` (taps per
-signal) is 16; ``GROUPS = TAPS/4`` and ``SPACINGS = (TAPS-2)/2``.
+signal) is 20, chosen from the trial synthesis; ``GROUPS = TAPS/4`` (5) and
+``SPACINGS = (TAPS-2)/2`` (9).
 
 Numbers and names
 -----------------

@@ -4,6 +4,7 @@ Run from the project root as ``python3 model/gen_cases.py``; it rewrites tests/c
 """
 
 import argparse
+import re
 import cmath
 import math
 import os
@@ -63,12 +64,19 @@ def sig_cfg(coh, nc, shift):
     return ((coh - 1) & 0xFF) | (((nc - 1) & 0xFF) << 8) | ((shift & 0x1F) << 16)
 
 
-def centred_map(taps, centre, step, spare):
-    """Prompt at centre, early and late pairs step positions apart, last tap at spare."""
+def centred_map(taps, step):
+    """Early and late pairs step positions apart around the prompt, the spare tap at 31.
+
+    The step shrinks where the widest pair would leave the 32-position delay line.
+    """
+    count = sdm.spacings(taps)
+    while step > 1 and 2 * step * count + step > 31:
+        step -= 1
+    centre = step * count + step
     positions = [centre]
-    for k in range(1, (taps - 2) // 2 + 1):
+    for k in range(1, count + 1):
         positions += [centre - step * k, centre + step * k]
-    positions += [spare] * (taps - len(positions))
+    positions += [31] * (taps - len(positions))
     return positions
 
 
@@ -316,11 +324,9 @@ def workload(taps):
     case = Case("workload", taps, 1)
     rng = case.rng
     case.write(sdm.PROMPT_FLOOR, 16)
+    maps = [centred_map(taps, 1 + tile % 2) for tile in range(sdm.TILES)]
     for tile in range(sdm.TILES):
-        if tile % 2:
-            case.configure_map(tile, centred_map(taps, 16, 2, 31))
-        else:
-            case.configure_map(tile, centred_map(taps, 8, 1, 24))
+        case.configure_map(tile, maps[tile])
     emitting = {5: 0, 17: 0, 30: 0, 46: 0, 9: 1, 22: 1, 38: 1}
     for g in range(sdm.SIGNALS):
         band = emitting.get(g, g % 2)
@@ -328,8 +334,7 @@ def workload(taps):
         if g in emitting:
             setup.code_rate = 0x40000000 + rng.randrange(-0x100000, 0x100000)
             setup.carrier = rng.randrange(-0x800000, 0x800000) & 0xFFFFFFFF
-            delay = 8 if (g // 4) % 2 == 0 else 16
-            emitter = Emitter(setup, delay, 0.7)
+            emitter = Emitter(setup, maps[g // 4][0], 0.7)
             (case.upper if band else case.lower).emitters.append(emitter)
         case.configure_slot(g, setup)
         coh, nc = (1, 1) if g < 4 else rng.choice([(1, 1), (2, 1), (1, 2)])
@@ -355,13 +360,13 @@ def small_setup(case, signals, coh=1, nc=1, shift=0, emitters=True):
     rng = case.rng
     tiles = sorted({g // 4 for g in signals})
     for tile in tiles:
-        case.configure_map(tile, centred_map(case.taps, 8, 1, 24))
+        case.configure_map(tile, centred_map(case.taps, 1))
     for g in signals:
         setup = random_setup(rng, 0)
         setup.code_rate = 0x40000000
         setup.carrier = rng.randrange(-0x400000, 0x400000) & 0xFFFFFFFF
         if emitters:
-            case.lower.emitters.append(Emitter(setup, 8, 0.6))
+            case.lower.emitters.append(Emitter(setup, centred_map(case.taps, 1)[0], 0.6))
         case.configure_slot(g, setup)
         case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, shift))
 
@@ -443,7 +448,8 @@ def reset_both(taps):
 def lfsr_end(taps):
     case = Case("lfsr_end", taps, 5)
     rng = case.rng
-    case.configure_map(2, centred_map(taps, 8, 1, 24))
+    prompt = centred_map(taps, 1)[0]
+    case.configure_map(2, centred_map(taps, 1))
     a_taps = 0x2A01
     base = SlotSetup(code_rate=0x80000000, lfsr_a=(a_taps << 16) | 0x1F3B,
                      lfsr_b=(0x1C07 << 16) | 0x0A55, code_len=1000)
@@ -460,8 +466,8 @@ def lfsr_end(taps):
     }
     for g, setup in variants.items():
         setup.carrier = rng.randrange(-0x200000, 0x200000) & 0xFFFFFFFF
-    case.lower.emitters.append(Emitter(variants[8], 8, 0.8))
-    case.upper.emitters.append(Emitter(variants[11], 8, 0.8))
+    case.lower.emitters.append(Emitter(variants[8], prompt, 0.8))
+    case.upper.emitters.append(Emitter(variants[11], prompt, 0.8))
     for g, setup in variants.items():
         case.configure_slot(g, setup)
         case.write(sdm.SIG_CFG + 4 * g, sig_cfg(1, 1, 0))
@@ -476,8 +482,9 @@ def lfsr_end(taps):
 def reassign(taps):
     case = Case("reassign", taps, 6)
     rng = case.rng
+    prompt = centred_map(taps, 1)[0]
     for tile in (3, 4, 5):
-        case.configure_map(tile, centred_map(taps, 8, 1, 24))
+        case.configure_map(tile, centred_map(taps, 1))
     setups = {}
     intervals = {20: (2, 1), 21: (1, 2)}
     for g in range(12, 22):
@@ -488,9 +495,9 @@ def reassign(taps):
         case.configure_slot(g, setup)
         coh, nc = intervals.get(g, (1 if g >= 16 else 2, 1))
         case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, 0))
-    emitter = Emitter(setups[12], 8, 0.8)
+    emitter = Emitter(setups[12], prompt, 0.8)
     case.lower.emitters.append(emitter)
-    case.lower.emitters.append(Emitter(setups[14], 8, 0.6))
+    case.lower.emitters.append(Emitter(setups[14], prompt, 0.6))
 
     # slot 3 of tile 3 through 16 assignments, wrapping its number
     case.sample()
@@ -584,11 +591,11 @@ def floor_sat(taps):
     rng = case.rng
     case.write(sdm.PROMPT_FLOOR, 2)
     for tile in (1, 2):
-        case.configure_map(tile, centred_map(taps, 8, 1, 20))
+        case.configure_map(tile, centred_map(taps, 1))
     strong = SlotSetup(carrier=0x20000000, code_rate=0x80000000,
                        lfsr_a=(0x2A01 << 16) | 0x0321, lfsr_b=(0x1C07 << 16) | 0x3A55,
                        code_len=2046, band=1)
-    case.upper.full_scale = FullScale(strong, 8)
+    case.upper.full_scale = FullScale(strong, centred_map(taps, 1)[0])
     for g, config in ((4, sig_cfg(11, 2, 0)), (5, sig_cfg(11, 1, 0)), (6, sig_cfg(11, 1, 2))):
         case.configure_slot(g, strong)
         case.write(sdm.SIG_CFG + 4 * g, config)
@@ -719,9 +726,18 @@ RUNS = [workload, reset_corr, reset_apb, reset_both, lfsr_end, reassign, backpre
         floor_sat, registers]
 
 
+def package_taps(path="rtl/common/sdm_pkg.sv"):
+    """TAPS as the RTL package sets it, so that the cases follow the design."""
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", handle.read())
+    if not found:
+        raise SystemExit("no TAPS in " + path)
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--taps", type=int, default=16)
+    parser.add_argument("--taps", type=int, default=package_taps())
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
     arguments = parser.parse_args()

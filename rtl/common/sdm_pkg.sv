@@ -2,7 +2,7 @@
 package sdm_pkg;
 
   // taps per signal: 12, 16 or 20
-  localparam int TAPS = 16;
+  localparam int TAPS = 20;
 
   localparam int GROUPS = TAPS / 4;
   localparam int SPACINGS = (TAPS - 2) / 2;
