@@ -26,6 +26,7 @@ OP_READY = 0x06
 OP_CHECK_DROPS = 0x08
 OP_SWEEP = 0x09
 OP_FINISH = 0x0A
+OP_RELEASE = 0x0B
 
 # command flags
 CONCURRENT = 0x01
@@ -165,10 +166,13 @@ class Band:
         self.noise = noise
         self.emitters = []
         self.full_scale = None
+        self.constant = None
 
     def nibble(self):
         if self.full_scale is not None:
             return self.full_scale.nibble()
+        if self.constant is not None:
+            return self.constant
         value = complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
         for emitter in self.emitters:
             value += emitter.value()
@@ -269,6 +273,12 @@ class Case:
             self.model.reset()
             self.since_accepted = None
         self.estimate_ns += offsets * (400 + 5 * APB_NS)
+
+    def release_sweep(self, address, offsets):
+        self.command(OP_RELEASE, 0, address, offsets)
+        self.model.reset()
+        self.since_accepted = None
+        self.estimate_ns += offsets * (600 + 8 * APB_NS)
 
     def finish(self, figures=False):
         self.command(OP_FINISH, 0, int(figures), len(self.model.records))
@@ -436,6 +446,8 @@ def reset_both(taps):
     case.write(slot_address(47, sdm.CARRIER_RATE), 0x13572468)
     case.sweep(slot_address(47, sdm.CARRIER_RATE), 12, corr=True)
     case.read(slot_address(47, sdm.CARRIER_RATE))
+    case.release_sweep(slot_address(46, sdm.CONTROL), 10)
+    case.read(slot_address(46, sdm.CONTROL))
     case.lower.emitters = []
     small_setup(case, signals)
     case.run(1150)
@@ -524,7 +536,8 @@ def reassign(taps):
     case.run_to(1000)
     other = random_setup(rng, 0)
     other.code_rate = 0x40000000
-    case.configure_slot(13, other)
+    case.configure_slot(13, other, enable=False)
+    case.write(slot_address(13, sdm.CONTROL), 0x5)
 
     # g 14: restart at the sample that drains it
     case.run_to(140 + 1024)
@@ -556,9 +569,37 @@ def reassign(taps):
         case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, nc, 0))
     case.run_to(2000)
     case.write(slot_address(17, sdm.CARRIER_RATE), 0x00123456)
-    case.run_to(2260)
+
+    # one record a period from here on
+    case.run_to(2280)
+    for g in range(12, 22):
+        if g != 20:
+            case.write(sdm.SIG_CFG + 4 * g, sig_cfg(1, 1, 0))
+
+    # New values written while samples flow, well inside tile 5's periods. The restart after
+    # the carrier change makes the context independent of the sample the change landed at.
+    case.run_to(2320)
+    case.write(sdm.SIG_CFG + 4 * 20, sig_cfg(1, 1, 1), CONCURRENT)
+    case.run_to(2400)
+    case.write(tap_address(5, 1), 12, CONCURRENT)
+    case.run_to(2450)
+    case.write(slot_address(21, sdm.CARRIER_RATE), setups[21].carrier ^ 0x00100000, CONCURRENT)
+    case.run_to(2500)
+    case.write(slot_address(21, sdm.CONTROL), 0x5)
+
+    # restarts between the last sample of a period and the sample that drains it
+    restarts = []
+    for g in range(12, 20):
+        number = sdm.period_start(g) + 5 * sdm.PERIOD
+        case.run_to(number)
+        case.write(slot_address(g, sdm.CONTROL), 0x5)
+        restarts.append((number, g))
+    case.run_to(3300)
     case.check_drops()
     case.finish()
+    formed = {(number, g) for number, g, _, record in case.model.drains if record is not None}
+    for number, g in restarts + [(3272, 20), (3282, 21)]:
+        assert (number, g) in formed, "no record of g %d at sample %d" % (g, number)
     return case
 
 
@@ -608,16 +649,43 @@ def floor_sat(taps):
     for g, config in noise.items():
         case.configure_slot(g, random_setup(rng, 0))
         case.write(sdm.SIG_CFG + 4 * g, config)
+
+    # g 12: the late tap of spacing 1 on the prompt, so that only its power sum saturates
+    prompt = centred_map(taps, 1)[0]
+    for tap, position in enumerate((prompt - 1, prompt + 1, prompt)):
+        case.write(tap_address(3, tap), position)
+    case.configure_slot(12, strong)
+    case.write(sdm.SIG_CFG + 4 * 12, sig_cfg(9, 3, 0))
+
+    # The remaining slots clip. With no code and no carrier every tap sums the constant lower
+    # band to 4608 a period in I, so eight periods pass 32767 while the power stays far below
+    # saturation.
+    case.lower.constant = sdm.encode_sample(3, 3)
+    clipping = [g for g in range(sdm.SIGNALS) if g not in range(4, 13)]
+    for g in clipping:
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(8, 1, 0))
+        case.write(slot_address(g, sdm.CONTROL), 0x1)
+
     case.ready(READY_HIGH)
     case.run(40 + 512 * 12)
     case.write(sdm.PROMPT_FLOOR, 0)
-    case.run(512 * 11 + 20)
+    case.run(512 * 16 + 20)
     case.read(sdm.STATUS)
     case.check_drops()
     case.finish()
-    saturated = [record for record in case.model.records
+
+    model = case.model
+    saturated = [record for record in model.records
                  if ((record[0] >> 32) & 0x3F) == 4 and record[0] >> 43 & 1]
     assert saturated, "no record of g 4 with a saturated power sum"
+    late = [record for record in model.records if ((record[0] >> 32) & 0x3F) == 12]
+    powers = [model.power_sram[12 % model.banks][sdm.bank_address(12, tap, taps)[1]]
+              for tap in range(3)]
+    assert late and late[-1][0] >> 43 & 1 and not late[-1][1] >> 43 & 1, "g 12 sat bits"
+    assert powers[2] == sdm.POWER_MAX and max(powers[:2]) < sdm.POWER_MAX, "g 12 powers"
+    for g in clipping:
+        records = [record for record in model.records if ((record[0] >> 32) & 0x3F) == g]
+        assert records and all(record[0] >> 43 & 1 for record in records), "g %d clip" % g
     return case
 
 
@@ -722,6 +790,21 @@ def registers(taps):
     for address in top:
         case.read(address)
     assert model.early_count == 0 and model.read(sdm.SAMPLE_INDEX) != 0
+
+    # A_END first, so a register that also takes the writes to its neighbours reads back wrong
+    slot_registers = (sdm.A_END, sdm.LFSR_A, sdm.LFSR_B, sdm.CODE_LEN, sdm.CODE_RATE,
+                      sdm.CARRIER_RATE)
+    for register in slot_registers:
+        for g in range(sdm.SIGNALS):
+            case.write(slot_address(g, register), rng.randrange(1 << 32))
+
+    # enabling with a restart counts once, enabling an enabled slot not at all
+    for g in range(sdm.SIGNALS):
+        case.write(slot_address(g, sdm.CONTROL), 0x5)
+        case.write(slot_address(g, sdm.CONTROL), 0x1)
+    for g in range(sdm.SIGNALS):
+        for register in slot_registers + (sdm.CONTROL,):
+            case.read(slot_address(g, register))
     case.finish()
     return case
 
