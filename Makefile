@@ -1,0 +1,128 @@
+# Ahvaz-SDM build: synthesis, layout stages and their checks
+
+include tools/tools.mk
+-include flow/ahvaz_sdm/ahvaz_sdm.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+BUILD := build
+DESIGNS ?= designs
+
+.PHONY: all ci ci-flow FORCE
+all: place-corr_tile
+
+# design descriptions
+design_key = $(shell python3 -c 'import json; d = json.load(open("$(DESIGNS)/$1.json")); print(" ".join($2))')
+design_files = $(call design_key,$1,d["files"])
+design_includes = $(call design_key,$1,d["inc"] or [])
+design_clocks = $(call design_key,$1,[c["port"] for c in d["clocks"]])
+design_resets = $(call design_key,$1,[r["port"] + "=" + str(int(r["active"] == "high")) for r in [d["reset"]] + (d.get("more_resets") or []) if r])
+block_liberty = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [kit_liberty $$corner $$flavours]' | tclsh)
+
+# Stamps hold a hash of a stage's inputs: its command, the content of its
+# files and the stamp of the stage before. A stamp is rewritten only when the
+# hash changes, so a stage is redone when its inputs change, not their dates.
+# Each stamp depends on the output of the stage before, and each output on
+# its own stamp alone: where two targets depend on one stamp, make redoes the
+# second of them even when the stamp is unchanged.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ echo '$2'; cat $3; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
+endef
+
+# Runs layout script $2 on block $1, logging to $3, and shows the log's end on failure
+define layout
+	@rm -f $@
+	@echo "layout: $1 $(notdir $2) > $3"
+	@$(call pnr_cmd,$1,$2,$3) || { tail -40 $3; false; }
+endef
+
+lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl
+block_tcl = $(wildcard flow/$1/*.tcl)
+
+# synthesis
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$@,$(SYNTH_VERSION) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)),$(DESIGNS)/$*.json $(call design_files,$*) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc /opt/signoff/sdc.tcl)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "synthesis: $* > $(@D)/synth.log"
+	@rm -rf $@ $(@D)/stages
+	@$(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; false; }
+	@cat $(@D)/synth_summary.txt
+
+# floorplan, power grid and scan swap
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_floorplan.tcl,log),$(@D)/synth.stamp $(lib_tcl) flow/lib/run_floorplan.tcl $(call block_tcl,$*) constraints/$*.func.sdc)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(call layout,$*,flow/lib/run_floorplan.tcl,$(@D)/floorplan.log)
+
+# global placement and scan stitching
+$(BUILD)/%/global_place.stamp: $(BUILD)/%/floorplan.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_global_place.tcl,log),$(@D)/floorplan.stamp $(lib_tcl) flow/lib/run_global_place.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+
+$(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.stamp
+	$(call layout,$*,flow/lib/run_global_place.tcl,$(@D)/global_place.log)
+
+# placement with repair
+$(BUILD)/%/place.stamp: $(BUILD)/%/global_place.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_place.tcl,log),$(@D)/global_place.stamp $(lib_tcl) flow/lib/run_place.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
+	$(call layout,$*,flow/lib/run_place.tcl,$(@D)/place.log)
+
+# clock tree
+$(BUILD)/%/clock.stamp: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_clock.tcl,log),$(@D)/place.stamp $(lib_tcl) flow/lib/run_clock.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc)
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
+	$(call layout,$*,flow/lib/run_clock.tcl,$(@D)/clock.log)
+
+# equivalence of the globally placed netlist, scan stitched, against the RTL
+$(BUILD)/%/equiv.stamp: $(BUILD)/%/global_place.odb FORCE
+	$(call stamp,$@,$(EQUIV_VERSION) $(call equiv_cmd,$*,netlist,stages,work,$(call design_includes,$*),$(call block_liberty,$*),$(call design_clocks,$*),$(call design_resets,$*),files),$(@D)/global_place.stamp tools/equiv.sh)
+
+$(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.stamp
+	@rm -f $@
+	@echo "equivalence: $* > $(@D)/equiv.log"
+	@$(call equiv_cmd,$*,$(@D)/global_place.v,$(@D)/stages,$(@D)/equiv,$(call design_includes,$*),$(call block_liberty,$*),$(call design_clocks,$*),$(call design_resets,$*),$(call design_files,$*)) > $(@D)/equiv.log 2>&1 || { tail -40 $(@D)/equiv.log; false; }
+	@tail -3 $(@D)/equiv.log
+	@touch $@
+
+# floorplan and scan targets, held to a layout stage's DEF
+check-floorplan-%: $(BUILD)/%/global_place.odb
+	@echo "check: floorplan of $* > $(BUILD)/$*/check_floorplan.log"
+	@CHECK_DEF=$(BUILD)/$*/global_place.def $(call pnr_cmd,$*,scripts/check_floorplan.tcl,$(BUILD)/$*/check_floorplan.log) || { tail -20 $(BUILD)/$*/check_floorplan.log; false; }
+	@grep '^check' $(BUILD)/$*/check_floorplan.log
+
+# The check must fail on a DEF with one pin moved to the east edge
+test-check-floorplan-%: $(BUILD)/%/global_place.odb
+	@mkdir -p $(BUILD)/$*/tests
+	$(call layout,$*,tests/cases/check_floorplan_east_pin.tcl,$(BUILD)/$*/tests/east_pin.log)
+	@if CHECK_DEF=$(BUILD)/$*/tests/east_pin.def $(call pnr_cmd,$*,scripts/check_floorplan.tcl,$(BUILD)/$*/tests/check_east_pin.log); then \
+	    echo "check_floorplan passed a pin on the east edge"; false; \
+	else \
+	    grep '^check.*FAIL' $(BUILD)/$*/tests/check_east_pin.log; echo "check_floorplan failed on the east pin, as it must"; \
+	fi
+
+# early sign-off of the constraints and taps on the globally placed DEF
+early-%: $(BUILD)/%/global_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/global_place.def
+
+synth-%: $(BUILD)/%/synth.v ;
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+global-place-%: $(BUILD)/%/global_place.odb ;
+place-%: $(BUILD)/%/place.odb ;
+clock-%: $(BUILD)/%/clock.odb ;
+equiv-%: $(BUILD)/%/equiv.pass ;
+
+# CI: the tile through global placement, its checks and the equivalence proof
+ci: ci-flow
+ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile
+
+.NOTINTERMEDIATE: $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/global_place.stamp $(BUILD)/%/place.stamp $(BUILD)/%/clock.stamp $(BUILD)/%/equiv.stamp
+.NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
+.DELETE_ON_ERROR:
+FORCE:

@@ -1,0 +1,8 @@
+# corr_tile clock tree: clk_corr enters at the middle of the north edge and
+# reaches about 4,200 flops, most of them behind the 20 clock gates of the
+# accumulator and context entries
+
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40

@@ -1,0 +1,70 @@
+# corr_tile settings, by stage
+
+set block corr_tile
+
+# kit
+set corner SS
+set flavours {LVT RVT SLVT}
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+set max_slvt_share 0.28
+
+# floorplan
+# The outline is sized from the trial placement so that the routed tile sits
+# at 54% utilization. The placed trial at TAPS = 20 (scan flops, port buffers
+# and repair included) had 2,750 um2 of cells and taps. The clock tree, hold
+# buffers and the repairs after the tree are allowed another 8% on top of it,
+# so the core is that area times 1.08 / 0.54, in the plan's proportions of 68
+# by 109 um: 58.6 by 94.0 um of core and 60.8 by 96.1 um of outline. The
+# floorplan check then holds the placed tile between 46% and 54%.
+set placed_area_um2 2750.5
+set routed_growth 1.08
+set target_utilization 0.54
+set utilization_band {0.46 0.54}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set core_area_um2 [expr {$placed_area_um2 * $routed_growth / $target_utilization}]
+set aspect [expr {109.0 / 68.0}]
+set core_width [expr {$site_width * round(sqrt($core_area_um2 / $aspect) / $site_width)}]
+set core_height [expr {$row_height * round(sqrt($core_area_um2 * $aspect) / $row_height)}]
+set die_width [format %.3f [expr {$core_width + 2 * $core_margin}]]
+set die_height [format %.3f [expr {$core_height + 2 * $core_margin}]]
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins and layers
+set pin_edge top
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+set signal_layers M2-M5
+set clock_layers M4-M5
+set supply_layer M5
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# scan
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_chains 4
+set scan_clock clk_corr
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# placement
+set place_density 0.62
