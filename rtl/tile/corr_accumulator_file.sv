@@ -1,8 +1,4 @@
-// Accumulator file, one entry per slot and tap group
-//
-// A unit reads and writes only the entries of its own two slots, and the drain
-// port reads any entry. Every entry sits behind its own clock gate, enabled
-// only by its write, and holds no reset because each period starts by writing.
+// Accumulator file, one clock-gated entry per slot and tap group
 module corr_accumulator_file
   import sdm_pkg::*;
 #(
@@ -46,7 +42,7 @@ module corr_accumulator_file
     end
   end
 
-  // read-modify-write ports
+  // read-modify-write ports, each on its unit's two slots
   for (genvar u = 0; u < 2; u++) begin : g_read
     assign read_data[u] = entry[{u[0], read_second}][read_group];
   end

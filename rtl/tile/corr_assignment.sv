@@ -1,8 +1,4 @@
 // Assignment number of each slot
-//
-// The number counts restarts modulo 16 and is read in CONTROL. A copy taken
-// at the end of every pass tags the drain, so a restart that lands between the
-// last sample of a period and its drain does not relabel the drained sums.
 module corr_assignment
   import sdm_pkg::*;
 (
@@ -24,6 +20,8 @@ module corr_assignment
       end
     end
 
+    // The drain is tagged with the number copied at the end of the last pass,
+    // because a restart can land between a period's last sample and its drain.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         period_assignment[s] <= '0;

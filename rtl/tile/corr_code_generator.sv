@@ -85,8 +85,8 @@ module corr_code_generator
   assign delay_next = {delay, chip};
   assign carrier_phase = carrier[31:29];
 
-  // The context register holds the slot for all its groups, so this stage
-  // loads every cycle and is valid in the cycle after the first group.
+  // This stage loads every cycle. It is valid in the cycle after the slot's
+  // first group, while the context register still holds the slot.
   always_ff @(posedge clk) begin
     slot_start <= context_load;
     {code_carry, code_next} <= {1'b0, code} + {1'b0, code_step};

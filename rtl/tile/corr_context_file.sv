@@ -1,7 +1,4 @@
-// Context file, one entry per slot
-//
-// Each unit has its own read and write port on the entries of its two slots.
-// Every entry sits behind its own clock gate, enabled only by its write.
+// Context file, one clock-gated entry per slot
 module corr_context_file
   import sdm_pkg::*;
 #(
@@ -36,6 +33,7 @@ module corr_context_file
     assign entry[s] = stored;
   end
 
+  // a unit reads its own two slots
   for (genvar u = 0; u < 2; u++) begin : g_read
     assign read_data[u] = entry[{u[0], read_second}];
   end

@@ -1,10 +1,4 @@
 // Drain port of the tile
-//
-// When a slot's period starts, the drain port reads each of the slot's
-// entries in the same cycle as the first pass reads it, so it takes the sums
-// of the period just ended before the write replaces them. The beats leave
-// on registered outputs, one group a cycle, and the outputs are 0 between
-// drains.
 module corr_drain_port
   import sdm_pkg::*;
 #(
@@ -33,14 +27,13 @@ module corr_drain_port
 
   logic beat;
 
-  assign beat = read_active && drain_request && read_second == request_slot[0];
+  // Each entry is read in the same cycle as the first pass of the new period
+  // reads it, before the write of the new sums. A reset clears a drain that
+  // is under way, and every drain output with it.
+  assign beat = rst_n && read_active && drain_request && read_second == request_slot[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_valid <= 1'b0;
-    end else begin
-      drain_valid <= beat;
-    end
+    drain_valid <= beat;
   end
 
   always_ff @(posedge clk) begin

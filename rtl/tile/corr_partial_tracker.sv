@@ -1,8 +1,8 @@
 // Partial drain tracking of each slot
 //
 // A write that disturbs a slot before its context is loaded for a sample
-// counts against that sample. A write during the pass may reach part of that
-// sample through the registers read later in the pass, so it counts against
+// counts against that sample. A write during the pass can still reach part of
+// that sample through registers read later in the pass, and it counts against
 // both that sample and the next. A period is partial when the slot was
 // disabled or disturbed at one of its samples, or was disturbed at one of the
 // QUIET samples before the period's first.
@@ -48,9 +48,7 @@ module corr_partial_tracker
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        disturbed <= 1'b0;
-      end else if (load) begin
+      if (load) begin
         disturbed <= disturb[s] || pending;
       end else begin
         disturbed <= disturb[s] || disturbed;

@@ -1,10 +1,10 @@
 // Pass schedule of the two correlator units
 //
-// A sample starts a sequence of 2*GROUPS read cycles, shared by both units:
-// each unit reads its first slot's groups, then its second slot's, one group
-// a cycle, and the add and write stages follow one and two cycles later. The
-// schedule also finds the slot, if any, whose period starts at this sample,
-// which sets the first pass of that slot and the drain.
+// Each sample starts 2*GROUPS read cycles that both units share. A unit reads
+// the groups of its first slot and then those of its second, one group a
+// cycle, and the add and write stages follow one and two cycles behind. The
+// schedule also finds the slot whose period starts at the sample, which
+// selects the first pass and the drain.
 module corr_schedule
   import sdm_pkg::*;
 #(
@@ -41,12 +41,17 @@ module corr_schedule
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_second <= 1'b1;
     end else if (sample_valid) begin
       read_active <= 1'b1;
+    end else if (last_group && read_second) begin
+      read_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
       read_second <= 1'b0;
     end else if (read_active && last_group) begin
-      read_active <= !read_second;
       read_second <= 1'b1;
     end
   end
@@ -68,10 +73,9 @@ module corr_schedule
   end
 
   // The context register of a unit takes its first slot with the sample and
-  // its second slot in the last read cycle of the first, so the slot loaded
-  // is always the one not being read.
+  // its second slot in the last read cycle of the first.
   assign context_load = sample_valid || (read_active && !read_second && last_group);
-  assign context_second = !read_second;
+  assign context_second = !sample_valid && !read_second;
 
   assign slot_done = read_active && last_group;
 

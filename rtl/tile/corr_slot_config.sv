@@ -1,9 +1,9 @@
 // Slot and tap map registers of the tile
 //
-// Decodes the configuration bus for this tile, holds every slot register and
+// Decodes the configuration bus for this tile, holds the slot registers and
 // the tap map, and returns read data one cycle after a read. Each write also
-// reports which slots it disturbs, and a restart request stays pending until
-// the slot's context is next loaded, so it takes effect at the next sample.
+// reports the slots that it disturbs. A restart request stays pending until
+// the slot's context is next loaded, which is at the next sample.
 module corr_slot_config
   import sdm_pkg::*;
 (
@@ -73,7 +73,7 @@ module corr_slot_config
   assign map_select = cfg_addr[6:2];
   assign map_write = write && map_space && map_select < 5'(TAPS);
 
-  // Registers are word aligned, so the byte address bits are ignored.
+  // byte address bits are ignored
   assign unused_byte_address = ^cfg_addr[1:0];
 
   // slot registers
@@ -141,7 +141,7 @@ module corr_slot_config
       end
     end
 
-    // The unused word 7 of a slot is not a register, so writing it is no disturbance.
+    // Word 7 of a slot is not a register, and writing it disturbs nothing.
     assign disturb[s] = (slot_write && word_select != 3'd7) || map_write;
 
     // read words

@@ -1,10 +1,10 @@
 // Correlator tile of four signal slots
 //
-// Two correlator units share one schedule: after each sample, unit 0 passes
-// over the tap groups of slots 0 and 1 and unit 1 over those of slots 2 and 3,
-// one group a cycle, with the slot contexts and the 14-bit tap sums held in
-// clock-gated register files. The slot whose period starts at the sample
-// drains its old sums to the top, tagged partial when the tracker says so.
+// After each sample, unit 0 passes over the tap groups of slots 0 and 1 and
+// unit 1 over those of slots 2 and 3, one group a cycle, on one shared
+// schedule. The slot contexts and the 14-bit tap sums are held in clock-gated
+// register files. The slot whose period starts at the sample drains its old
+// sums to the top, marked partial when the period was disturbed or disabled.
 module corr_tile
   import sdm_pkg::*;
 (

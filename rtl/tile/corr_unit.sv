@@ -55,8 +55,8 @@ module corr_unit
     .rotated_q (rotated_q)
   );
 
-  // The sample register may take the next sample before the slot's last add,
-  // so the rotated values are held from the slot's first group cycle.
+  // The rotated values are held from the slot's first group cycle because the
+  // sample register can take the next sample before the slot's last add.
   always_ff @(posedge clk) begin
     if (slot_start) begin
       plus_i <= rotated_i;
