@@ -1,0 +1,22 @@
+# ahvaz_sdm: the top places the tile by its abstract and times it by its
+# Liberty views, which the tile's views step writes from its final layout
+
+BUILD ?= build
+TOP_BUILD := $(BUILD)/ahvaz_sdm
+TILE_VIEWS := $(BUILD)/corr_tile/corr_tile.lef $(BUILD)/corr_tile/corr_tile_SS.lib $(BUILD)/corr_tile/corr_tile_FF.lib
+
+$(TILE_VIEWS): $(BUILD)/corr_tile/views.sha256 ;
+
+# A new tile abstract redoes the top from synthesis on, since the tile's
+# outline sets the floorplan and its view the synthesized timing.
+$(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.odb: $(TILE_VIEWS)
+
+# pictures of the floorplan and the placement, with the macros
+$(TOP_BUILD)/%_cells.png: $(TOP_BUILD)/%.odb flow/ahvaz_sdm/picture.tcl
+	@echo "picture: ahvaz_sdm $* > $(TOP_BUILD)/$*_picture.log"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE=$(TOP_BUILD)/$* \
+	    $(OPENROAD) -no_init -no_splash -gui flow/ahvaz_sdm/picture.tcl > $(TOP_BUILD)/$*_picture.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/$*_picture.log; false; }
+
+.PHONY: pictures-ahvaz_sdm
+pictures-ahvaz_sdm: $(TOP_BUILD)/floorplan_cells.png $(TOP_BUILD)/place_cells.png

@@ -1,0 +1,73 @@
+# ahvaz_sdm settings, by stage
+
+set block ahvaz_sdm
+
+# kit
+set corner SS
+set flavours {LVT RVT SLVT}
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+set max_slvt_share 0.28
+
+# macros
+# The tile is a black box in synthesis and a hardened block in layout, with a
+# Liberty view of its own at each corner. The SRAMs have a typical view only,
+# which serves every corner.
+set synth_blackboxes {corr_tile}
+set macro_lefs [list build/corr_tile/corr_tile.lef \
+    [kit_dir]/lef/fakeram_256x64.lef [kit_dir]/lef/fakeram7_256x32.lef]
+set macro_liberty {}
+foreach view_corner {SS FF} {
+    dict set macro_liberty $view_corner [list build/corr_tile/corr_tile_$view_corner.lib \
+        [kit_dir]/lib/NLDM/fakeram_256x64.lib [kit_dir]/lib/NLDM/fakeram7_256x32.lib]
+}
+
+# floorplan
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# layers
+# The top routes on M1 to M7, and M6 and M7 cross the tiles. M8 and M9 carry
+# the power mesh only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+# Each chain stays within one clock. Chains 0 to 2 hold the top's clk_corr
+# flops and chain 3 its pclk flops, in the order of scan_groups (clock, then
+# number of chains). Chains 4 to 7 pass through the tiles and are stitched
+# in the RTL.
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_chains 4
+set scan_groups {clk_corr 3 pclk 1}
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# placement
+set place_density 0.55
+
+# timing from the clock tree on
+# Hold is repaired to 10 ps, as in the tile, and the SRAM pins need their own
+# 50 ps of hold at every corner, which the Liberty view carries.
+set modes {func shift}
+set corners {SS FF}
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set layer_adjustment 0.25
+set fill_cells {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
