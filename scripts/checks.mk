@@ -1,0 +1,133 @@
+# Project checks beside the sign-off command
+
+CHECKS_BUILD = $(BUILD)/checks
+check_script := python3 scripts/checks
+check_threads := 4
+sram_models := tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
+
+# Four-state simulation of the sources listed in file $1, with bench top $2 and seed $3
+four_state_sim = $(SIM) sim -f $1 --top $2 --seed $3 --threads 1 --build-threads $(check_threads)
+
+# Runs check command $1 of check $2 on bad input $3, and passes only when the check fails
+define expect_failure
+	@if $1; then \
+	    echo "test $2: FAIL the check passed $3"; false; \
+	else \
+	    echo "test $2: PASS the check failed on $3"; \
+	fi
+endef
+
+# netlists and layouts, each a variable; the final ones are taken once they exist
+TOP_STAGE ?= global_place
+TILE_FINAL_NETLIST = $(wildcard $(BUILD)/corr_tile/final.v)
+TILE_FINAL_DEF = $(wildcard $(BUILD)/corr_tile/final.def)
+SCAN_NETLIST_corr_tile ?= $(or $(TILE_FINAL_NETLIST),$(BUILD)/corr_tile/global_place.v)
+SCAN_NETLIST_ahvaz_sdm ?= $(BUILD)/ahvaz_sdm/$(TOP_STAGE).v
+FOUR_STATE_NETLIST_corr_tile ?= $(BUILD)/corr_tile/synth.v
+FOUR_STATE_NETLIST_ahvaz_sdm ?= $(BUILD)/ahvaz_sdm/synth.v
+SLVT_DEF_corr_tile ?= $(or $(TILE_FINAL_DEF),$(BUILD)/corr_tile/place.def)
+SLVT_DEF_ahvaz_sdm ?= $(BUILD)/ahvaz_sdm/$(TOP_STAGE).def
+READ_PORTS_LAYOUT ?= $(or $(TILE_FINAL_DEF),$(BUILD)/corr_tile/place.odb)
+READ_PORTS_SDC ?= constraints/corr_tile.func.sdc
+READ_PORTS_SPEF ?= $(wildcard $(BUILD)/corr_tile/final.spef)
+BROADCAST_TOP_NETLIST ?= $(BUILD)/ahvaz_sdm/synth.v
+BROADCAST_TILE_NETLIST ?= $(BUILD)/corr_tile/synth.v
+TILE_DEF ?= $(or $(TILE_FINAL_DEF),$(BUILD)/corr_tile/place.def)
+TOP_PLACED_DEF ?= $(BUILD)/ahvaz_sdm/place.def
+
+.PHONY: checks test-checks read-ports test-read-ports broadcast-crossing-writeback \
+    test-broadcast-crossing-writeback utilization-channels test-utilization-channels
+
+checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports \
+    scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm broadcast-crossing-writeback utilization-channels
+test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports \
+    test-scan-shift-ahvaz_sdm test-four-state-ahvaz_sdm test-slvt-ahvaz_sdm \
+    test-broadcast-crossing-writeback test-utilization-channels
+
+# scan shift through every chain
+# The equivalence netlist was written without scan outputs, so their nets
+# are taken from the DEF of the same stage.
+scan_args_corr_tile = --clock clk_corr --hold rst_n=1
+scan_args_ahvaz_sdm = --clock clk_corr --clock pclk --hold rst_corr_n=1 --hold presetn=1 \
+    --macro corr_tile:$(SCAN_NETLIST_corr_tile):$(SCAN_NETLIST_corr_tile:.v=.def) \
+    $(addprefix --model ,$(sram_models))
+scan_shift = $(check_script)/scan_shift.py --name scan-shift-$1 --top $1 --netlist $2 \
+    --def $(SCAN_NETLIST_$1:.v=.def) $(scan_args_$1) --folder $3
+
+scan-shift-%:
+	@$(call scan_shift,$*,$(SCAN_NETLIST_$*),$(CHECKS_BUILD)/$@)
+
+test-scan-shift-%:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 tests/checks/scan_links.py swap $(SCAN_NETLIST_$*) $(CHECKS_BUILD)/$@/swapped.v
+	$(call expect_failure,$(call scan_shift,$*,$(CHECKS_BUILD)/$@/swapped.v,$(CHECKS_BUILD)/$@),scan-shift-$*,a netlist with two scan links swapped)
+
+# four-state runs: no control output unknown after reset
+four_state_bench_corr_tile = tests/checks/four_state_tile_tb.sv four_state_tile_tb
+four_state_bench_ahvaz_sdm = tests/checks/four_state_top_tb.sv four_state_top_tb
+four_state_runs_corr_tile = --run rtl --run netlist=$(FOUR_STATE_NETLIST_corr_tile)
+four_state_runs_ahvaz_sdm = --run rtl --run tile-netlist=$(FOUR_STATE_NETLIST_corr_tile) \
+    --run netlist=$(FOUR_STATE_NETLIST_ahvaz_sdm),$(FOUR_STATE_NETLIST_corr_tile)
+four_state = $(check_script)/four_state.py --name four-state-$1 \
+    --bench $(word 1,$(four_state_bench_$1)) --top $(word 2,$(four_state_bench_$1)) \
+    --simulate '$(call four_state_sim,{files},{top},{seed})' --rtl "$(call design_files,$1)" \
+    --models "$(sram_models)" --folder $3 $2
+
+four-state-%:
+	@$(call four_state,$*,$(four_state_runs_$*),$(CHECKS_BUILD)/$@)
+
+# The bad input is the tile's schedule without the reset of read_active.
+test-four-state-%:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 tests/checks/drop_reset.py rtl/tile/corr_schedule.sv read_active $(CHECKS_BUILD)/$@/corr_schedule.sv
+	$(call expect_failure,$(call four_state,$*,--run rtl --replace rtl/tile/corr_schedule.sv=$(CHECKS_BUILD)/$@/corr_schedule.sv,$(CHECKS_BUILD)/$@),four-state-$*,an RTL copy with read_active not reset)
+
+# share of SLVT cells at each level
+slvt-%:
+	@$(check_script)/slvt.py --name $@ $(SLVT_DEF_$*)
+
+test-slvt-%:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 tests/checks/slvt_swap.py $(SLVT_DEF_$*) $(CHECKS_BUILD)/$@/slvt.def
+	$(call expect_failure,$(check_script)/slvt.py --name slvt-$* $(CHECKS_BUILD)/$@/slvt.def,slvt-$*,a DEF with a third of its cells on SLVT masters)
+
+# read ports of the tile's files, timed at SS
+read-ports test-read-ports: THREADS = $(check_threads)
+read_ports = CHECK_LAYOUT=$(READ_PORTS_LAYOUT) CHECK_SDC="$1" CHECK_SPEF="$(READ_PORTS_SPEF)" \
+    $(call pnr_cmd,corr_tile,scripts/checks/read_ports.tcl,$2); status=$$?; \
+    grep -E '^(accumulator|context)-' $2; \
+    grep '^check' $2 || echo "check read-ports: FAIL the timing session ended early (see $2)"; \
+    test $$status -eq 0 && grep -q '^check read-ports: PASS' $2
+
+read-ports:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log)
+
+test-read-ports:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	$(call expect_failure,{ $(call read_ports,$(READ_PORTS_SDC) tests/checks/read_ports_multicycle.sdc,$(CHECKS_BUILD)/$@/read_ports.log); },read-ports,constraints with a multicycle path on a read port)
+
+# broadcast latency, crossing bus delay and write-back, top and tile together
+broadcast_crossing = $(check_script)/broadcast_crossing.py --bench tests/checks/broadcast_crossing_tb.sv \
+    --simulate '$(call four_state_sim,{files},{top},{seed})' --rtl "$(call design_files,ahvaz_sdm)" \
+    --models "$(sram_models)" --tile-netlist $(BROADCAST_TILE_NETLIST) --folder $2 $1
+
+broadcast-crossing-writeback:
+	@$(call broadcast_crossing,--top-netlist $(BROADCAST_TOP_NETLIST),$(CHECKS_BUILD)/$@)
+
+# The bad inputs are copies of the top's RTL, run with the tile's netlist.
+test-broadcast-crossing-writeback:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 tests/checks/broadcast_faults.py late-tile rtl/top/ahvaz_sdm.sv $(CHECKS_BUILD)/$@/ahvaz_sdm.sv
+	@python3 tests/checks/broadcast_faults.py short-crossing rtl/top/crossing_bus.sv $(CHECKS_BUILD)/$@/crossing_bus.sv
+	$(call expect_failure,$(call broadcast_crossing,--replace rtl/top/ahvaz_sdm.sv=$(CHECKS_BUILD)/$@/ahvaz_sdm.sv,$(CHECKS_BUILD)/$@/late),broadcast-crossing-writeback,a top with tile 5's samples one register late)
+	$(call expect_failure,$(call broadcast_crossing,--replace rtl/top/crossing_bus.sv=$(CHECKS_BUILD)/$@/crossing_bus.sv,$(CHECKS_BUILD)/$@/short),broadcast-crossing-writeback,a crossing bus without its third stage)
+
+# tile utilization and the channels between tiles
+utilization-channels:
+	@$(check_script)/utilization_channels.py --tile $(TILE_DEF) --top $(TOP_PLACED_DEF)
+
+test-utilization-channels:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 tests/checks/move_tile.py $(TILE_DEF) $(TOP_PLACED_DEF) $(CHECKS_BUILD)/$@/moved.def
+	$(call expect_failure,$(check_script)/utilization_channels.py --tile $(TILE_DEF) --top $(CHECKS_BUILD)/$@/moved.def,utilization-channels,a top DEF with a tile moved 2 um)
