@@ -7,9 +7,12 @@ with a failing case, together with what changed and what covers it. Rows DR-1 to
 DR-10 come from the review of the plan and rows R2-1 to R2-4 from a second
 review.
 
-The bench runs are selected by ``+test=NAME``. The crossing bus checker runs in
-all of them. A row marked "not run yet" has its fix in the plan but no result
-behind it so far.
+The bench runs are selected by ``+test=NAME``, and the crossing bus checker runs
+in all of them. All nine bench runs pass on the RTL at ``TAPS`` = 20. Against
+them, the sign-off's mutation check catches 29 of 30 mutants and passes its
+control set, and its coverage check passes. The one surviving mutant sits in the
+lost-drain event, which a correct design never raises. A row marked "not run
+yet" has its fix in the design but no result behind it so far.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,7 @@ behind it so far.
      - serious
      - Each slot has an A end state. A alone is reloaded when it reaches it.
      - Bench run ``lfsr_end``, with the end state close to A's initial state,
-       checked against the model (not run yet).
+       checked against the model (passes).
    * - DR-2
      - A slot is disabled and re-enabled on another satellite, or restarted, in
        mid-interval. Its first drain was discarded but the top kept its interval
@@ -41,19 +44,20 @@ behind it so far.
        disturbance took effect in the period or the 31 samples before it. A
        partial drain is not added and clears the signal's coherent and
        non-coherent counts (widened by R2-1).
-     - Bench run ``reassign`` (not run yet).
+     - Bench run ``reassign`` (passes).
    * - DR-3
-     - Drains are 96 or 104 cycles apart at ``TAPS`` = 16 and 95 at 20, less a
-       merge stage, not the assumed 100. A drain arrives four taps a cycle, but
-       the single-port coherent stage takes a tap every two cycles and there was
-       no storage, so three beats in four were lost. Done serially the work was
-       about 98 cycles a drain.
+     - At ``TAPS`` = 20 drains are 95 or 105 cycles apart, and 94 less a merge
+       stage, not the assumed 100. A drain arrives four taps a cycle, but the
+       single-port coherent stage takes a tap every two cycles and there was no
+       storage, so three beats in four were lost. Done serially the work was
+       about 98 cycles a drain at ``TAPS`` = 16, and more at 20.
      - serious
      - A drain buffer of ``TAPS`` x 28 bits at the engine, and the coherent, power
-       and metric stages chained tap by tap (``2*TAPS + 20`` cycles), budgeted
-       against 94 cycles.
+       and metric stages chained tap by tap. A drain takes ``2*TAPS + 20`` cycles,
+       60 at ``TAPS`` = 20, against the budget of 94.
      - Bench run ``workload``, which checks that the engine is idle when each
-       drain arrives and reports the lost drains (not run yet).
+       drain arrives and reports the lost drains (passes with 48 signals, one
+       sample every 10 cycles and no lost drain).
    * - DR-4
      - With ``metric_ready`` held low, a record was admitted to a FIFO that had
        room for only part of it. Its last beats were lost, the drop count did
@@ -62,9 +66,10 @@ behind it so far.
      - serious
      - A record is admitted only when the FIFO has room for all of it, and is
        otherwise dropped whole and counted. A ``clk_corr`` reset empties the
-       FIFO.
+       FIFO. At ``TAPS`` = 20 a record is nine beats, so the 16-beat FIFO holds
+       one record.
      - Bench run ``backpressure``, with long and short stalls and a reset while
-       a record is queued (not run yet).
+       a record is queued (passes).
    * - DR-5
      - ASAP7's scan flip-flops have an inverted output only. Three scan stages
        invert the crossing bus, and 288 inverters to correct it would be logic
@@ -73,10 +78,14 @@ behind it so far.
      - Stage 1 is a true-output flip-flop (``DFFHQx4``) and stages 2 and 3 are
        scan flip-flops whose inversions cancel. Stage 1 is the written exception
        to full scan, set from the pins and observed through stage 2.
-     - The crossing bus checker in every bench run covers the RTL. Netlist
-       simulation of the three-cycle crossing with every bit toggled both ways,
-       and the scan shift simulation through the chains that hold stages 2 and
-       3 (not built yet).
+     - The crossing bus checker in every bench run covers the RTL (passes). The
+       netlist check ``make broadcast-crossing-writeback`` runs the three-cycle
+       crossing with every bit toggled both ways, and fails as it should on a
+       bus without its third stage. It has not run yet on the top's netlist.
+       The scan shift simulation ``make scan-shift-corr_tile`` passes on the
+       tile's stitched netlist (four chains of 1,183 and 1,184 flops, 4,734 in
+       all). ``make scan-shift-ahvaz_sdm``, through the chains that hold stages
+       2 and 3, has not run yet.
    * - DR-6
      - A weak or absent signal gives a prompt power of 0, 1 or 2. A division by
        zero has no defined result, and P = 1 with E = 2 saturates both metrics
@@ -86,34 +95,40 @@ behind it so far.
      - A prompt power of zero or below a programmable floor gives the reserved
        code ``16'h8000`` and the floor flag. A saturated P, E or L sets the sat
        flag.
-     - Bench run ``floor_sat``, with noise-only and full-scale signals (not run
-       yet).
+     - Bench run ``floor_sat``, with noise-only and full-scale signals (passes).
    * - DR-7
      - At ``TAPS`` = 20 the map ``g mod 3``, ``(g div 3)*TAPS + tap`` reaches word 260
        and wraps in 8 bits onto signal 0, while the fourth bank goes unused.
      - minor
      - The package derives the bank count from ``TAPS`` (3, or 4 at 20), and the
-       map uses it.
+       map uses it. The design now runs at ``TAPS`` = 20 with four banks of each
+       kind, so the fix is in use.
      - Model self-test, which checks the map for every signal and tap at
-       ``TAPS`` 12, 16 and 20 (not run yet).
+       ``TAPS`` 12, 16 and 20, and every bench run, which uses all four banks
+       (passes).
    * - DR-8
      - A 60 x 105 um tile at 54% holds 3,400 um2, exactly the synthesized
        estimate, with nothing for scan flip-flops, the clock tree, about 1,100
        hold buffers and repair. With 8 to 24% growth the placed tile sits at 58
        to 67%.
      - serious
-     - Tile about 68 x 109 um with 18% growth allowed, die about 515 x 255 um,
-       both re-derived from the trial placement.
-     - Floorplan check in CI (tile utilization), and the utilization of the
-       routed tile (not run yet).
+     - The outline is re-derived from the trial placement at ``TAPS`` = 20:
+       2,750 um2 of placed cells and taps, times 1.08 for the tree and hold
+       repair, over 0.54, gives 60.75 x 96.12 um (core 58.59 x 93.96 um) and a
+       die of 471.3 x 229.0 um. It is smaller than the finding's tile because
+       the tile synthesized at 2,286 um2, not 3,400, and it now carries the
+       measured growth of about 20% to placement (15% for the scan swap alone).
+     - Floorplan check in CI, which holds the placed tile between 46% and 54%
+       (49.7% at global placement). The routed tile came to 53.3% (15,929
+       cells with 1,046 taps, final stage of the tile).
    * - DR-9
      - The die's height summed to 242 um in a 240 um die. A 16 um west strip
        leaves rows of 14 um or less after the 2 um halo and the core inset,
        which get no well taps, so the port registers and the bridge fail the
        placement check.
      - serious
-     - West strip 22 um. Die height from the sum of its parts plus the core
-       margin (255 um).
+     - West strip 22 um, which leaves rows of 20 um. Die height from the sum of
+       its parts on the row grid plus the core margin (229.0 um).
      - Placement check of the first placed top, taps within 30 um (not run
        yet).
    * - DR-10
@@ -121,7 +136,9 @@ behind it so far.
        and clock to output. About 670 ps remain.
      - minor
      - Budget restated as about 670 ps with its derivation.
-     - Placed timing at SS in the trial netlist run (not run yet).
+     - Placed timing of the top at SS (not run yet). The tile placed with
+       +19.6 ps of setup slack at SS and routed with +29.0 ps (final stage),
+       and its sign-off run read +26.9 ps.
    * - R2-1
      - A restart or a tap map change in mid-period was not tagged partial, so
        one drain summed two satellites.
@@ -130,7 +147,7 @@ behind it so far.
        drain partial. A disturbance is a restart, an enable or disable, any
        slot register write, or a tap map write, which disturbs all four slots
        of the tile.
-     - Bench run ``reassign`` (not run yet).
+     - Bench run ``reassign`` (passes).
    * - R2-2
      - The top's static drop analysis counted the SRAMs' current but not the
        twelve tiles', so it would pass with most of the block's current left
@@ -139,7 +156,9 @@ behind it so far.
      - The sign-off power analysis adds each hardened block's power from the
        block's own run by default, so no setting is needed. This stays open
        until the top's first static drop run confirms it.
-     - The top's first static drop run (not run yet).
+     - The top's first static drop run (not run yet). The tile's sign-off run
+       gives 5.10 mW for each tile and 0.15% of drop inside the tile, against
+       its 1%.
    * - R2-3
      - A metric record still queued when its slot was reassigned could be
        credited to the new satellite.
@@ -148,14 +167,15 @@ behind it so far.
        enable, carried in every drain and in bits 47:44 of every metric beat,
        and readable in ``CONTROL``.
      - Bench run ``reassign``, which reassigns a slot with ``metric_ready`` low
-       (not run yet).
+       (passes).
    * - R2-4
      - Clipping to 16 bits before the squarer gave a wrong metric with no flag.
      - serious
      - A sticky clip flag for each signal, cleared at the start of each
        non-coherent interval and ORed into the sat flag.
-     - Bench run ``floor_sat`` (not run yet).
+     - Bench run ``floor_sat`` (passes).
 
 The other bench runs cover the interface rather than a review finding:
 ``reset_corr``, ``reset_apb`` and ``reset_both`` test each reset alone and both
-together at their minimum lengths, and ``registers`` tests the register map.
+together at their minimum lengths, and ``registers`` tests the register map. All
+four pass.

@@ -1,7 +1,7 @@
 Ahvaz-SDM integration notes
 ===========================
 
-Ahvaz-SDM is the receiver's correlator, a hard block of about 515 x 255 um in
+Ahvaz-SDM is the receiver's correlator, a hard block of 471.3 x 229.0 um in
 ASAP7 with its long side north. The front end feeds it samples on the west edge,
 the host configures it over APB on the west edge, and it streams metrics to the
 integrity processor on the east edge. The memory write bus from the acquisition
@@ -57,21 +57,26 @@ The stream is a 64-bit valid/ready interface timed at 310 ps outside the block
 for ``metric_data``, ``metric_valid`` and ``metric_ready``. ``metric_ready`` may be
 held low for as long as the consumer needs. The block never stalls its
 correlation for it. Its 16-beat FIFO holds records until they can leave, and a
-record that does not fit whole is dropped and counted in ``DROP_COUNT``. With
-``TAPS`` = 16 a record is 7 beats. At the highest record rate, one record for
-every drain of every signal, records are at least 94 cycles apart and two fit in
-the FIFO, so a single stall of up to 94 cycles loses nothing when ``metric_ready``
-is otherwise high. Each beat carries the signal number and the slot's
+record that does not fit whole is dropped and counted in ``DROP_COUNT``.
+
+A record is nine beats (``TAPS`` = 20), so the FIFO holds one record, and the next
+is admitted only when at least two beats of the one before have left. A record
+becomes readable with its last beat, about 32 cycles after its first. At the
+highest record rate, one record for every drain of every signal, records start at
+least 94 cycles apart, so a stall of up to about 55 cycles after a record becomes
+readable loses nothing when ``metric_ready`` is otherwise high. A longer stall can
+cost the next record. Each beat carries the signal number and the slot's
 assignment number, which software uses to match records to the satellite it
 programmed.
 
 Crossing bus
 ------------
 
-``mem_wr_in[287:0]`` enters on the north edge and ``mem_wr_out[287:0]`` leaves on the
-south edge exactly three ``clk_corr`` cycles later, with no reset, enable or
+``mem_wr_in[287:0]`` enters on the north edge and ``mem_wr_out[287:0]`` leaves on
+the south edge exactly three ``clk_corr`` cycles later, with no reset, enable or
 logic. The neighbours have 445 ps outside the block at each end. Both pin rows
-are on M7 and spread over the width of the tile array, with each bit's input and
+are on M7 and spread over the width of the tile array, one bit every 1.34 um
+between 24.8 and 408.3 um from the block's west edge, with each bit's input and
 output at the same x, so the acquisition engine above and the memory controller
 below can route straight in and out. Inside, the bus runs on M7 over the tiles.
 The bus keeps flowing while the block is in reset. In scan shift mode the output
@@ -82,20 +87,22 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In shift mode both clocks run at 100 MHz.
 ``scan_in[7:4]`` and ``scan_out[7:4]`` are four chains that run through all twelve
-tiles, and ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own chains. The
-first stage of the crossing bus is on no chain. It is loaded from ``mem_wr_in``
-and observed through the second stage.
+tiles, and ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own chains. Each
+tile puts 1,183 or 1,184 flip-flops on each of its four chains, so a chain through
+the tiles is about 14,200 flip-flops long. The first stage of the crossing bus is
+on no chain. It is loaded from ``mem_wr_in`` and observed through the second
+stage.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its power mesh is on M8 (horizontal)
-and M9 (vertical), and its supply pins are on M9, where the chip's grid joins
-it. The block uses every layer of the kit up to M9, so chip signals should be
-routed around it. Inside, the tiles' supply pins are their M5 straps, which the
-mesh reaches through via stacks. The block's share of the static drop limit is
-3% of the supply, measured from its M9 pins, split as 2% in the top and 1% in the
-tiles. The chip's own grid drop comes on top of that.
+and M9 (vertical), and its supply pins are the M9 straps (1.6 um wide, 10.8 um
+pitch), where the chip's grid joins it. The block uses every layer of the kit up
+to M9, so chip signals should be routed around it. Inside, the tiles' supply pins
+are their M5 straps, which the mesh reaches through via stacks. The block's share
+of the static drop limit is 3% of the supply, measured from its M9 pins, split as
+2% in the top and 1% in the tiles. The chip's own grid drop comes on top of that.
 
 Hand-off views
 --------------
