@@ -11,6 +11,11 @@ foreach lef [kit_lefs $flavours] {
     read_lef $lef
 }
 read_liberty [kit_liberty $corner $flavours]
+
+# Macros come last, because the first library read sets the units.
+foreach lib [macro_liberty $corner] {
+    read_liberty $lib
+}
 set_dont_use $dont_use
 
 # registers
