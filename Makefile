@@ -41,6 +41,10 @@ endef
 
 lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl
 block_tcl = $(wildcard flow/$1/*.tcl)
+mode_sdc = $(wildcard constraints/$1.*.sdc)
+
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
 
 # synthesis
 $(BUILD)/%/synth.stamp: FORCE
@@ -73,12 +77,71 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/global_place.odb FORCE
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout,$*,flow/lib/run_place.tcl,$(@D)/place.log)
 
-# clock tree
+# clock tree, with repair in every mode and corner from here on
 $(BUILD)/%/clock.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_clock.tcl,log),$(@D)/place.stamp $(lib_tcl) flow/lib/run_clock.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc)
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_clock.tcl,log),$(@D)/place.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_clock.tcl flow/$*/setup.tcl flow/$*/clock.tcl $(call mode_sdc,$*))
 
 $(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
 	$(call layout,$*,flow/lib/run_clock.tcl,$(@D)/clock.log)
+
+# global route with repair
+$(BUILD)/%/global_route.stamp: $(BUILD)/%/clock.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_global_route.tcl,log),$(@D)/clock.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_global_route.tcl flow/$*/setup.tcl $(call mode_sdc,$*))
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.stamp
+	$(call layout,$*,flow/lib/run_global_route.tcl,$(@D)/global_route.log)
+
+# detailed route
+$(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_route.tcl,log),$(@D)/global_route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_route.tcl flow/$*/setup.tcl $(call mode_sdc,$*))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call layout,$*,flow/lib/run_route.tcl,$(@D)/route.log)
+
+# fill and the final database
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_final.tcl,log),$(@D)/route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_final.tcl flow/$*/setup.tcl $(call mode_sdc,$*))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call layout,$*,flow/lib/run_final.tcl,$(@D)/final.log)
+
+# GDS: the final DEF merged with the kit's cell layouts
+gds_cmd = $(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(BUILD)/$1/final.def -rd gds_file=$(BUILD)/$1/final.gds
+
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$@,$(shell $(KLAYOUT) -v) $(call gds_cmd,$*),$(@D)/final.stamp flow/lib/merge_gds.py)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	@rm -f $@
+	@echo "gds: $* > $(@D)/gds.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(call gds_cmd,$*) > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; false; }
+	@tail -2 $(@D)/gds.log
+
+# picture of the final layout, drawn by OpenROAD's viewer
+$(BUILD)/%/picture.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$@,$(shell $(OPENROAD) -version) flow/lib/picture.tcl,$(@D)/final.stamp flow/lib/picture.tcl)
+
+$(BUILD)/%/final.png: $(BUILD)/%/picture.stamp
+	@rm -f $@
+	@echo "picture: $* > $(@D)/picture.log"
+	@QT_QPA_PLATFORM=offscreen BLOCK=$* $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/picture.tcl \
+	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
+	@test -s $@
+
+# Views for the level above: the abstract, then each corner's timing model
+# in a session of its own
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_views.tcl,log),$(@D)/final.stamp $(lib_tcl) flow/lib/run_views.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+
+$(BUILD)/%/views.sha256: $(BUILD)/%/views.stamp
+	@rm -f $@
+	@for corner in $$(echo 'source flow/$*/setup.tcl; puts $$corners' | tclsh); do \
+	    echo "layout: $* run_views.tcl at $$corner > $(@D)/views_$$corner.log"; \
+	    VIEW_CORNER=$$corner $(call pnr_cmd,$*,flow/lib/run_views.tcl,$(@D)/views_$$corner.log) \
+	        || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@cd $(@D) && sha256sum $*.lef $*_*.lib > views.sha256
+	@cat $@
 
 # equivalence of the globally placed netlist, scan stitched, against the RTL
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/global_place.odb FORCE
@@ -116,13 +179,35 @@ floorplan-%: $(BUILD)/%/floorplan.odb ;
 global-place-%: $(BUILD)/%/global_place.odb ;
 place-%: $(BUILD)/%/place.odb ;
 clock-%: $(BUILD)/%/clock.odb ;
+global-route-%: $(BUILD)/%/global_route.odb ;
+route-%: $(BUILD)/%/route.odb ;
+final-%: $(BUILD)/%/final.gds $(BUILD)/%/final.png ;
+views-%: $(BUILD)/%/views.sha256 ;
 equiv-%: $(BUILD)/%/equiv.pass ;
 
-# CI: the tile through global placement, its checks and the equivalence proof
-ci: ci-flow
+# CI: the function checks of both levels, the model's self-test, the tile
+# through global placement with its checks and proof, and the early sign-off
+# of both levels (the top on its synthesized netlist)
+ci: ci-function ci-model ci-flow early-synth-ahvaz_sdm
 ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile
 
+SIGNOFF_CORES := 8
+
+ci-function:
+	signoff run signoff/ahvaz_sdm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-ahvaz_sdm
+	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-corr_tile
+
+ci-model:
+	python3 model/test_model.py
+
+early-synth-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/synth.v
+
+.PHONY: ci-function ci-model
+
 .NOTINTERMEDIATE: $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/global_place.stamp $(BUILD)/%/place.stamp $(BUILD)/%/clock.stamp $(BUILD)/%/equiv.stamp
+.NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
+.NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
 .DELETE_ON_ERROR:
 FORCE:

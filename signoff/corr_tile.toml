@@ -21,6 +21,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
 
+# The tile is tested where it stands, in the top's bench, which holds the
+# engine's SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is the APB byte address, whose bits 1:0 the register map ignores"
+
 # The tile's own port budgets: the top's broadcast, configuration and drain
 # registers sit in the spine beside the tile's pins, so 40% of the cycle is
 # given to the outside on each side.

@@ -68,3 +68,27 @@ set scan_flops {
 
 # placement
 set place_density 0.62
+
+# timing from the clock tree on
+# Both modes are repaired at the slow and the fast corner. Hold is repaired
+# to 10 ps, because the top's flat timing reads hold inside the tile 4 to
+# 6 ps worse than the tile alone does.
+set modes {func shift}
+set corners {SS FF}
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set layer_adjustment 0.25
+set bottom_layer M2
+set top_layer M5
+
+# fill
+# Fill comes in every flavour, because each filler carries its own implant
+# and a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach tag {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}

@@ -46,3 +46,38 @@ proc read_kit_liberty {corner flavours} {
 proc kit_tracks {} {
     source [kit_dir]/openRoad/make_tracks.tcl
 }
+
+# Macro views of a block, from its setup: macro_lefs, and macro_liberty with
+# each corner's files. A block without macros has neither.
+proc macro_lefs {} {
+    if {![info exists ::macro_lefs]} {
+        return {}
+    }
+    return $::macro_lefs
+}
+
+proc macro_liberty {corner} {
+    if {![info exists ::macro_liberty]} {
+        return {}
+    }
+    if {![dict exists $::macro_liberty $corner]} {
+        error "kit: no macro Liberty at corner $corner"
+    }
+    return [dict get $::macro_liberty $corner]
+}
+
+# The kit's cell LEF and then the macros' abstracts
+proc read_block_lefs {flavours} {
+    read_kit_lefs $flavours
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# One corner's Liberty of the kit, then that of the macros
+proc read_block_liberty {corner flavours} {
+    read_kit_liberty $corner $flavours
+    foreach lib [macro_liberty $corner] {
+        read_liberty $lib
+    }
+}

@@ -1,7 +1,7 @@
 # Stage reports and checks
 
-# Cell counts of the block: standard cells without taps, flops, SLVT cells,
-# their area in um2, and the core area
+# Cell counts of the block: standard cells without taps and fill, flops,
+# SLVT cells, the area of cells and taps in um2, and the core area
 proc cell_mix {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -12,6 +12,10 @@ proc cell_mix {} {
         dict set mix area [expr {[dict get $mix area] + $area}]
         if {[$master getType] eq "CORE_WELLTAP"} {
             dict incr mix taps
+            continue
+        }
+        if {[$master getName] in $::fill_cells} {
+            dict set mix area [expr {[dict get $mix area] - $area}]
             continue
         }
         dict incr mix cells

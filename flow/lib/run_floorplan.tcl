@@ -2,8 +2,8 @@
 
 source flow/lib/start.tcl
 
-read_kit_lefs $flavours
-read_kit_liberty $corner $flavours
+read_block_lefs $flavours
+read_block_liberty $corner $flavours
 read_verilog $build/synth.v
 link_design $block
 read_constraints constraints/$block.func.sdc

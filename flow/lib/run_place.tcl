@@ -10,6 +10,17 @@ load_stage global_place
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Later repairs take a port buffer out where the port driving the logic
+# itself is faster, and sign-off wants a buffer at every port. The buffers
+# and the nets between them and the ports are kept as they are.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
 repair_design
 detailed_placement
 

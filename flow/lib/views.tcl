@@ -6,10 +6,10 @@ proc save_stage {stage} {
     write_def $::build/$stage.def
 }
 
-# Reads a saved stage with the kit's Liberty, the functional constraints and
-# the cells barred from use, none of which the database keeps
+# Reads a saved stage with the kit's and the macros' Liberty, the functional
+# constraints and the cells barred from use, none of which the database keeps
 proc load_stage {stage} {
-    read_kit_liberty $::corner $::flavours
+    read_block_liberty $::corner $::flavours
     read_db $::build/$stage.odb
     read_constraints constraints/$::block.func.sdc
     set_block_rc

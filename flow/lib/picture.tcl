@@ -1,0 +1,24 @@
+# Picture of a block's final layout from its DEF, drawn by OpenROAD's viewer
+
+set block $::env(BLOCK)
+set build build/$block
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+
+read_kit_lefs $flavours
+read_def $build/final.def
+
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set whole [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $whole -resolution 0.05 $build/final.png

@@ -1,0 +1,27 @@
+# Global route stage: routing guides, then setup and hold repair on the
+# routed estimates in every mode and corner
+
+source flow/lib/start.tcl
+source flow/lib/scenes.tcl
+set clock_tree_built 1
+load_stage_scenes clock
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $build/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_scenes global_route_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt
+check_placement -verbose
+check_supplies 0
+
+estimate_parasitics -global_routing
+report_scenes global_route
+save_stage global_route

@@ -1,0 +1,28 @@
+# Detailed route stage: signal and clock wires along the global routes,
+# then setup and hold repair on extracted wires
+
+source flow/lib/start.tcl
+source flow/lib/scenes.tcl
+set clock_tree_built 1
+load_stage_scenes global_route
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# The port budgets are read again on extracted wires, as sign-off reads
+# them, because the register nearest the mean clock arrival moves.
+set_extraction_rules_file [kit_dir]/rcx_patterns.rules
+extract_parasitics -for_timing
+read_mode_constraints
+propagate_clocks
+report_scenes route_before_repair
+
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_route -check_only
+check_wiring
+save_stage route
+
+# Extraction drops the router's patches, so it comes after the stage is saved.
+extract_parasitics -for_timing
+report_scenes route

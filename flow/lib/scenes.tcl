@@ -1,0 +1,90 @@
+# Timing scenes from the clock tree on: every mode at every corner
+
+# Reads a saved stage with the libraries of all corners, one scene for each
+# pair of mode and corner (func_SS and so on) and the constraints of each
+# mode. Behind the tree, clock_tree_built must be set first.
+proc load_stage_scenes {stage} {
+    foreach corner $::corners {
+        read_block_liberty $corner $::flavours
+    }
+    read_db $::build/$stage.odb
+    foreach mode $::modes {
+        set_mode $mode
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode \
+                -liberty [concat [kit_liberty $corner $::flavours] [macro_liberty $corner]]
+        }
+    }
+    read_mode_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        propagate_clocks
+    }
+    set_block_rc
+    set_dont_use $::dont_use
+}
+
+# Reads the constraints of every mode, each into its own mode, and fails on
+# any warning while reading them. Two warnings are left out: STA-1556 says
+# only that a mode has several scenes, each time read_sdc switches modes,
+# and STA-1122 comes from the first timing update, when the fast library's
+# XNOR2 and XOR2 carry an arc that the slow one, which the cells link to,
+# does not have.
+proc read_mode_constraints {} {
+    foreach mode $::modes {
+        set file constraints/$::block.$mode.sdc
+        with_output_to_variable text [list read_sdc -mode $mode $file]
+        puts -nonewline $text
+        foreach line [split $text \n] {
+            if {[regexp {^\[(WARNING|ERROR) STA-} $line] && ![regexp {STA-(1556|1122)} $line]} {
+                error "constraints: $file: $line"
+            }
+        }
+    }
+}
+
+# Propagates the clocks of every mode
+proc propagate_clocks {} {
+    foreach mode $::modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::modes 0]
+}
+
+# Worst setup and hold slack and setup TNS of every scene, printed as a
+# table and written with the worst paths to the stage's timing report
+proc report_scenes {stage} {
+    set mix [cell_mix]
+    puts [format "cells %d  flops %d  slvt %.1f%%  taps %d" \
+        [dict get $mix cells] [dict get $mix flops] \
+        [expr {100.0 * [dict get $mix slvt] / max(1, [dict get $mix cells])}] [dict get $mix taps]]
+    puts [format "cell and tap area %.1f um2  core %.1f um2  utilization %.1f%%" \
+        [dict get $mix area] [dict get $mix core] [expr {100 * [dict get $mix area] / [dict get $mix core]}]]
+
+    set file $::build/$stage.timing.rpt
+    set channel [open $file w]
+    puts $channel [format "%-10s %10s %10s %10s" scene setup tns hold]
+    puts [format "%-10s %10s %10s %10s" scene setup tns hold]
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            set line [format "%-10s %10.1f %10.1f %10.1f" $scene \
+                [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene]]
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            report_checks -scenes $scene -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+            report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 1 >> $file
+            report_clock_skew -scenes $scene -digits 1 >> $file
+            report_clock_latency -scenes $scene -digits 1 >> $file
+        }
+    }
+    return $mix
+}
