@@ -62,7 +62,15 @@
   ],
   "instance": "dut.u_tile_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_corr",
+   "+test=reset_apb",
+   "+test=reset_both",
+   "+test=lfsr_end",
+   "+test=reassign",
+   "+test=backpressure",
+   "+test=floor_sat",
+   "+test=registers"
   ]
  },
  "spec": "doc/interface.rst",
