@@ -26,7 +26,8 @@ module sdm_coherent_stage
   input  logic [BANKS-1:0][63:0]    sram_read_data,
   output logic                      sum_valid,
   output logic [TAP_INDEX_BITS-1:0] sum_tap,
-  output logic [63:0]               sum
+  output logic [63:0]               sum,
+  output logic [63:0]               sum_copy
 );
 
   function automatic logic [7:0] word_of(input logic [3:0] block_index,
@@ -83,9 +84,11 @@ module sdm_coherent_stage
   assign new_i = old_sums[31:0] + 32'(signed'(drain_sums[SUM_BITS-1:0]));
   assign new_q = old_sums[63:32] + 32'(signed'(drain_sums[TAP_BITS-1:SUM_BITS]));
 
+  // The power stage gets a copy of its own, away from the SRAM write data.
   always_ff @(posedge clk) begin
     if (valid[3]) begin
       sum <= {new_q, new_i};
+      sum_copy <= {new_q, new_i};
     end
   end
 

@@ -2,7 +2,10 @@
 // to the coherent stage every second cycle, which the later stages follow at
 // fixed lags. The drain's decisions, address, shift and assignment are held
 // in the context for the whole run. Tap 0 is issued in the start cycle itself,
-// from the beat's own fields, before the context has been loaded.
+// from the beat's own fields, before the context has been loaded. The
+// decisions are registered from the signal state, which holds them from the
+// cycle after the start to the next start, so they are ready in time for
+// their first use two cycles after the start.
 module sdm_drain_control
   import sdm_pkg::*;
 #(
@@ -13,10 +16,10 @@ module sdm_drain_control
   input  logic                      start,
   input  logic [5:0]                start_signal,
   input  logic [3:0]                start_assignment,
-  input  logic                      start_coherent_add,
-  input  logic                      start_power_enable,
-  input  logic                      start_power_add,
-  input  logic                      start_record,
+  input  logic                      decide_coherent_add,
+  input  logic                      decide_power_enable,
+  input  logic                      decide_power_add,
+  input  logic                      decide_record,
   input  logic [4:0]                start_shift,
   output logic                      busy,
   output logic                      issue_valid,
@@ -68,19 +71,24 @@ module sdm_drain_control
       assignment <= start_assignment;
       bank <= start_bank;
       block <= start_block;
-      coherent_add <= start_coherent_add;
-      power_enable <= start_power_enable;
-      power_add <= start_power_add;
-      record <= start_record;
       shift <= start_shift;
     end
   end
 
+  always_ff @(posedge clk) begin
+    coherent_add <= decide_coherent_add;
+    power_enable <= decide_power_enable;
+    power_add <= decide_power_add;
+    record <= decide_record;
+  end
+
   // tap issue
+  // Tap 0 is read whether or not the drain adds to the old sums, because the
+  // decision is not known yet. The coherent stage drops the read data then.
   assign issue_valid = start | (step[0] == 1'b0 && step != 6'd0 && step < 6'(2 * TAPS));
   assign issue_tap = start ? '0 : step[TAP_INDEX_BITS:1];
   assign issue_bank = start ? start_bank : bank;
   assign issue_block = start ? start_block : block;
-  assign issue_read = start ? start_coherent_add : coherent_add;
+  assign issue_read = start | coherent_add;
 
 endmodule

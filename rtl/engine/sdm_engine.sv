@@ -66,20 +66,19 @@ module sdm_engine
   logic [4:0]                shift;
 
   // signal state and registers
-  logic        start_coherent_add;
-  logic        start_power_enable;
-  logic        start_power_add;
-  logic        start_record;
-  logic [7:0]  coherent_length;
-  logic [7:0]  noncoherent_length;
-  logic [4:0]  start_shift;
-  logic [31:0] prompt_floor;
-  logic        config_clear;
-  logic [5:0]  config_signal;
-  logic        clip;
-  logic        clip_event;
-  logic        lost_event;
-  logic        dropped_event;
+  logic               decide_coherent_add;
+  logic               decide_power_enable;
+  logic               decide_power_add;
+  logic               decide_record;
+  logic [7:0]         coherent_length;
+  logic [7:0]         noncoherent_length;
+  logic [4:0]         start_shift;
+  logic [31:0]        prompt_floor;
+  logic [SIGNALS-1:0] config_clear;
+  logic               clip;
+  logic               clip_event;
+  logic               lost_event;
+  logic               dropped_event;
 
   // stages
   logic [BANKS-1:0]          coherent_enable;
@@ -89,6 +88,7 @@ module sdm_engine
   logic                      sum_valid;
   logic [TAP_INDEX_BITS-1:0] sum_tap;
   logic [63:0]               sum;
+  logic [63:0]               sum_copy;
   logic [BANKS-1:0]          power_sram_enable;
   logic                      power_sram_write;
   logic [7:0]                power_sram_address;
@@ -96,6 +96,7 @@ module sdm_engine
   logic                      power_valid;
   logic [TAP_INDEX_BITS-1:0] power_tap;
   logic [31:0]               power;
+  logic [31:0]               metric_power;
 
   // metric beats
   logic        metric_beat_valid;
@@ -164,42 +165,41 @@ module sdm_engine
     .coherent_length    (coherent_length),
     .noncoherent_length (noncoherent_length),
     .config_clear       (config_clear),
-    .config_signal      (config_signal),
     .clip_set           (clip_event),
     .clip_signal        (signal),
-    .coherent_add       (start_coherent_add),
-    .power_enable       (start_power_enable),
-    .power_add          (start_power_add),
-    .record             (start_record),
+    .coherent_add       (decide_coherent_add),
+    .power_enable       (decide_power_enable),
+    .power_add          (decide_power_add),
+    .record             (decide_record),
     .clip               (clip)
   );
 
   sdm_drain_control u_control (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start              (beat_accepted),
-    .start_signal       (beat_signal),
-    .start_assignment   (beat_assignment),
-    .start_coherent_add (start_coherent_add),
-    .start_power_enable (start_power_enable),
-    .start_power_add    (start_power_add),
-    .start_record       (start_record),
-    .start_shift        (start_shift),
-    .busy               (busy),
-    .issue_valid        (issue_valid),
-    .issue_tap          (issue_tap),
-    .issue_bank         (issue_bank),
-    .issue_block        (issue_block),
-    .issue_read         (issue_read),
-    .signal             (signal),
-    .assignment         (assignment),
-    .bank               (bank),
-    .block              (block),
-    .coherent_add       (coherent_add),
-    .power_enable       (power_enable),
-    .power_add          (power_add),
-    .record             (record),
-    .shift              (shift)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .start               (beat_accepted),
+    .start_signal        (beat_signal),
+    .start_assignment    (beat_assignment),
+    .decide_coherent_add (decide_coherent_add),
+    .decide_power_enable (decide_power_enable),
+    .decide_power_add    (decide_power_add),
+    .decide_record       (decide_record),
+    .start_shift         (start_shift),
+    .busy                (busy),
+    .issue_valid         (issue_valid),
+    .issue_tap           (issue_tap),
+    .issue_bank          (issue_bank),
+    .issue_block         (issue_block),
+    .issue_read          (issue_read),
+    .signal              (signal),
+    .assignment          (assignment),
+    .bank                (bank),
+    .block               (block),
+    .coherent_add        (coherent_add),
+    .power_enable        (power_enable),
+    .power_add           (power_add),
+    .record              (record),
+    .shift               (shift)
   );
 
   // coherent stage
@@ -222,7 +222,8 @@ module sdm_engine
     .sram_read_data  (coherent_read_data),
     .sum_valid       (sum_valid),
     .sum_tap         (sum_tap),
-    .sum             (sum)
+    .sum             (sum),
+    .sum_copy        (sum_copy)
   );
 
   sram_coherent u_coh_bank_0 (
@@ -261,7 +262,7 @@ module sdm_engine
     .rst_n           (rst_n),
     .sum_valid       (sum_valid),
     .sum_tap         (sum_tap),
-    .sum             (sum),
+    .sum             (sum_copy),
     .bank            (bank),
     .block           (block),
     .power_enable    (power_enable),
@@ -274,7 +275,8 @@ module sdm_engine
     .sram_read_data  (power_sram_read_data),
     .power_valid     (power_valid),
     .power_tap       (power_tap),
-    .power           (power)
+    .power           (power),
+    .metric_power    (metric_power)
   );
 
   sram_power u_pow_bank_0 (
@@ -340,7 +342,7 @@ module sdm_engine
     .prompt_floor (prompt_floor),
     .power_valid  (power_valid),
     .power_tap    (power_tap),
-    .power        (power),
+    .power        (metric_power),
     .beat_valid   (metric_beat_valid),
     .beat_first   (metric_beat_first),
     .beat_last    (metric_beat_last),
@@ -389,8 +391,7 @@ module sdm_engine
     .noncoherent_length (noncoherent_length),
     .shift              (start_shift),
     .prompt_floor       (prompt_floor),
-    .config_clear       (config_clear),
-    .config_signal      (config_signal)
+    .config_clear       (config_clear)
   );
 
 endmodule

@@ -1,28 +1,29 @@
 // Holds the engine's registers: status flags, event counts, prompt floor and
-// signal configuration. A write takes effect at the end of its request cycle.
-// Read data is registered, so it appears in the next cycle, and it is zero for
-// any address that is not ours, STATUS bit 0 included.
+// signal configuration. The request is registered here first, with its address
+// already decoded into one select per register, so a write takes effect at the
+// end of the cycle after the request. Read data is registered from the selects,
+// so it appears two cycles after the request, and it is zero for any address
+// that is not ours, STATUS bit 0 included.
 module sdm_engine_regs
   import sdm_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        reg_valid,
-  input  logic        reg_write,
-  input  logic [11:0] reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic [31:0] reg_rdata,
-  input  logic        collision_event,
-  input  logic        dropped_event,
-  input  logic        lost_event,
-  input  logic [5:0]  config_select,
-  output logic [7:0]  coherent_length,
-  output logic [7:0]  noncoherent_length,
-  output logic [4:0]  shift,
-  output logic [31:0] prompt_floor,
-  output logic        config_clear,
-  output logic [5:0]  config_signal
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               reg_valid,
+  input  logic               reg_write,
+  input  logic [11:0]        reg_addr,
+  input  logic [31:0]        reg_wdata,
+  output logic [31:0]        reg_rdata,
+  input  logic               collision_event,
+  input  logic               dropped_event,
+  input  logic               lost_event,
+  input  logic [5:0]         config_select,
+  output logic [7:0]         coherent_length,
+  output logic [7:0]         noncoherent_length,
+  output logic [4:0]         shift,
+  output logic [31:0]        prompt_floor,
+  output logic [SIGNALS-1:0] config_clear
 );
 
   localparam logic [9:0] STATUS_WORD = 10'h002;
@@ -30,42 +31,67 @@ module sdm_engine_regs
   localparam logic [9:0] LOST_WORD = 10'h006;
   localparam logic [9:0] COLLISION_WORD = 10'h007;
   localparam logic [9:0] FLOOR_WORD = 10'h008;
+  localparam logic [3:0] CONFIG_PAGE = 4'h1;
 
-  logic [9:0]  word;
-  logic        unused_byte_offset;
-  logic        write;
-  logic        read;
-  logic        config_hit;
-  logic [20:0] signal_config [SIGNALS];
-  logic [20:0] selected_config;
-  logic [20:0] addressed_config;
-  logic        collision_flag;
-  logic        dropped_flag;
-  logic        lost_flag;
-  logic [15:0] collision_count;
-  logic [15:0] drop_count;
-  logic [15:0] lost_count;
-  logic        status_write;
-  logic [31:0] read_value;
-  logic        read_hit;
+  logic [9:0]         word;
+  logic               unused_byte_offset;
+  logic               write;
+  logic               read;
+  logic [31:0]        wdata;
+  logic               status_hit;
+  logic               drop_hit;
+  logic               lost_hit;
+  logic               collision_hit;
+  logic               floor_hit;
+  logic [SIGNALS-1:0] config_hit;
+  logic [20:0]        signal_config [SIGNALS];
+  logic [20:0]        selected_config;
+  logic [20:0]        addressed_config;
+  logic               collision_flag;
+  logic               dropped_flag;
+  logic               lost_flag;
+  logic [15:0]        collision_count;
+  logic [15:0]        drop_count;
+  logic [15:0]        lost_count;
+  logic               status_write;
+  logic [31:0]        read_value;
 
-  // decode
+  // request and address selects
   assign word = reg_addr[11:2];
   assign unused_byte_offset = ^reg_addr[1:0];
-  assign write = reg_valid & reg_write;
-  assign read = reg_valid & ~reg_write;
-  assign config_signal = word[5:0];
-  assign config_hit = word[9:6] == 4'h1 && word[5:0] < 6'(SIGNALS);
-  assign config_clear = write & config_hit;
-  assign status_write = write && word == STATUS_WORD;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      write <= reg_valid & reg_write;
+      read <= reg_valid & ~reg_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wdata <= reg_wdata;
+    status_hit <= word == STATUS_WORD;
+    drop_hit <= word == DROP_WORD;
+    lost_hit <= word == LOST_WORD;
+    collision_hit <= word == COLLISION_WORD;
+    floor_hit <= word == FLOOR_WORD;
+    for (int g = 0; g < SIGNALS; g++) begin
+      config_hit[g] <= word == {CONFIG_PAGE, 6'(g)};
+    end
+  end
+
+  assign status_write = write & status_hit;
+  assign config_clear = {SIGNALS{write}} & config_hit;
 
   // status and counts
   sdm_event_counter u_collision (
     .clk         (clk),
     .rst_n       (rst_n),
     .event_pulse (collision_event),
-    .clear_flag  (status_write & reg_wdata[1]),
-    .clear_count (write && word == COLLISION_WORD),
+    .clear_flag  (status_write & wdata[1]),
+    .clear_count (write & collision_hit),
     .flag        (collision_flag),
     .count       (collision_count)
   );
@@ -74,8 +100,8 @@ module sdm_engine_regs
     .clk         (clk),
     .rst_n       (rst_n),
     .event_pulse (dropped_event),
-    .clear_flag  (status_write & reg_wdata[2]),
-    .clear_count (write && word == DROP_WORD),
+    .clear_flag  (status_write & wdata[2]),
+    .clear_count (write & drop_hit),
     .flag        (dropped_flag),
     .count       (drop_count)
   );
@@ -84,8 +110,8 @@ module sdm_engine_regs
     .clk         (clk),
     .rst_n       (rst_n),
     .event_pulse (lost_event),
-    .clear_flag  (status_write & reg_wdata[3]),
-    .clear_count (write && word == LOST_WORD),
+    .clear_flag  (status_write & wdata[3]),
+    .clear_count (write & lost_hit),
     .flag        (lost_flag),
     .count       (lost_count)
   );
@@ -94,8 +120,8 @@ module sdm_engine_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prompt_floor <= 32'd0;
-    end else if (write && word == FLOOR_WORD) begin
-      prompt_floor <= reg_wdata;
+    end else if (write && floor_hit) begin
+      prompt_floor <= wdata;
     end
   end
 
@@ -105,7 +131,7 @@ module sdm_engine_regs
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (!rst_n || (config_clear && config_signal == 6'(g))),
+      .enable    (!rst_n || config_clear[g]),
       .scan_en   (scan_en),
       .gated_clk (config_clk)
     );
@@ -114,7 +140,7 @@ module sdm_engine_regs
       if (!rst_n) begin
         config_value <= 21'd0;
       end else begin
-        config_value <= reg_wdata[20:0];
+        config_value <= wdata[20:0];
       end
     end
 
@@ -128,9 +154,7 @@ module sdm_engine_regs
       if (config_select == 6'(g)) begin
         selected_config = signal_config[g];
       end
-      if (config_signal == 6'(g)) begin
-        addressed_config = signal_config[g];
-      end
+      addressed_config = addressed_config | (config_hit[g] ? signal_config[g] : 21'd0);
     end
   end
 
@@ -139,27 +163,18 @@ module sdm_engine_regs
   assign shift = selected_config[20:16];
 
   // read data
-  always_comb begin
-    read_hit = 1'b1;
-    read_value = 32'd0;
-    if (config_hit) begin
-      read_value = {11'd0, addressed_config};
-    end else begin
-      case (word)
-        STATUS_WORD:    read_value = {28'd0, lost_flag, dropped_flag, collision_flag, 1'b0};
-        DROP_WORD:      read_value = {16'd0, drop_count};
-        LOST_WORD:      read_value = {16'd0, lost_count};
-        COLLISION_WORD: read_value = {16'd0, collision_count};
-        FLOOR_WORD:     read_value = prompt_floor;
-        default:        read_hit = 1'b0;
-      endcase
-    end
-  end
+  // The selects are one-hot, so the words are simply ORed.
+  assign read_value = {11'd0, addressed_config}
+                    | (status_hit ? {28'd0, lost_flag, dropped_flag, collision_flag, 1'b0} : 32'd0)
+                    | (drop_hit ? {16'd0, drop_count} : 32'd0)
+                    | (lost_hit ? {16'd0, lost_count} : 32'd0)
+                    | (collision_hit ? {16'd0, collision_count} : 32'd0)
+                    | (floor_hit ? prompt_floor : 32'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= 32'd0;
-    end else if (read && read_hit) begin
+    end else if (read) begin
       reg_rdata <= read_value;
     end else begin
       reg_rdata <= 32'd0;

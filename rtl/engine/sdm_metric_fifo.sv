@@ -34,9 +34,11 @@ module sdm_metric_fifo
   logic [STORE-1:0]        pending;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   stored;
-  logic [COUNT_BITS-1:0]   readable;
   logic [COUNT_BITS-1:0]   occupancy;
+  logic [COUNT_BITS-1:0]   occupancy_kept;
+  logic [COUNT_BITS-1:0]   readable;
+  logic [COUNT_BITS-1:0]   readable_kept;
+  logic                    leaving;
   logic                    room;
   logic                    admitting;
   logic                    write;
@@ -51,11 +53,13 @@ module sdm_metric_fifo
   endfunction
 
   // admission
-  assign occupancy = stored + COUNT_BITS'(metric_valid);
+  // Occupancy counts the store and the output register together. A record's
+  // last beat is never its first, so its commit needs no room check.
   assign room = occupancy <= COUNT_BITS'(DEPTH - SPACINGS);
   assign write = beat_valid & (beat_first ? room : admitting);
   assign dropped = beat_valid & beat_first & ~room;
-  assign commit = write & beat_last;
+  assign commit = beat_valid & beat_last & admitting;
+  assign leaving = metric_valid & metric_ready;
   assign load = readable != '0 && (!metric_valid || metric_ready);
 
   always_ff @(posedge clk) begin
@@ -116,11 +120,16 @@ module sdm_metric_fifo
   end
 
   // pointers and counts
+  // The sums without the output side are formed first, so that metric_ready
+  // only picks one of two values.
+  assign occupancy_kept = occupancy + COUNT_BITS'(write);
+  assign readable_kept = readable + (commit ? COUNT_BITS'(SPACINGS) : '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
+      occupancy <= '0;
       readable <= '0;
     end else begin
       if (write) begin
@@ -129,8 +138,8 @@ module sdm_metric_fifo
       if (load) begin
         read_pointer <= advance(read_pointer);
       end
-      stored <= stored + COUNT_BITS'(write) - COUNT_BITS'(load);
-      readable <= readable + (commit ? COUNT_BITS'(SPACINGS) : '0) - COUNT_BITS'(load);
+      occupancy <= leaving ? occupancy_kept - 1'b1 : occupancy_kept;
+      readable <= load ? readable_kept - 1'b1 : readable_kept;
     end
   end
 
@@ -154,10 +163,19 @@ module sdm_metric_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      output_data <= head;
-    end
+  // The output word is loaded through a clock gate, because the load follows
+  // metric_ready late in the cycle and would otherwise steer every bit.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_data <= head;
   end
 
   assign metric_data = {{(64 - BEAT_BITS){1'b0}}, output_data};

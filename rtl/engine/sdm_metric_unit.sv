@@ -28,8 +28,13 @@ module sdm_metric_unit
   output logic                      beat_sat
 );
 
-  // The last divider step feeds the metric FIFO without a register.
+  // The last stage gives two quotient bits, so 14 stages give the 15.
   localparam int STAGES = 14;
+
+  // The divider stages take P from copies of it, one for every five stages,
+  // which keeps the load on each copy small.
+  localparam int DIVISOR_COPIES = 3;
+  localparam int STAGES_PER_COPY = 5;
 
   typedef struct packed {
     logic        valid;
@@ -60,17 +65,24 @@ module sdm_metric_unit
   logic        taking;
   logic        pair;
   logic [31:0] prompt;
+  logic [31:0] divisor [DIVISOR_COPIES];
+  logic [33:0] triple_prompt;
   logic        prompt_full;
   logic [31:0] early;
+  logic [33:0] early_less_prompt;
+  logic [33:0] early_less_twice_prompt;
 
   logic [32:0] early_minus_late;
   logic [31:0] late_minus_early;
-  logic [32:0] pair_sum;
+  logic [31:0] pair_sum;
   logic        sum_borrow;
   logic        unused_sum_top;
   logic [31:0] sum_less_prompt;
+  logic        sum_under_twice;
+  logic [32:0] unused_sum_less_twice;
 
   logic        pair_valid;
+  logic        sum_entering;
   logic [31:0] magnitude;
   logic        negative;
   logic        sum_bit;
@@ -90,34 +102,45 @@ module sdm_metric_unit
   logic [15:0] negated;
   logic [15:0] sm_value;
   logic [15:0] sm_hold;
-  logic [3:0]  beat_count;
 
   assign taking = power_valid & record;
   assign pair = taking && !power_tap[0] && power_tap != '0;
 
   // P and E of the spacing
+  // E less P and E less 2P are formed with E, so that the pair stage compares
+  // E+L with P and 2P by one addition of L each.
   always_ff @(posedge clk) begin
     if (taking && power_tap == '0) begin
       prompt <= power;
+      for (int c = 0; c < DIVISOR_COPIES; c++) begin
+        divisor[c] <= power;
+      end
+      triple_prompt <= {2'b0, power} + {1'b0, power, 1'b0};
       prompt_full <= &power;
       beat_floor <= power == 32'd0 || power < prompt_floor;
     end
     if (taking && power_tap[0]) begin
       early <= power;
+      early_less_prompt <= {2'b0, power} - {2'b0, prompt};
+      early_less_twice_prompt <= {2'b0, power} - {1'b0, prompt, 1'b0};
     end
   end
 
   // pair stage
   assign early_minus_late = {1'b0, early} - {1'b0, power};
   assign late_minus_early = power - early;
-  assign pair_sum = {1'b0, early} + {1'b0, power};
-  assign {sum_borrow, unused_sum_top, sum_less_prompt} = {1'b0, pair_sum} - {2'b0, prompt};
+  assign pair_sum = early + power;
+  assign {sum_borrow, unused_sum_top, sum_less_prompt} = early_less_prompt + {2'b0, power};
+  assign {sum_under_twice, unused_sum_less_twice} = early_less_twice_prompt + {2'b0, power};
 
+  // sum_entering repeats pair_valid, to drive the wide select at stage 2 alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
+      sum_entering <= 1'b0;
     end else begin
       pair_valid <= pair;
+      sum_entering <= pair;
     end
   end
 
@@ -126,8 +149,8 @@ module sdm_metric_unit
       negative <= early_minus_late[32];
       magnitude <= early_minus_late[32] ? late_minus_early : early_minus_late[31:0];
       sum_bit <= ~sum_borrow;
-      sum_remainder <= sum_borrow ? pair_sum[31:0] : sum_less_prompt;
-      sum_over <= pair_sum >= {prompt, 1'b0};
+      sum_remainder <= sum_borrow ? pair_sum : sum_less_prompt;
+      sum_over <= ~sum_under_twice;
       pair_sat <= prompt_full | (&early) | (&power);
     end
   end
@@ -156,7 +179,8 @@ module sdm_metric_unit
     logic [j-1:0] quotient;
     logic         stage_clk;
     logic         valid;
-    logic [35:0]  held;       // fields of division_t below valid
+    logic [3:0]   flags;
+    logic [31:0]  remainder;
 
     if (j == 1) begin : gen_difference_entry
       assign stage_in[j] = difference_entry;
@@ -165,10 +189,10 @@ module sdm_metric_unit
         quotient <= step[32];
       end
     end else if (j == 2) begin : gen_sum_entry
-      assign stage_in[j] = pair_valid ? sum_entry : stage[j-1];
+      assign stage_in[j] = sum_entering ? sum_entry : stage[j-1];
 
       always_ff @(posedge stage_clk) begin
-        quotient <= {pair_valid ? sum_bit : gen_stage[1].quotient, step[32]};
+        quotient <= {sum_entering ? sum_bit : gen_stage[1].quotient, step[32]};
       end
     end else begin : gen_chain
       assign stage_in[j] = stage[j-1];
@@ -178,7 +202,7 @@ module sdm_metric_unit
       end
     end
 
-    assign step = divide_step(stage_in[j].remainder, prompt);
+    assign step = divide_step(stage_in[j].remainder, divisor[(j - 1) / STAGES_PER_COPY]);
 
     clock_gate u_gate (
       .clk       (clk),
@@ -196,20 +220,41 @@ module sdm_metric_unit
     end
 
     always_ff @(posedge stage_clk) begin
-      held <= {stage_in[j].sum_metric, stage_in[j].negative, stage_in[j].over,
-               stage_in[j].sat, step[31:0]};
+      flags <= {stage_in[j].sum_metric, stage_in[j].negative, stage_in[j].over, stage_in[j].sat};
     end
 
-    assign stage[j] = {valid, held};
+    // The last stage finds the final quotient bit instead of a remainder, for
+    // either outcome of its own step, so that only registers feed the
+    // formatting and the FIFO. The remainder R is below P whenever the result
+    // is not saturated, so 4R is compared with 3P after a subtraction and with
+    // P otherwise.
+    if (j < STAGES) begin : gen_remainder
+      always_ff @(posedge stage_clk) begin
+        remainder <= step[31:0];
+      end
+    end else begin : gen_final
+      logic [33:0] quadrupled;
+      logic        unused_difference;
+
+      assign quadrupled = {stage_in[j].remainder, 2'b00};
+      assign remainder = 32'd0;
+      assign unused_difference = ^step[31:0];
+
+      always_ff @(posedge stage_clk) begin
+        final_bit <= step[32] ? quadrupled >= triple_prompt
+                              : quadrupled >= {2'b0, divisor[DIVISOR_COPIES - 1]};
+      end
+    end
+
+    assign stage[j] = {valid, flags, remainder};
   end
 
-  // last step and formatting
-  assign final_bit = {stage[STAGES].remainder, 1'b0} >= {1'b0, prompt};
+  // formatting
   assign result = {gen_stage[STAGES].quotient, final_bit};
 
   // We negate with -q = ~(q-1). An odd q gives ~{h, 0} and an even one gives
-  // -h shifted left, which is ready before the last compare, so no carry
-  // chain follows that compare.
+  // -h shifted left, which is ready before the final bit, so no carry chain
+  // follows that bit.
   assign half = gen_stage[STAGES].quotient;
   assign negated_half = -{1'b0, half};
   assign negated = final_bit ? {1'b1, ~half, 1'b1} : {negated_half, 1'b0};
@@ -237,19 +282,22 @@ module sdm_metric_unit
   end
 
   // beats
+  // The spacing and the first and last flags are counted in registers, because
+  // the metric FIFO's admission follows them in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      beat_count <= 4'd0;
+      beat_spacing <= 4'd1;
+      beat_first <= 1'b1;
+      beat_last <= 1'b0;
     end else if (beat_valid) begin
-      beat_count <= beat_count + 4'd1;
+      beat_spacing <= beat_spacing + 4'd1;
+      beat_first <= 1'b0;
+      beat_last <= beat_spacing == 4'(SPACINGS - 1);
     end
   end
 
   assign beat_valid = stage[STAGES].valid & ~stage[STAGES].sum_metric;
   assign beat_sm = sm_hold;
   assign beat_sat = stage[STAGES].sat;
-  assign beat_spacing = beat_count + 4'd1;
-  assign beat_first = beat_count == 4'd0;
-  assign beat_last = beat_count == 4'(SPACINGS - 1);
 
 endmodule

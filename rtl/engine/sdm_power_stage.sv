@@ -26,7 +26,8 @@ module sdm_power_stage
   input  logic [BANKS-1:0][31:0]    sram_read_data,
   output logic                      power_valid,
   output logic [TAP_INDEX_BITS-1:0] power_tap,
-  output logic [31:0]               power
+  output logic [31:0]               power,
+  output logic [31:0]               metric_power
 );
 
   function automatic logic [7:0] word_of(input logic [3:0] block_index,
@@ -135,9 +136,12 @@ module sdm_power_stage
   assign total = {1'b0, old_power} + {1'b0, square_i} + {1'b0, square_q};
   assign new_power = total[32] ? 32'hFFFF_FFFF : total[31:0];
 
+  // The SRAM write data and the metric unit get copies of their own, because
+  // one register would drive both the SRAM banks and the metric unit's adders.
   always_ff @(posedge clk) begin
     if (valid[7]) begin
       power <= new_power;
+      metric_power <= new_power;
     end
   end
 

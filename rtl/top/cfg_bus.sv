@@ -109,8 +109,10 @@ module cfg_bus (
   assign engine_wdata = engine_wdata_q;
 
   // Read data return
+  // The engine registers its request before decoding it, so its read data
+  // comes a cycle after the tiles' and joins the tree at the east half, from
+  // its own output register.
   logic [5:0][31:0] column_return;
-  logic [31:0]      engine_return;
   logic [1:0][31:0] half_return;
   logic [31:0]      centre_return;
 
@@ -118,12 +120,11 @@ module cfg_bus (
     for (int c = 0; c < 6; c++) begin
       column_return[c] <= tile_rdata[c] | tile_rdata[c + 6];
     end
-    engine_return <= engine_rdata;
   end
 
   always_ff @(posedge clk) begin
     half_return[0] <= column_return[0] | column_return[1] | column_return[2];
-    half_return[1] <= column_return[3] | column_return[4] | column_return[5] | engine_return;
+    half_return[1] <= column_return[3] | column_return[4] | column_return[5] | engine_rdata;
     centre_return  <= half_return[0] | half_return[1];
   end
 
