@@ -1,13 +1,14 @@
 # Ahvaz-SDM build: synthesis, layout stages and their checks
 
 include tools/tools.mk
--include flow/ahvaz_sdm/ahvaz_sdm.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD := build
 DESIGNS ?= designs
+
+-include flow/ahvaz_sdm/ahvaz_sdm.mk
 
 .PHONY: all ci ci-flow FORCE
 all: place-corr_tile
@@ -19,6 +20,10 @@ design_includes = $(call design_key,$1,d["inc"] or [])
 design_clocks = $(call design_key,$1,[c["port"] for c in d["clocks"]])
 design_resets = $(call design_key,$1,[r["port"] + "=" + str(int(r["active"] == "high")) for r in [d["reset"]] + (d.get("more_resets") or []) if r])
 block_liberty = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [kit_liberty $$corner $$flavours]' | tclsh)
+block_setting = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; if {[info exists $2]} {puts [set $2]}' | tclsh)
+
+# Views are written at every corner of the block and at the typical one
+view_corners = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [lsort -unique [concat $$corners TT]]' | tclsh)
 
 # Stamps hold a hash of a stage's inputs: its command, the content of its
 # files and the stamp of the stage before. A stamp is rewritten only when the
@@ -105,11 +110,13 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout,$*,flow/lib/run_final.tcl,$(@D)/final.log)
 
-# GDS: the final DEF merged with the kit's cell layouts
-gds_cmd = $(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(BUILD)/$1/final.def -rd gds_file=$(BUILD)/$1/final.gds
+# GDS: the final DEF merged with the kit's cell layouts and the macros' own
+gds_cmd = $(KLAYOUT) -zz -r flow/lib/merge_gds.py -rd def_file=$(BUILD)/$1/final.def -rd gds_file=$(BUILD)/$1/final.gds \
+    -rd macro_lefs="$(call block_setting,$1,macro_lefs)" -rd macro_gds="$(call block_setting,$1,macro_gds)" \
+    -rd black_boxes="$(call block_setting,$1,macros_without_layout)"
 
 $(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$@,$(shell $(KLAYOUT) -v) $(call gds_cmd,$*),$(@D)/final.stamp flow/lib/merge_gds.py)
+	$(call stamp,$@,$(shell $(KLAYOUT) -v) $(call gds_cmd,$*),$(@D)/final.stamp flow/lib/merge_gds.py $(call block_setting,$*,macro_gds))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	@rm -f $@
@@ -131,11 +138,11 @@ $(BUILD)/%/final.png: $(BUILD)/%/picture.stamp
 # Views for the level above: the abstract, then each corner's timing model
 # in a session of its own
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_views.tcl,log),$(@D)/final.stamp $(lib_tcl) flow/lib/run_views.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_views.tcl,log) $(call view_corners,$*),$(@D)/final.stamp $(lib_tcl) flow/lib/run_views.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
 
 $(BUILD)/%/views.sha256: $(BUILD)/%/views.stamp
 	@rm -f $@
-	@for corner in $$(echo 'source flow/$*/setup.tcl; puts $$corners' | tclsh); do \
+	@for corner in $(call view_corners,$*); do \
 	    echo "layout: $* run_views.tcl at $$corner > $(@D)/views_$$corner.log"; \
 	    VIEW_CORNER=$$corner $(call pnr_cmd,$*,flow/lib/run_views.tcl,$(@D)/views_$$corner.log) \
 	        || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
@@ -188,7 +195,7 @@ equiv-%: $(BUILD)/%/equiv.pass ;
 # CI: the function checks of both levels, the model's self-test, the tile
 # through global placement with its checks and proof, and the early sign-off
 # of both levels (the top on its synthesized netlist)
-ci: ci-function ci-model ci-flow early-synth-ahvaz_sdm
+ci: ci-function ci-model ci-flow views-corr_tile early-synth-ahvaz_sdm
 ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile
 
 SIGNOFF_CORES := 8

@@ -17,9 +17,12 @@ foreach inst [$top getInsts] {
     }
 }
 
+# The tiles' views carry their insertion (about 260 ps at SS) as clock tree
+# paths, and the builder balances the register tree against it. The skew
+# bound keeps the port registers within sign-off's 30 ps of the mean arrival.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25
 
 # SRAMs onto the register tree
 foreach item $sram_clocks {

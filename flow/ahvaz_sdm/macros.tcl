@@ -66,13 +66,17 @@ set coherent_x [expr {$core_x + $array_west + $array_width + $tile_pitch - $tile
 set power_x [grid_down [expr {$core_x + $core_width - [to_microns [$power_master getWidth]]}] $macro_step]
 set opening_top [grid_up [expr {$core_y + $spine_top}] $sram_step]
 set opening_bottom [grid_down [expr {$core_y + $spine_bottom}] $sram_step]
+# SRAMs of one column stand 0.192 um apart. Abutted, the router could reach
+# the pins at the corner of one only beside the next one's obstruction, and
+# left spacing faults and shorts there.
+set sram_gap [expr {4 * $sram_step}]
 set bank_y [dict create]
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set step [expr {$bank / 2}]
     if {$bank % 2 == 0} {
-        dict set bank_y $bank [expr {$opening_top + $step * $sram_height}]
+        dict set bank_y $bank [expr {$opening_top + $step * ($sram_height + $sram_gap)}]
     } else {
-        dict set bank_y $bank [expr {$opening_bottom - ($step + 1) * $sram_height}]
+        dict set bank_y $bank [expr {$opening_bottom - ($step + 1) * $sram_height - $step * $sram_gap}]
     }
 }
 set column_top [expr {[tcl::mathfunc::max {*}[dict values $bank_y]] + $sram_height}]

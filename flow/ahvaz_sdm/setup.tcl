@@ -21,6 +21,11 @@ foreach view_corner {SS FF} {
         [kit_dir]/lib/NLDM/fakeram_256x64.lib [kit_dir]/lib/NLDM/fakeram7_256x32.lib]
 }
 
+# The kit ships no layout of the SRAMs, so they stay empty cells in the GDS,
+# which sign-off takes as their LEF pins.
+set macro_gds [list build/corr_tile/final.gds]
+set macros_without_layout {fakeram_256x64 fakeram7_256x32}
+
 # floorplan
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -42,6 +47,10 @@ set scan_in scan_in
 set scan_out scan_out
 set scan_chains 4
 set scan_groups {clk_corr 3 pclk 1}
+
+# A chain that ends on a synchroniser's first stage would carry its
+# metastable output to a port, so no chain ends there.
+set scan_last_barred {*first_stage*}
 set scan_flops {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -55,7 +64,15 @@ set scan_flops {
 }
 
 # placement
+# Timing-driven placement spread the engine's registers along their long
+# paths over the whole die, such as the configuration words, which the
+# bridge writes in the west and the engine reads in the east. Each gated word
+# then needed a tree as wide as the die behind its clock gate, which made it
+# the latest branch, put the registers about 900 ps behind the clock port
+# and left the gates' enables 370 ps short. The top is placed for wire
+# length, and repair after placement takes care of timing.
 set place_density 0.55
+set place_timing_driven 0
 
 # timing from the clock tree on
 # Hold is repaired to 10 ps, as in the tile, and the SRAM pins need their own
@@ -66,7 +83,13 @@ set setup_margin 5
 set hold_margin 10
 
 # routing
+# Design repair on the global routes did not finish in 15 minutes at the
+# top, with or without the incremental router, so slew and load are left to
+# the repairs of placement, the tree and detailed routing.
 set layer_adjustment 0.25
+set repair_design_routed 0
+set bottom_layer M2
+set top_layer M7
 set fill_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
     DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -1,6 +1,8 @@
 # Streams a routed DEF to GDS with the kit's layer map, and puts the kit's
-# cell layouts in place of the cells' LEF views.
+# and the macros' layouts in place of the cells' LEF views.
 # Run as: klayout -zz -r merge_gds.py -rd def_file=FINAL.def -rd gds_file=FINAL.gds
+# and, for a block with macros, -rd macro_lefs="A.lef ..." -rd macro_gds="A.gds ..."
+# -rd black_boxes="NAME ..." for the macros that have no layout.
 
 import os
 import sys
@@ -17,9 +19,13 @@ options = technology.load_layout_options
 # The technology file names its LEF relative to the flow's own folder, so
 # the LEF files are given here with full paths.
 lefdef = options.lefdef_config
+macro_lefs = globals().get("macro_lefs", "").split()
+macro_gds = globals().get("macro_gds", "").split()
+black_boxes = globals().get("black_boxes", "").split()
+
 lefdef.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(kit, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in flavours
-]
+] + [os.path.abspath(lef) for lef in macro_lefs]
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
@@ -29,12 +35,22 @@ top = layout.top_cell()
 cells = pya.Layout()
 for tag in flavours:
     cells.read(os.path.join(kit, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds"))
+kit_cells = {cell.name for cell in cells.each_cell()}
+
+# A macro's own GDS holds the kit's cells again, which are skipped there.
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for gds in macro_gds:
+    cells.read(gds, skip)
 
 # cell layouts in place of the LEF views; the vias that the DEF reader
-# makes keep their own shapes
+# makes keep their own shapes, and a macro with no layout is left empty
 missing = []
 for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
+        continue
+    if cell.name in black_boxes:
+        cell.clear()
         continue
     source = cells.cell(cell.name)
     if source is None:
@@ -46,6 +62,21 @@ for cell in list(layout.each_cell()):
 if missing:
     print(f"gds: no layout for {len(missing)} cells, first {missing[0]}")
     sys.exit(1)
+
+# copy_tree brings a macro's cells in as copies (NAME$1): each instance of a
+# copy of a kit cell is moved onto the top's own cell of that name.
+by_name = {cell.name: cell for cell in layout.each_cell()}
+for cell in list(layout.each_cell()):
+    name, _, number = cell.name.rpartition("$")
+    if not number.isdigit() or name not in kit_cells:
+        continue
+    if name not in by_name:
+        cell.name = name
+        by_name[name] = cell
+        continue
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = by_name[name].cell_index()
+    layout.delete_cell(cell.cell_index())
 
 # Without a time stamp, the same layout gives the same file.
 save = pya.SaveLayoutOptions()

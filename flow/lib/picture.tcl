@@ -5,7 +5,7 @@ set build build/$block
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 
-read_kit_lefs $flavours
+read_block_lefs $flavours
 read_def $build/final.def
 
 set die [[ord::get_db_block] getDieArea]

@@ -1,15 +1,21 @@
 # Stage reports and checks
 
 # Cell counts of the block: standard cells without taps and fill, flops,
-# SLVT cells, the area of cells and taps in um2, and the core area
+# SLVT cells, macros, the area of cells, taps and macros in um2, that of the
+# macros alone, and the core area
 proc cell_mix {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set mix [dict create cells 0 flops 0 slvt 0 taps 0 area 0.0]
+    set mix [dict create cells 0 flops 0 slvt 0 taps 0 macros 0 area 0.0 macro_area 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
         dict set mix area [expr {[dict get $mix area] + $area}]
+        if {[$master isBlock]} {
+            dict incr mix macros
+            dict set mix macro_area [expr {[dict get $mix macro_area] + $area}]
+            continue
+        }
         if {[$master getType] eq "CORE_WELLTAP"} {
             dict incr mix taps
             continue
@@ -32,16 +38,31 @@ proc cell_mix {} {
     return $mix
 }
 
-# Prints the cell mix and utilization, and writes the stage's timing report
-proc report_stage {stage} {
-    set mix [cell_mix]
+# Prints the cell mix and utilization. Where there are macros, the standard
+# cells and taps are also held to the core area that the macros leave.
+proc print_cell_mix {mix} {
     set slvt [expr {double([dict get $mix slvt]) / max(1, [dict get $mix cells])}]
     puts [format "cells %d  flops %d  slvt %.1f%%  taps %d" \
         [dict get $mix cells] [dict get $mix flops] [expr {100 * $slvt}] [dict get $mix taps]]
-    if {[dict get $mix core] > 0} {
-        puts [format "cell and tap area %.1f um2  core %.1f um2  utilization %.1f%%" \
-            [dict get $mix area] [dict get $mix core] [expr {100 * [dict get $mix area] / [dict get $mix core]}]]
+    set core [dict get $mix core]
+    if {$core <= 0} {
+        return
     }
+    puts [format "cell and tap area %.1f um2  core %.1f um2  utilization %.1f%%" \
+        [dict get $mix area] $core [expr {100 * [dict get $mix area] / $core}]]
+    set macro_area [dict get $mix macro_area]
+    if {[dict get $mix macros] > 0} {
+        set cell_area [expr {[dict get $mix area] - $macro_area}]
+        set free [expr {$core - $macro_area}]
+        puts [format "macros %d  %.1f um2  standard cells and taps %.1f um2 in %.1f um2 outside the macros  utilization %.1f%%" \
+            [dict get $mix macros] $macro_area $cell_area $free [expr {100 * $cell_area / max(1.0, $free)}]]
+    }
+}
+
+# Prints the cell mix and writes the stage's timing report
+proc report_stage {stage} {
+    set mix [cell_mix]
+    print_cell_mix $mix
 
     set file $::build/$stage.timing.rpt
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file

@@ -22,6 +22,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 check_supplies
 
 estimate_parasitics -placement

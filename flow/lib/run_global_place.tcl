@@ -4,11 +4,25 @@
 source flow/lib/start.tcl
 load_stage floorplan
 
-global_placement -density $place_density -timing_driven
+# Timing-driven placement may be turned off for a block (place_timing_driven
+# 0), since it also spreads registers along long paths.
+set place_options [list -density $place_density]
+if {![info exists place_timing_driven] || $place_timing_driven} {
+    lappend place_options -timing_driven
+}
+global_placement {*}$place_options
 
-stitch_scan_chains $scan_chains $scan_in $scan_out [scan_flops $scan_clock]
-global_placement -density $place_density -timing_driven -incremental
+# A block with one clock names it alone, one with several gives scan_groups.
+if {![info exists scan_groups]} {
+    set scan_groups [list $scan_clock $scan_chains]
+}
+if {![info exists scan_last_barred]} {
+    set scan_last_barred {}
+}
+stitch_scan_groups $scan_groups $scan_in $scan_out $scan_last_barred
+global_placement {*}$place_options -incremental
 
+global_connect
 check_supplies 0
 check_macros
 check_constraints

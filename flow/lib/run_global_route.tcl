@@ -13,13 +13,18 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes global_route_before_repair
 
+# A block may leave design repair to the placement and tree stages
+# (repair_design_routed 0), where it runs on estimates of its own.
 global_route -start_incremental
-repair_design
+if {![info exists repair_design_routed] || $repair_design_routed} {
+    repair_design
+}
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt
 check_placement -verbose
+global_connect
 check_supplies 0
 
 estimate_parasitics -global_routing

@@ -29,6 +29,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
 check_supplies
 
 read_constraints constraints/$block.func.sdc

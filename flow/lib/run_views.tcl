@@ -4,7 +4,7 @@
 source flow/lib/start.tcl
 set view_corner $::env(VIEW_CORNER)
 
-read_kit_liberty $view_corner $flavours
+read_block_liberty $view_corner $flavours
 read_db $build/final.odb
 
 # write_timing_model counts the clock port's driving cell into every arc,

@@ -4,7 +4,8 @@
 # Replaces every flop whose master is a key of the map by the scan flop that
 # it names, keeps D, CLK and QN, and puts SE on the scan enable port. SI stays
 # open until the chains are stitched. The scan flop has two pins more, which
-# odb's swapMaster refuses, so each flop is made anew under its own name.
+# odb's swapMaster refuses, so each flop is made anew under its own name and
+# in its placement group.
 proc swap_scan_flops {map enable_port} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -28,6 +29,10 @@ proc swap_scan_flops {map enable_port} {
             }
         }
         [$flop findITerm SE] connect $enable
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group addInst $flop
+        }
         if {[$inst isPlaced]} {
             $flop setOrient [$inst getOrient]
             $flop setLocation {*}[$inst getLocation]
@@ -50,7 +55,7 @@ proc scan_flops {{clock ""}} {
         set insts [$block getInsts]
     } else {
         set insts [lmap cell [all_registers -clock $clock -edge_triggered] {
-            $block findInst [get_full_name $cell]
+            sta::sta_to_db_inst $cell
         }]
     }
     set flops {}
@@ -99,8 +104,9 @@ proc snake_order {flops band going_down} {
 # all of them into chains 0 and up. The flops are split into as many columns
 # as chains, by x. Each chain runs down the west half of its column and back
 # up the east half, so that both of its ends lie at the north edge, where
-# scan_in[k] and scan_out[k] are.
-proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0}} {
+# scan_in[k] and scan_out[k] are. No chain ends on a flop whose name matches
+# one of the patterns in last_barred.
+proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barred {}}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
     set band [expr {4 * [$site getHeight]}]
@@ -125,6 +131,7 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0}} {
         set order [concat \
             [snake_order [lrange $column 0 [expr {$half - 1}]] $band 1] \
             [snake_order [lrange $column $half end] $band 0]]
+        set order [move_barred_ends $order $last_barred]
 
         set net [[$block findBTerm "$in_port\[$k\]"] getNet]
         foreach inst $order {
@@ -140,6 +147,35 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0}} {
         }
         connect_scan_output [$block findBTerm "$out_port\[$k\]"] $net
         puts "scan: chain $k has [llength $order] flops"
+    }
+}
+
+# Moves the last flop whose name matches none of the patterns to the end of
+# the chain, so that the chain's output port is not fed by a barred flop
+proc move_barred_ends {order patterns} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index] getName]
+        set barred 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            set last [lindex $order $index]
+            return [concat [lreplace $order $index $index] [list $last]]
+        }
+    }
+    error "scan: every flop of the chain matches $patterns"
+}
+
+# Stitches the chains of each clock in turn: groups is a list of clocks, each
+# followed by its number of chains, which take the next chain numbers
+proc stitch_scan_groups {groups in_port out_port {last_barred {}}} {
+    set first 0
+    foreach {clock chains} $groups {
+        stitch_scan_chains $chains $in_port $out_port [scan_flops $clock] $first $last_barred
+        incr first $chains
     }
 }
 

@@ -24,18 +24,19 @@ proc load_stage_scenes {stage} {
 }
 
 # Reads the constraints of every mode, each into its own mode, and fails on
-# any warning while reading them. Two warnings are left out: STA-1556 says
+# any warning while reading them. Three warnings are left out: STA-1556 says
 # only that a mode has several scenes, each time read_sdc switches modes,
-# and STA-1122 comes from the first timing update, when the fast library's
+# STA-1122 comes from the first timing update, when the fast library's
 # XNOR2 and XOR2 carry an arc that the slow one, which the cells link to,
-# does not have.
+# does not have, and STA-3793 notes inputs of a macro's timing model that are
+# tied off (the tiles' numbers), which the model cannot tell apart.
 proc read_mode_constraints {} {
     foreach mode $::modes {
         set file constraints/$::block.$mode.sdc
         with_output_to_variable text [list read_sdc -mode $mode $file]
         puts -nonewline $text
         foreach line [split $text \n] {
-            if {[regexp {^\[(WARNING|ERROR) STA-} $line] && ![regexp {STA-(1556|1122)} $line]} {
+            if {[regexp {^\[(WARNING|ERROR) STA-} $line] && ![regexp {STA-(1556|1122|3793)} $line]} {
                 error "constraints: $file: $line"
             }
         }
@@ -55,11 +56,7 @@ proc propagate_clocks {} {
 # table and written with the worst paths to the stage's timing report
 proc report_scenes {stage} {
     set mix [cell_mix]
-    puts [format "cells %d  flops %d  slvt %.1f%%  taps %d" \
-        [dict get $mix cells] [dict get $mix flops] \
-        [expr {100.0 * [dict get $mix slvt] / max(1, [dict get $mix cells])}] [dict get $mix taps]]
-    puts [format "cell and tap area %.1f um2  core %.1f um2  utilization %.1f%%" \
-        [dict get $mix area] [dict get $mix core] [expr {100 * [dict get $mix area] / [dict get $mix core]}]]
+    print_cell_mix $mix
 
     set file $::build/$stage.timing.rpt
     set channel [open $file w]
