@@ -131,3 +131,27 @@ test-utilization-channels:
 	@mkdir -p $(CHECKS_BUILD)/$@
 	@python3 tests/checks/move_tile.py $(TILE_DEF) $(TOP_PLACED_DEF) $(CHECKS_BUILD)/$@/moved.def
 	$(call expect_failure,$(check_script)/utilization_channels.py --tile $(TILE_DEF) --top $(CHECKS_BUILD)/$@/moved.def,utilization-channels,a top DEF with a tile moved 2 um)
+
+# hand-off netlist and parasitics of a routed level
+$(BUILD)/%/handoff.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_handoff.tcl,log),$(@D)/final.stamp $(lib_tcl) flow/lib/run_handoff.tcl flow/$*/setup.tcl)
+
+$(BUILD)/%/final.spef: $(BUILD)/%/handoff.stamp
+	$(call layout,$*,flow/lib/run_handoff.tcl,$(@D)/handoff.log)
+
+handoff-%: $(BUILD)/%/final.spef ;
+
+# flat timing of the top with the tiles' own netlists and parasitics, in
+# each mode at SS and FF
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+
+.PHONY: flat-timing test-flat-timing
+flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
+	    $(call flat_cmd,$$mode,$$corner,$$log) || status=1; \
+	    grep '^check flat-timing' $$log || { echo "check flat-timing $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
+	done; done; exit $$status
