@@ -218,3 +218,6 @@ early-synth-%: $(BUILD)/%/synth.v
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
 .DELETE_ON_ERROR:
 FORCE:
+
+# the project's own checks beside the sign-off command
+include scripts/checks.mk
