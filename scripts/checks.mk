@@ -5,8 +5,6 @@ check_script := python3 scripts/checks
 check_threads := 4
 sram_models := tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 
-# Four-state simulation of the sources listed in file $1, with bench top $2 and seed $3
-four_state_sim = $(SIM) sim -f $1 --top $2 --seed $3 --threads 1 --build-threads $(check_threads)
 
 # Runs check command $1 of check $2 on bad input $3, and passes only when the check fails
 define expect_failure

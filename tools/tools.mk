@@ -21,3 +21,6 @@ pnr_cmd = BLOCK=$1 THREADS=$(THREADS) $(PNR) -no_init -no_splash -threads $(THRE
 # stages $3, in folder $4, with include folders $5, Liberty $6, clocks $7,
 # resets $8 and sources $9
 equiv_cmd = THREADS=$(THREADS) tools/equiv.sh $1 $2 $3 $4 "$5" "$6" "$7" "$8" $9
+
+# Four-state simulation of the sources listed in file $1, with bench top $2 and seed $3
+four_state_sim = $(SIM) sim -f $1 --top $2 --seed $3 --threads 1 --build-threads 4
