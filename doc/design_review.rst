@@ -154,11 +154,12 @@ yet" has its fix in the design but no result behind it so far.
        out.
      - serious
      - The sign-off power analysis adds each hardened block's power from the
-       block's own run by default, so no setting is needed. This stays open
-       until the top's first static drop run confirms it.
-     - The top's first static drop run (not run yet). The tile's sign-off run
-       gives 5.10 mW for each tile and 0.15% of drop inside the tile, against
-       its 1%.
+       block's own run by default, so no setting is needed. The top's first
+       static drop run confirmed it: each of the twelve tiles was loaded with
+       its own run's 5.10 mW.
+     - The top's first whole sign-off run (commit 456f6ef layout): 0.47% of
+       drop on VDD against the top's 2%, with the tiles' current included.
+       The tile's own run gives 0.15% inside the tile, against its 1%.
    * - R2-3
      - A metric record still queued when its slot was reassigned could be
        credited to the new satellite.

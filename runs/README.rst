@@ -1,19 +1,17 @@
 Runs
-====
-
-One row a run that decided something. WNS and TNS are setup slack at the SS
-corner with the 5% derates and 27 ps of uncertainty, in ps, and hold is the worst
-hold slack with its corner. The commit is the one whose files the run used.
-Each run has a record in this folder, and ``signoff.csv`` holds the figures that
-the sign-off command's record check compares against.
-
-==========================  ========  =============  ======  ====  ===========  =========  ====  ========================
-Run                         Commit    Stage          WNS     TNS   Hold         Overflow   DRC   Area (cell um2)
-==========================  ========  =============  ======  ====  ===========  =========  ====  ========================
-trial synthesis, TAPS       30bb443   synthesis      n/a     n/a   n/a          n/a        n/a   see trial_synthesis.rst
-corr_tile trial placement   e8a733f   placement      +25.4   0     n/a          n/a        n/a   2,493.5
-corr_tile clock tree        307a011   clock          +24.3   0     +10.0 (FF)   n/a        n/a   2,888.3 (with taps)
-corr_tile global route      307a011   global route   +21.5   0     +10.0 (FF)   0          n/a   2,914.5 (with taps)
-corr_tile route and final   307a011   final          +29.0   0     +10.2 (FF)   0          0     2,933.9 (with taps)
-corr_tile sign-off, run 3   307a011   sign-off       +26.9   0     +10.3 (FF)   0          0     2,903.4
-==========================  ========  =============  ======  ====  ===========  =========  ====  ========================
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+Run                              Commit    Stage          WNS      TNS         Hold         Overflow            DRC                Area (cell um2)
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+trial synthesis, TAPS            30bb443   synthesis      n/a      n/a         n/a          n/a                 n/a                see trial_synthesis.rst
+corr_tile trial placement        e8a733f   placement      +25.4    0           n/a          n/a                 n/a                2,493.5
+corr_tile clock tree             307a011   clock          +24.3    0           +10.0 (FF)   n/a                 n/a                2,888.3 (with taps)
+corr_tile global route           307a011   global route   +21.5    0           +10.0 (FF)   0                   n/a                2,914.5 (with taps)
+corr_tile route and final        307a011   final          +29.0    0           +10.2 (FF)   0                   0                  2,933.9 (with taps)
+corr_tile sign-off, run 3        307a011   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
+ahvaz_sdm trial placement        b6c9821   placement      -182     -29,900     n/a          n/a                 n/a                see ahvaz_sdm_clock.rst
+ahvaz_sdm clock, timing-driven   9434941   clock          -368.0   -16,055.6   +3.0 (FF)    n/a                 n/a                40,756 cells
+ahvaz_sdm clock, for length      456f6ef   clock          +13.3    0           +10.1 (FF)   n/a                 n/a                30,822 cells
+ahvaz_sdm global route           456f6ef   global route   -220.7   -9,618.6    +3.0 (FF)    13,956 (adjusted)   n/a                see ahvaz_sdm_global_route.rst
+ahvaz_sdm route and final        456f6ef   final          -54.6    -1,155.0    +10.3 (FF)   0                   8 router           35,654 cells
+ahvaz_sdm first sign-off         456f6ef   sign-off       -53.2    -875        met          0                   8 router, M6.W.2   see ahvaz_sdm_signoff.rst
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================

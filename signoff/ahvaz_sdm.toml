@@ -50,3 +50,46 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is the APB byte address, whose bits 1:0 the register map ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["metric_data[49]", "metric_data[50]", "metric_data[51]", "metric_data[52]", "metric_data[53]",
+         "metric_data[54]", "metric_data[55]", "metric_data[56]", "metric_data[57]", "metric_data[58]",
+         "metric_data[59]", "metric_data[60]", "metric_data[61]", "metric_data[62]", "metric_data[63]"]
+reason = "a metric beat is 49 bits wide, and the FIFO ties the bus's upper 15 bits low"
+
+# clock-domain crossings, all in the APB bridge and the reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_corr_n"]
+reason = "asynchronous reset input of the clk_corr domain, synchronized by two flops (one pair for the reset tree, one beside the engine)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asynchronous reset input of the pclk domain, synchronized by two flops in the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack"]
+reason = "the bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst_west_n"]
+reason = "the clk_corr domain's reset state, seen by the APB side through a two-flop synchronizer so that it answers with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_top", "u_bridge.held_tile", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_addr"]
+reason = "address, write flag and data held stable in pclk registers while the request is up, taken in clk_corr on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_hold"]
+reason = "read data held in clk_corr registers while the acknowledge is up, taken in pclk on the synchronized acknowledge"

@@ -28,15 +28,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The kit's default via arrays above M6 break the cut spacing rules, so the
-# stacks from M5 and the M8 to M9 vias get explicit cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# stacks from M5 and the M8 to M9 vias get explicit cut pitches. Stacks from
+# M5 to M8 are held to four rows of cuts, because their M6 pads under a full
+# M8 strap are 1.15 um tall and the deck allows 0.64 um (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 # The tiles' supply pins are their M5 straps, which the M8 straps cross.
 define_pdn_grid -name tiles -macro -cells corr_tile -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # SRAMs
 # Their supply pins are M4 bars across the macro. M5 straps of their own
@@ -45,6 +47,6 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32} -volt
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen

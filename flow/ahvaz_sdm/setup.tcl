@@ -90,7 +90,13 @@ set layer_adjustment 0.25
 set repair_design_routed 0
 set bottom_layer M2
 set top_layer M7
-set fill_cells {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# fill
+# Fill comes in every flavour, because each filler carries its own implant
+# and a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach tag {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
 }

@@ -74,9 +74,14 @@ for cell in list(layout.each_cell()):
         cell.name = name
         by_name[name] = cell
         continue
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = by_name[name].cell_index()
-    layout.delete_cell(cell.cell_index())
+    copy, target = cell.cell_index(), by_name[name].cell_index()
+    for parent_index in list(cell.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [each for each in parent.each_inst() if each.cell_index == copy]:
+            array = instance.cell_inst
+            array.cell_index = target
+            parent.replace(instance, array)
+    layout.delete_cell(copy)
 
 # Without a time stamp, the same layout gives the same file.
 save = pya.SaveLayoutOptions()
