@@ -7,10 +7,13 @@ the integrity processor. It is hardened in ASAP7 at 1.125 GHz (889 ps at SS,
 0.63 V, 100 C) as a top, `ahvaz_sdm`, holding twelve copies of one hardened
 correlator tile, `corr_tile`, and eight SRAM macros.
 
-<img src="doc/images/corr_tile_routed.png" alt="Routed correlator tile" width="240">
+<img src="doc/images/ahvaz_sdm_routed.png" alt="Routed top" width="640">
 
-*The routed correlator tile, 60.75 x 96.12 um (commit 307a011; drawn by
-`make build/corr_tile/final.png` and scaled down). The top is not routed yet.*
+*The routed top, 471.3 x 229.0 um: twelve tiles in two rows about the spine,
+the west strip, the crossing-bus strips north and south, and the engine
+between its two columns of four SRAMs in the east. M6 and M7 are hidden so
+that the tiles show. Drawn from the first routed top (runs/ahvaz_sdm_route.rst)
+by flow/lib/picture.tcl with those layers off, and scaled down.*
 
 ## Targets and results
 
@@ -20,35 +23,49 @@ Figures name the run they come from; the runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload` on the RTL, commit 181d8c0 |
-| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top not routed yet | tile sign-off run 3, commit 307a011 |
-| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps (FF) | tile sign-off run 3 |
+| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload`, RTL of commit 9434941, and the top's first whole sign-off (gatesim on both netlists) |
+| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top -53.2 ps (107 endpoints into the east tiles) | tile sign-off run 3 (commit 307a011); top first whole sign-off (runs/ahvaz_sdm_signoff.rst) |
+| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps (FF); top met in every mode and corner | same runs |
 | Tile utilization | 54% | 53.3% | tile sign-off run 3 |
-| Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps, by construction; not yet measured on a placed top | floorplan script |
-| SLVT share | at most 28% at each level | tile 3.4% (routed); top 5.3% (trial synthesis) | own check `slvt-corr_tile`; trial synthesis |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top not run | tile sign-off run 3 |
-| Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback` on the trial netlist |
+| Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | top floorplan (flow/ahvaz_sdm/macros.tcl) |
+| SLVT share | at most 28% at each level | tile 3.4% (routed); top 2.2% (synthesis) | own check `slvt-corr_tile`; top synthesis of commit 9434941 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.47% VDD, 0.52% VSS with the tiles' 5.1 mW each | tile sign-off run 3; top first whole sign-off |
+| Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback`, trial netlist |
 | Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check, trial netlist |
-| Crossing bus | exactly three stages | three, every bit toggled both ways | same check, trial netlist; every bench run on the RTL |
-| One-cycle read ports | no exception, one cycle | worst slack +75 ps, no exception | own check `read-ports` on the routed tile |
-| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | 15,929 placed a tile (13,131 synthesized); top 19,657 synthesized | tile sign-off run 3; trial synthesis |
+| Crossing bus | exactly three stages | three, every bit toggled both ways | same check, trial netlist; crossing checker in every bench run |
+| One-cycle read ports | no exception, one cycle | worst slack +75 ps, no exception on them | own check `read-ports` on the routed tile |
+| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,929 placed (13,131 synthesized); top 20,826 synthesized, about 31,000 placed; about 222,000 in all | tile sign-off run 3; top synthesis and placement (runs/ahvaz_sdm_clock.rst) |
 
 ## Status
 
+The design is not signed off. Each open item stands in
+[signoff/pending](signoff/pending) with its figure.
+
 Closed:
-- The interface specification, the reference model and the self-checking
-  bench (nine runs, all passing on the RTL at TAPS = 20, 20 s together).
-- Mutants at the top (29 of 30 and the control set) and coverage (90% of lines
-  and branches) pass.
-- The tile: routed to GDS with its LEF and SS and FF views. Its whole sign-off
-  ends OPEN with one item, the control mutants drawn from the tile alone.
+- The interface specification, the bit-exact reference model and the
+  self-checking bench: nine runs, all passing on the RTL at TAPS = 20 in
+  about 20 s, and on both netlists of the top from random starts.
+- Mutants (29 of 30 and 19 of 20 control mutants caught at the top, 17 of
+  20 control mutants at the tile) and coverage (100% of lines and branches)
+  pass, and run in CI.
+- The tile is routed to GDS with its LEF and SS, TT and FF views. Its last
+  whole sign-off passed every check but the control mutants, which pass now
+  that the tile's bench runs every case; that run has not been repeated.
+- The top is placed, clocked and routed on the designed floorplan, and its
+  first whole sign-off ran (runs/ahvaz_sdm_signoff.rst). Hold, static drop
+  (with the tiles' current), equivalence, RTL match, gate simulation, power
+  and crossings pass.
 
 Open:
-- The top is placed only as a trial; its own paths missed setup by 182 ps
-  before the engine's register decode and interval counts were pipelined.
-  Routing, GDS and sign-off of the top are still to come.
-- The design is not signed off. [signoff/pending](signoff/pending) lists each
-  open item with its figure.
+- The top misses setup at SS by 53.2 ps on paths from the spine's west
+  half into the east tiles, and has slew, clock slew and port skew misses,
+  router shorts where two SRAMs abut, and DRC markers at the grid's M5 to M8
+  via stacks. Fixes for the last two are in the flow but not yet routed.
+- Flat timing across the hierarchy (make flat-timing) is written and has not
+  run on a routed top; the top's scan shift simulation and four-state run
+  wait for its final netlist.
+- The RTL is not frozen yet: the top's setup miss may still call for RTL
+  changes.
 
 ## Using the repository
 
