@@ -8,6 +8,7 @@ corr_tile clock tree             307a011   clock          +24.3    0           +
 corr_tile global route           307a011   global route   +21.5    0           +10.0 (FF)   0                   n/a                2,914.5 (with taps)
 corr_tile route and final        307a011   final          +29.0    0           +10.2 (FF)   0                   0                  2,933.9 (with taps)
 corr_tile sign-off, run 3        307a011   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
+corr_tile sign-off, run 4        f902acc   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
 ahvaz_sdm trial placement        b6c9821   placement      -182     -29,900     n/a          n/a                 n/a                see ahvaz_sdm_clock.rst
 ahvaz_sdm clock, timing-driven   9434941   clock          -368.0   -16,055.6   +3.0 (FF)    n/a                 n/a                40,756 cells
 ahvaz_sdm clock, for length      456f6ef   clock          +13.3    0           +10.1 (FF)   n/a                 n/a                30,822 cells

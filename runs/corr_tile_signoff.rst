@@ -73,3 +73,25 @@ break too) are not judged.
 
 Not checked here: windows that neither draw took, and flat timing of the
 tile inside the top.
+
+Fourth run: signed off
+----------------------
+
+With the tile's bench running all nine cases, the control mutants drawn from
+the tile rose from 13 to 17 of 20, and the pending row was removed. The tile
+was rebuilt from synthesis on commit ``f902acc`` (the tool layer had changed,
+so every stage's stamp moved; the routed results came out the same) and
+signed off whole with 6 cores in 17 minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 142 s
+   PASS  drc          3 of 3 items passed, 638 s
+   PASS  mutants      2 of 2 items passed, 997 s
+           note: survivor 99 (control): rtl/tile/corr_sample_register.sv:27: u_sample_register.sample_valid inverted as the condition of 'if (sample_valid) begin'
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS corr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The figures equal run 3's: setup +26.9 ps, hold +10.3 ps at FF, 2,903.4 um2
+of cells at 53.3%, 5.10 mW, 0.15% of drop, 13.8 ps of clock skew and 24.6 ps
+of clock slew. Three control mutants survive, within the bar (70%).

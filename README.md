@@ -24,17 +24,17 @@ Figures name the run they come from; the runs are listed in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload`, RTL of commit 9434941, and the top's first whole sign-off (gatesim on both netlists) |
-| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top -53.2 ps (107 endpoints into the east tiles) | tile sign-off run 3 (commit 307a011); top first whole sign-off (runs/ahvaz_sdm_signoff.rst) |
+| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top -53.2 ps (107 endpoints into the east tiles) | tile sign-off run 4 (commit f902acc); top first whole sign-off (runs/ahvaz_sdm_signoff.rst, layout of commit 456f6ef) |
 | Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps (FF); top met in every mode and corner | same runs |
-| Tile utilization | 54% | 53.3% | tile sign-off run 3 |
+| Tile utilization | 54% | 53.3% | tile sign-off run 4 |
 | Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | top floorplan (flow/ahvaz_sdm/macros.tcl) |
 | SLVT share | at most 28% at each level | tile 3.4% (routed); top 2.2% (synthesis) | own check `slvt-corr_tile`; top synthesis of commit 9434941 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.47% VDD, 0.52% VSS with the tiles' 5.1 mW each | tile sign-off run 3; top first whole sign-off |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.47% VDD, 0.52% VSS with the tiles' 5.1 mW each | tile sign-off run 4; top first whole sign-off |
 | Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback`, trial netlist |
 | Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check, trial netlist |
 | Crossing bus | exactly three stages | three, every bit toggled both ways | same check, trial netlist; crossing checker in every bench run |
 | One-cycle read ports | no exception, one cycle | worst slack +75 ps, no exception on them | own check `read-ports` on the routed tile |
-| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,929 placed (13,131 synthesized); top 20,826 synthesized, about 31,000 placed; about 222,000 in all | tile sign-off run 3; top synthesis and placement (runs/ahvaz_sdm_clock.rst) |
+| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,929 placed (13,131 synthesized); top 20,826 synthesized, about 31,000 placed; about 222,000 in all | tile sign-off run 4; top synthesis and placement (runs/ahvaz_sdm_clock.rst) |
 
 ## Status
 
@@ -48,9 +48,9 @@ Closed:
 - Mutants (29 of 30 and 19 of 20 control mutants caught at the top, 17 of
   20 control mutants at the tile) and coverage (100% of lines and branches)
   pass, and run in CI.
-- The tile is routed to GDS with its LEF and SS, TT and FF views. Its last
-  whole sign-off passed every check but the control mutants, which pass now
-  that the tile's bench runs every case; that run has not been repeated.
+- The tile is signed off: SIGNOFF PASS in a whole run on commit f902acc
+  (runs/corr_tile_signoff.rst), routed to GDS with its LEF and SS, TT and FF
+  views.
 - The top is placed, clocked and routed on the designed floorplan, and its
   first whole sign-off ran (runs/ahvaz_sdm_signoff.rst). Hold, static drop
   (with the tiles' current), equivalence, RTL match, gate simulation, power
