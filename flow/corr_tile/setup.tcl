@@ -84,11 +84,4 @@ set bottom_layer M2
 set top_layer M5
 
 # fill
-# Fill comes in every flavour, because each filler carries its own implant
-# and a gap takes the implant of the cells beside it.
-set fill_cells {}
-foreach tag {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$tag
-    }
-}
+set fill_cells [kit_fill_cells]

@@ -81,3 +81,15 @@ proc read_block_liberty {corner flavours} {
         read_liberty $lib
     }
 }
+
+# Fill and decap cells in every flavour, because each filler carries its own
+# implant and a gap takes the implant of the cells beside it
+proc kit_fill_cells {} {
+    set cells {}
+    foreach tag {L R SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend cells ${cell}_ASAP7_75t_$tag
+        }
+    }
+    return $cells
+}
