@@ -219,5 +219,17 @@ early-synth-%: $(BUILD)/%/synth.v
 .DELETE_ON_ERROR:
 FORCE:
 
+# The README's pictures: each level's final layout drawn by picture.tcl and
+# scaled down; the top without M6 and M7, whose wires hide the tiles
+CONVERT ?= convert
+
+.PHONY: doc-images
+doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
+	$(CONVERT) $(BUILD)/corr_tile/final.png -resize 360x -strip -colors 64 doc/images/corr_tile_routed.png
+	QT_QPA_PLATFORM=offscreen BLOCK=ahvaz_sdm PICTURE_HIDE="M6 M7 V5 V6" PICTURE_RESOLUTION=0.25 \
+	    PICTURE_FILE=$(BUILD)/ahvaz_sdm/final_tiles.png \
+	    $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/picture.tcl > $(BUILD)/ahvaz_sdm/picture_tiles.log 2>&1
+	$(CONVERT) $(BUILD)/ahvaz_sdm/final_tiles.png -resize 640x -strip -colors 64 doc/images/ahvaz_sdm_routed.png
+
 # the project's own checks beside the sign-off command
 include scripts/checks.mk

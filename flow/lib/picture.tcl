@@ -21,4 +21,19 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $whole -resolution 0.05 $build/final.png
+# PICTURE_HIDE lists layers to leave out (the top's M6 and M7 cover its
+# tiles), PICTURE_RESOLUTION sets um a pixel and PICTURE_FILE the file.
+if {[info exists ::env(PICTURE_HIDE)]} {
+    foreach layer $::env(PICTURE_HIDE) {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+}
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+set file $build/final.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set file $::env(PICTURE_FILE)
+}
+save_image -area $whole -resolution $resolution $file
