@@ -153,3 +153,10 @@ flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
 	    $(call flat_cmd,$$mode,$$corner,$$log) || status=1; \
 	    grep '^check flat-timing' $$log || { echo "check flat-timing $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
+
+# The check must fail on constraints whose clk_corr period is cut to 500 ps
+test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@sed 's/-period 889 /-period 500 /' constraints/ahvaz_sdm.func.sdc > $(CHECKS_BUILD)/flat/short_period.sdc
+	@grep -q -- '-period 500 ' $(CHECKS_BUILD)/flat/short_period.sdc
+	$(call expect_failure,FLAT_SDC=$(CHECKS_BUILD)/flat/short_period.sdc $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/short_period.log),flat-timing,a 500 ps clk_corr period)

@@ -42,7 +42,11 @@ foreach tile $tiles {
 }
 
 set clock_tree_built 1
-source constraints/ahvaz_sdm.$mode.sdc
+set sdc constraints/ahvaz_sdm.$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc $::env(FLAT_SDC)
+}
+source $sdc
 set_propagated_clock [all_clocks]
 
 # every loaded net must carry parasitics
