@@ -15,4 +15,5 @@ ahvaz_sdm clock, for length      456f6ef   clock          +13.3    0           +
 ahvaz_sdm global route           456f6ef   global route   -220.7   -9,618.6    +3.0 (FF)    13,956 (adjusted)   n/a                see ahvaz_sdm_global_route.rst
 ahvaz_sdm route and final        456f6ef   final          -54.6    -1,155.0    +10.3 (FF)   0                   8 router           35,654 cells
 ahvaz_sdm first sign-off         456f6ef   sign-off       -53.2    -875        met          0                   8 router, M6.W.2   see ahvaz_sdm_signoff.rst
+ahvaz_sdm flat timing            78fd231   extraction     n/a      n/a         n/a          n/a                 2 shorts           see ahvaz_sdm_flat_timing.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================

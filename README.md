@@ -61,9 +61,10 @@ Open:
   half into the east tiles, and has slew, clock slew and port skew misses,
   router shorts where two SRAMs abut, and DRC markers at the grid's M5 to M8
   via stacks. Fixes for the last two are in the flow but not yet routed.
-- Flat timing across the hierarchy (make flat-timing) is written and has not
-  run on a routed top; the top's scan shift simulation and four-state run
-  wait for its final netlist.
+- Flat timing across the hierarchy (make flat-timing, with its failing-input
+  test make test-flat-timing) has no figure yet: the top's extraction refuses
+  the two SRAM-edge shorts (runs/ahvaz_sdm_flat_timing.rst). The top's scan
+  shift simulation and four-state run wait for its final netlist.
 - The RTL is not frozen yet: the top's setup miss may still call for RTL
   changes.
 
