@@ -15,7 +15,8 @@ module cfg_bus (
   input  logic [11:2]         request_addr,
   input  logic [31:0]         request_wdata,
 
-  // Tile columns: column c serves tiles c and c+6
+  // Tile columns: column c serves tiles c and 11 - c, which face each other
+  // across the spine
   output logic [5:0]          column_valid,
   output logic [5:0]          column_write,
   output logic [5:0][11:0]    column_addr,
@@ -118,7 +119,7 @@ module cfg_bus (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 6; c++) begin
-      column_return[c] <= tile_rdata[c] | tile_rdata[c + 6];
+      column_return[c] <= tile_rdata[c] | tile_rdata[11 - c];
     end
   end
 

@@ -1,7 +1,7 @@
 // clk_corr reset: input synchroniser, then a register pipeline along the spine.
 // Stage 1 resets the top's own logic in the west strip. Stages 2 to 4 follow the
 // broadcast along the spine, and stage 4 has one copy for each tile column
-// (tiles c and c+6 face each other across the spine).
+// (tiles c and 11 - c face each other across the spine).
 module reset_tree (
   input  logic       clk,
   input  logic       rst_async_n,
