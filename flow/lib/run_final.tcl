@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 check_supplies
 detailed_route -check_only
-check_wiring
+layout_check_wiring
 save_stage final
 
 # Extraction drops the router's patches, so it comes after the stage is saved.

@@ -18,9 +18,13 @@ read_mode_constraints
 propagate_clocks
 report_scenes route_before_repair
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# A block may ask design repair for a margin under the slew and load limits.
+if {![info exists routed_slew_margin]} {
+    set routed_slew_margin 0
+}
+layout_routed_repair $setup_margin $hold_margin $routed_slew_margin
 detailed_route -check_only
-check_wiring
+layout_check_wiring
 save_stage route
 
 # Extraction drops the router's patches, so it comes after the stage is saved.

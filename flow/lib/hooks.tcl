@@ -1,0 +1,22 @@
+# Steps that a place-and-route tool may do with commands of its own. The
+# tool's include in tools/ can name a file (LAYOUT_HOOKS) that defines them
+# again; these are the same steps in OpenROAD's commands, and stand where no
+# such file is named. They are not the ones that made the recorded runs.
+
+# Setup and hold repair after detailed routing, on extracted wires: an
+# incremental round of placement repair and routing.
+proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
+    extract_parasitics -for_timing
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+}
+
+# Routed wiring: the router's own check of the saved wires
+proc layout_check_wiring {} {
+    detailed_route -check_only
+}
