@@ -15,7 +15,7 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>&1)
 synth_cmd = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $1 $2 "$3" $4
 
 # A layout session of block $1 on script $2, logged to $3
-pnr_cmd = BLOCK=$1 THREADS=$(THREADS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $2 > $3 2>&1
+pnr_cmd = BLOCK=$1 THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -no_init -no_splash -threads $(THREADS) -exit $2 > $3 2>&1
 
 # Equivalence of block $1's netlist $2 against its RTL, guided by synthesis's
 # stages $3, in folder $4, with include folders $5, Liberty $6, clocks $7,

@@ -1,0 +1,26 @@
+# Steps that the layout scripts leave to the place-and-route tool's own
+# commands. flow/lib/start.tcl sources this file when the make include names
+# it (LAYOUT_HOOKS); flow/lib/hooks.tcl holds the fallbacks in OpenROAD's
+# commands for another tool.
+
+# Setup and hold repair on extracted wires after detailed routing. Each
+# round extracts, repairs, routes again and undoes a round that made things
+# worse. Design repair (slew and load) runs in the same rounds where a limit
+# is broken; a block may ask for a margin under the limits (slew_margin, in
+# percent), because the first whole sign-off of the top found 75 pins over
+# the slew limit that the estimates had passed.
+proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
+    set options [list -setup_margin $setup_margin -hold_margin $hold_margin]
+    if {$slew_margin > 0} {
+        lappend options -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
+    }
+    repair_routed_timing {*}$options
+}
+
+# Opens, dead ends and loops in the routed wiring, by metal alone; fails on any
+proc layout_check_wiring {} {
+    set faults [check_wiring]
+    if {$faults != 0} {
+        error "wiring: $faults faults"
+    }
+}
