@@ -1,13 +1,14 @@
 # ahvaz_sdm clock trees: clk_corr enters at the west end of the spine and
-# reaches about 6,000 flops, the twelve tiles and the six SRAMs. pclk reaches
+# reaches about 6,000 flops, the twelve tiles and the eight SRAMs. pclk reaches
 # the APB side of the bridge in the west strip.
 
 set top [ord::get_db_block]
+set dbu [$top getDbUnitsPerMicron]
 
 # The tree builder would hang the SRAMs on the tiles' macro tree and clock
 # them well before the engine's flops, which costs hold buffers on every SRAM
-# pin. Their clock pins leave the net while the tree is built, and each joins
-# the leaf net of the flop nearest to it afterwards.
+# pin. Their clock pins leave the net while the tree is built, and each gets
+# a buffer of its own on the register tree afterwards.
 set sram_clocks {}
 foreach inst [$top getInsts] {
     if {[[$inst getMaster] getName] in {fakeram_256x64 fakeram7_256x32}} {
@@ -25,6 +26,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 25
 
 # SRAMs onto the register tree
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven by
+# the net that drives the leaf buffer of the register nearest to it, so that
+# it is clocked with that register's neighbours. Hung on the leaf net itself,
+# the SRAM's pin and the wire to it had slowed that net's edges: the first
+# whole sign-off of the top found 133 register clock pins over 60 ps at TT,
+# all on the leaf nets that carried an SRAM.
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sram_index 0
 foreach item $sram_clocks {
     lassign $item pin root
     lassign [$pin getAvgXY] found x y
@@ -49,6 +58,32 @@ foreach item $sram_clocks {
     if {$nearest eq ""} {
         error "clock: no leaf net of $root near [[$pin getInst] getName]"
     }
-    $pin connect $nearest
-    puts "clock: [[$pin getInst] getName] on [$nearest getName]"
+    set leaf_driver [[$nearest getFirstOutput] getInst]
+    set leaf_input ""
+    foreach iterm [$leaf_driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set leaf_input [$iterm getNet]
+        }
+    }
+    if {$leaf_input eq "" || $leaf_input eq "NULL"} {
+        error "clock: leaf buffer [$leaf_driver getName] has no input net"
+    }
+    set name clkbuf_sram_$sram_index
+    incr sram_index
+    set buffer [odb::dbInst_create $top $sram_buffer $name]
+    set net [odb::dbNet_create $top ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    # beside the pin, outside the SRAM's pin edge; legal placement follows
+    set box [[$pin getInst] getBBox]
+    if {$x - [$box xMin] > [$box xMax] - $x} {
+        set bx [expr {[$box xMax] + round(2.5 * $dbu)}]
+    } else {
+        set bx [expr {[$box xMin] - round(3.0 * $dbu)}]
+    }
+    $buffer setLocation $bx [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [[$pin getInst] getName] on $name, from [$leaf_input getName] beside [$leaf_driver getName]"
 }

@@ -88,6 +88,10 @@ set hold_margin 10
 # the repairs of placement, the tree and detailed routing.
 set layer_adjustment 0.25
 set repair_design_routed 0
+# Design repair on the extracted wires aims 15% under the slew and load
+# limits: the first whole sign-off found 75 pins over the slew limit at SS,
+# on long nets from single-strength flops, which the estimates had passed.
+set routed_slew_margin 15
 set bottom_layer M2
 set top_layer M7
 
