@@ -4,13 +4,10 @@ ahvaz_sdm flat timing, first attempt
 Flat timing links the top's routed netlist with each tile's own netlist and
 parasitics. Its first step, the hand-off extraction of the top, was run by
 hand on the first routed top (the layout of ``runs/ahvaz_sdm_route.rst``,
-whose stamps are older than the committed flow) and stopped:
-
-.. code-block:: text
-
-   [WARNING RCX-0572] Net _08328_ touches metal of another net.
-   [WARNING RCX-0572] Net _08360_ touches metal of another net.
-   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+whose stamps are older than the committed flow) and stopped. It found that
+nets ``_08328_`` and ``_08360_`` each touch the metal of another net, counted
+2 faults of the layout and kept no parasitics. The extractor's lines are in
+``tools/logs/ahvaz_sdm_flat_timing.txt``.
 
 The two nets are the router's shorts to VSS where two SRAMs of a column
 abut, the same ones that the sign-off's routing and lvs checks report. The

@@ -2,12 +2,11 @@ ahvaz_sdm global route
 ======================
 
 The first global route of the top, on the tree of the placement for wire
-length, routed with overflow on the adjusted capacity only:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 10235 gcell edges exceed the adjusted capacity by 13956 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (241.7, 106.0) (244.0, 108.3) um: 141% of what detailed routing can fill; 3.0% of the die is above 100%.
+length, routed with overflow on the adjusted capacity only. In all, 10,235
+gcell edges exceed it by 13,956 tracks, and every one of them still has
+free tracks. The tightest area, (241.7, 106.0) to (244.0, 108.3) um, needs
+141% of what detailed routing can fill, and 3.0% of the die is above 100%.
+The router's log lines are in ``tools/logs/ahvaz_sdm_global_route.txt``.
 
 The tightest place is the middle of the spine, where the broadcast, the
 configuration bus and the drain merge share 12 um of rows. Detailed routing
@@ -33,12 +32,12 @@ Cells (without taps)       30,822          34,818
 =========================  ==============  ============
 
 The setup repair reached -65.5 ps and was taken back, because it cost hold
-slack (RSZ-9930). The worst paths run from the configuration bus in the
-west half of the spine to the tiles at the east end (``u_tile_5`` and
-``u_tile_6``). On global routes the top's registers read about 970 ps of
-clock latency and those tiles' clock pins 560 ps, 150 ps further apart than
-the tiles' 260 ps of insertion, and the weak slew buffers from placement
-drive 30 fF wires.
+slack (its message is in the same file). The worst paths run from the
+configuration bus in the west half of the spine to the tiles at the east
+end (``u_tile_5`` and ``u_tile_6``). On global routes the top's registers
+read about 970 ps of clock latency and those tiles' clock pins 560 ps,
+150 ps further apart than the tiles' 260 ps of insertion, and the weak slew
+buffers from placement drive 30 fF wires.
 
 Not checked here: which of the two, the tree's estimate at placement or the
 global routes, is nearer the extracted latency. Extraction after detailed

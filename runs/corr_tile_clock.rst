@@ -5,13 +5,12 @@ The tile's clock stage first built the tree and then repaired setup and hold
 with the SS libraries and the functional constraints alone. Hold was
 therefore never looked at where it is shortest, at FF, and the shift mode,
 in which the scan chains are the only paths, was not timed at all. Loaded
-with both corners and both modes, the first tree read as follows (placement
-estimates, propagated clock, port budgets from the built tree):
-
-.. code-block:: text
-
-   func_FF  min  u_accumulator_file.g_slot[1].g_group[4].stored[57]$_DFF_P_/SI   -4.12 (VIOLATED)
-   func_FF  min  u_accumulator_file.g_slot[0].g_group[0].stored[71]$_DFF_P_/SI   -3.55 (VIOLATED)
+with both corners and both modes, the first tree missed hold at func_FF
+(placement estimates, propagated clock, port budgets from the built tree).
+The worst misses were on the SI pins of accumulator flops, for example
+``u_accumulator_file.g_slot[1].g_group[4].stored[57]`` by 4.12 ps and
+``u_accumulator_file.g_slot[0].g_group[0].stored[71]`` by 3.55 ps. The
+timing lines are in ``tools/logs/corr_tile_clock.txt``.
 
 The misses are scan paths from one flop's QN straight into the next flop's
 SI, which the SDFH cells check in both modes.
@@ -26,18 +25,16 @@ bounded to 25 ps of skew, so that the registers on port paths stay within
 the sign-off's window around the mean arrival. The 24 clock gates are
 balanced with the registers behind them.
 
-.. code-block:: text
-
-   [INFO CTS-0018]     Created 553 clock buffers.
-   [INFO CTS-0901]  Latency 279.7 - 285.7 ps, skew 6.1 ps, largest slew at a register 37.4 ps, wire 15332 um
-   [WARNING CTS-0927] clk_corr reaches a clock gate or divider 158.2 ps before its last register.
-   [INFO RSZ-0046] Found 577 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 633 hold buffers.
+The tree has 553 buffers and 15,332 um of wire. The tree builder gives 279.7
+to 285.7 ps of latency, 6.1 ps of skew and at most 37.4 ps of slew at a
+register. Hold repair then found 577 endpoints in violation and inserted 633
+buffers. The tool's log lines are in ``tools/logs/corr_tile_clock.txt``.
 
 The clock gates sit near the root of their branches, so they are clocked
-about 158 ps before the registers. ``report_clock_skew`` counts that as
-skew (138 ps), but it only shortens the enable paths into the gates, which
-keep over 340 ps of setup slack at SS.
+about 158 ps before the registers (158.2 ps before the last one, as the tree
+builder warns). ``report_clock_skew`` counts that as skew (138 ps), but it
+only shortens the enable paths into the gates, which keep over 340 ps of
+setup slack at SS.
 
 =============================  ===============  ================
 Figure (placement estimates)   SS only, before  Four scenes, now
@@ -55,11 +52,12 @@ Cell and tap area              2,809.6 um2      2,888.3 um2
 Hold buffers are the main cost of the fast corner: 4,734 scan flops, most of
 them chained flop to flop, each need a few picoseconds more at FF.
 
-Two warnings are left out when the constraints are read with both corners
-loaded. STA-1556 only says that a mode has several scenes. STA-1122 says
-that the FF library's XNOR2 and XOR2 cells carry an arc that the SS cells,
-to which the netlist links, do not have. The sign-off times each corner in
-a session of its own and does not meet this.
+Two of the timer's warnings are left out when the constraints are read with
+both corners loaded. One only says that a mode has several scenes. The other
+says that the FF library's XNOR2 and XOR2 cells carry an arc that the SS
+cells, to which the netlist links, do not have. The sign-off times each
+corner in a session of its own and does not meet this. Their codes are in
+``tools/logs/corr_tile_clock.txt``.
 
 Not checked here: the skew bound was not varied. The tree without a bound,
 on the earlier placement, had 22 ps of skew with 381 buffers and 242 to

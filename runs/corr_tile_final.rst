@@ -4,9 +4,10 @@ corr_tile final layout, GDS and views
 The final stage fills every gap of the rows with decap and filler cells and
 writes ``final.odb`` and ``final.def`` before any extraction, because
 extraction drops the router's patches. The fill comes in all three
-flavours: the first try, with RVT fill alone, stopped at once with
-``DPL-0050 No fillers found for LVTN``, since a gap takes the implant of the
-cells beside it. The taps stay where the floorplan put them.
+flavours. The first try, with RVT fill alone, stopped at once because no
+filler was found for the LVTN implant, as a gap takes the implant of the
+cells beside it (the message is in ``tools/logs/corr_tile_final.txt``). The
+taps stay where the floorplan put them.
 
 GDS
 ---

@@ -10,39 +10,42 @@ allows. Both route stages time and repair the four scenes of the clock stage
 Global route
 ------------
 
-The first routes overflowed on 253 gcell edges, and three extra rounds
-cleared them. Before repair, on global-route estimates, setup met by 21 ps
-and hold by 6 ps at FF. Hold repair to 10 ps added 379 buffers, and the
-incremental route after it ended without overflow.
+The first routes overflowed by 351 tracks on 253 gcell edges, 8 of them
+short of tracks, and three extra rounds brought this down to 2 tracks on 2
+edges with none short. Before repair, on global-route estimates, setup met
+by 21 ps and hold by 6 ps at FF. Hold repair to 10 ps added 379 buffers, and
+the incremental route after it ended without overflow.
 
-.. code-block:: text
+==============================  ======================================
+Global route figure             Value
+==============================  ======================================
+Tightest area                   (22.8, 65.0) to (25.1, 67.3) um
+Its use                         81% of what detailed routing can fill
+Die area above 100%             0.0%
+Wire length                     127,280 um
+==============================  ======================================
 
-   [INFO GRT-9038] Overflow of the first routes: 351 tracks on 253 gcell edges, 8 edges short of tracks.
-   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (22.8, 65.0) (25.1, 67.3) um: 81% of what detailed routing can fill; 0.0% of the die is above 100%.
-   [INFO GRT-0018] Total wirelength: 127280 um
+The router's log lines are in ``tools/logs/corr_tile_route.txt``.
 
 Detailed route
 --------------
 
-The router closed in six rounds with no violation left, and ``check_wiring``
-found no open. The first timing on extracted wires read 0 ps of setup and
-hold TNS but only 8.4 ps of hold at FF, under the 10 ps margin. Hold repair
-on extracted wires, with a second route of the changed nets, brought it back.
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO RCX-0911] Round 1 kept: setup slack 26.335, total 0.000, hold slack 10.231, pins at or over limits 0.
-   [INFO DRT-9905] check_wiring: 0 faults.
+The router closed in six rounds with no violation left, and its wiring
+check found no open (0 faults). The first timing on extracted wires read
+0 ps of setup and hold TNS but only 8.4 ps of hold at FF, under the 10 ps
+margin. The router's repair on extracted wires, with a second route of the
+changed nets, brought it back. Its first round was kept, with 26.335 ps of
+setup slack, 0 TNS, 10.231 ps of hold slack and no pin at or over a limit.
+The log lines are in ``tools/logs/corr_tile_route.txt``.
 
 Two faults of the stage script were found on the way. First,
 ``extract_parasitics`` alone does not hand the wires to the timer, so the
 first report after routing showed timing with no wire load at all (hold at
--13.5 ps). The stage now extracts with ``-for_timing``. Second, the port
-budgets count from the register nearest the mean clock arrival, which the
-SDC picks when it is read. The constraints are therefore read again after
-the first extraction, as the sign-off reads them on its own extraction.
+-13.5 ps). The stage now asks the extraction to pass its wires to the timer.
+Second, the port budgets count from the register nearest the mean clock
+arrival, which the SDC picks when it is read. The constraints are therefore
+read again after the first extraction, as the sign-off reads them on its own
+extraction.
 
 =====================  ============  ============  =============  =============
 Stage                  Setup SS      Hold FF       Hold SS        Cell and tap
