@@ -3,6 +3,7 @@
 
 set block $::env(BLOCK)
 source flow/lib/kit.tcl
+source flow/lib/hooks.tcl
 source flow/$block/setup.tcl
 
 read_kit_lefs $flavours

@@ -4,6 +4,7 @@
 # parasitics leave out.
 
 source flow/lib/kit.tcl
+source flow/lib/hooks.tcl
 source flow/ahvaz_sdm/setup.tcl
 set_thread_count $::env(THREADS)
 

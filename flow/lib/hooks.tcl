@@ -6,7 +6,7 @@
 # Setup and hold repair after detailed routing, on extracted wires: an
 # incremental round of placement repair and routing.
 proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
-    extract_parasitics -for_timing
+    layout_extract
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
@@ -19,4 +19,19 @@ proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
 # Routed wiring: the router's own check of the saved wires
 proc layout_check_wiring {} {
     detailed_route -check_only
+}
+
+# Extraction that the timer reads
+proc layout_extract {} {
+    extract_parasitics
+}
+
+# Message codes that reading the constraints may warn with without failing
+proc layout_tolerated_warnings {} {
+    return {}
+}
+
+# the tool's own definitions
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
 }

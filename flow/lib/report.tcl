@@ -80,8 +80,11 @@ proc report_stage {stage} {
 proc read_constraints {file} {
     with_output_to_variable text [list read_sdc $file]
     puts -nonewline $text
-    if {[regexp -line {^\[(WARNING|ERROR) STA-.*} $text line]} {
-        error "constraints: $file: $line"
+    foreach line [split $text \n] {
+        if {[regexp {^\[(WARNING|ERROR) (STA-[0-9]+)\]} $line -> kind code]
+            && $code ni [layout_tolerated_warnings]} {
+            error "constraints: $file: $line"
+        }
     }
 }
 

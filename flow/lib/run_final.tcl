@@ -16,7 +16,7 @@ save_stage final
 
 # Extraction drops the router's patches, so it comes after the stage is saved.
 set_extraction_rules_file [kit_dir]/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extract
 read_mode_constraints
 propagate_clocks
 report_scenes final

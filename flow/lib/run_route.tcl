@@ -13,7 +13,7 @@ detailed_route -output_drc $build/route_drc.rpt \
 # The port budgets are read again on extracted wires, as sign-off reads
 # them, because the register nearest the mean clock arrival moves.
 set_extraction_rules_file [kit_dir]/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extract
 read_mode_constraints
 propagate_clocks
 report_scenes route_before_repair
@@ -28,5 +28,5 @@ layout_check_wiring
 save_stage route
 
 # Extraction drops the router's patches, so it comes after the stage is saved.
-extract_parasitics -for_timing
+layout_extract
 report_scenes route

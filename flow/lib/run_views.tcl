@@ -19,7 +19,7 @@ puts $copy [join $lines \n]
 close $copy
 
 set_extraction_rules_file [kit_dir]/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extract
 set clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]

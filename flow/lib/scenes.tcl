@@ -24,19 +24,15 @@ proc load_stage_scenes {stage} {
 }
 
 # Reads the constraints of every mode, each into its own mode, and fails on
-# any warning while reading them. Three warnings are left out: STA-1556 says
-# only that a mode has several scenes, each time read_sdc switches modes,
-# STA-1122 comes from the first timing update, when the fast library's
-# XNOR2 and XOR2 carry an arc that the slow one, which the cells link to,
-# does not have, and STA-3793 notes inputs of a macro's timing model that are
-# tied off (the tiles' numbers), which the model cannot tell apart.
+# any warning while reading them but those that the tool's hooks tolerate.
 proc read_mode_constraints {} {
     foreach mode $::modes {
         set file constraints/$::block.$mode.sdc
         with_output_to_variable text [list read_sdc -mode $mode $file]
         puts -nonewline $text
         foreach line [split $text \n] {
-            if {[regexp {^\[(WARNING|ERROR) STA-} $line] && ![regexp {STA-(1556|1122|3793)} $line]} {
+            if {[regexp {^\[(WARNING|ERROR) (STA-[0-9]+)\]} $line -> kind code]
+                && $code ni [layout_tolerated_warnings]} {
                 error "constraints: $file: $line"
             }
         }

@@ -9,9 +9,6 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/views.tcl
 source flow/lib/hooks.tcl
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-}
 source flow/$block/setup.tcl
 
 set_thread_count $::env(THREADS)

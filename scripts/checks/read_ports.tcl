@@ -2,6 +2,7 @@
 
 set block $::env(BLOCK)
 source flow/lib/kit.tcl
+source flow/lib/hooks.tcl
 source flow/lib/rc.tcl
 source flow/lib/report.tcl
 source flow/$block/setup.tcl
@@ -51,7 +52,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } elseif {$routed} {
     set_extraction_rules_file [kit_dir]/rcx_patterns.rules
-    extract_parasitics -for_timing
+    layout_extract
 } else {
     set_block_rc
     estimate_parasitics -placement
