@@ -24,3 +24,18 @@ proc layout_check_wiring {} {
         error "wiring: $faults faults"
     }
 }
+
+# Extraction that hands the wires to the timer
+proc layout_extract {} {
+    extract_parasitics -for_timing
+}
+
+# Warnings that reading the constraints may give without failing. STA-1556
+# says only that a mode has several scenes, each time read_sdc switches
+# modes. STA-1122 comes from the first timing update, when the fast
+# library's XNOR2 and XOR2 carry an arc that the slow one, which the cells
+# link to, does not have. STA-3793 notes inputs of a macro's timing model
+# that are tied off (the tiles' numbers), which the model cannot tell apart.
+proc layout_tolerated_warnings {} {
+    return {STA-1556 STA-1122 STA-3793}
+}
