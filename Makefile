@@ -44,7 +44,8 @@ define layout
 	@$(call pnr_cmd,$1,$2,$3) || { tail -40 $3; false; }
 endef
 
-lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl
+lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl \
+    flow/lib/hooks.tcl tools/layout_hooks.tcl
 block_tcl = $(wildcard flow/$1/*.tcl)
 mode_sdc = $(wildcard constraints/$1.*.sdc)
 
@@ -233,3 +234,42 @@ doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
 
 # the project's own checks beside the sign-off command
 include scripts/checks.mk
+
+# Hand-off views of a routed level, for the level above or for integration:
+# GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
+# constraints of both modes, with a list of their hashes
+$(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUILD)/%/final.spef
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	@cp $(BUILD)/$*/$*.lef $(BUILD)/$*/$*_*.lib $(@D)/
+	@cp $(BUILD)/$*/final.v $(@D)/$*.v
+	@cp $(BUILD)/$*/final.spef $(@D)/$*.spef
+	@cp $(call mode_sdc,$*) $(@D)/
+	@cd $(@D) && sha256sum $$(ls | grep -v '^MANIFEST$$') > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "hand-off: $*"; sed 's/^[0-9a-f]* */  /' $@
+
+handoff-%: $(BUILD)/handoff/%/MANIFEST ;
+
+.PHONY: handoff signoff
+handoff: handoff-corr_tile handoff-ahvaz_sdm
+
+# Sign-off of every level from the committed files: each level built to GDS
+# and its views, the sign-off command on each, whole, then the project's own
+# checks on the final layouts and their tests on bad inputs. Every part runs
+# even when one before it fails, and the target fails if any did.
+# RECORD=--record writes the figures of the sign-off runs to runs/signoff.csv.
+SIGNOFF_LEVELS := corr_tile ahvaz_sdm
+RECORD ?=
+OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
+    check-floorplan-corr_tile test-check-floorplan-corr_tile
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above)"; fi; \
+	exit $$status

@@ -137,7 +137,7 @@ $(BUILD)/%/handoff.stamp: $(BUILD)/%/final.odb FORCE
 $(BUILD)/%/final.spef: $(BUILD)/%/handoff.stamp
 	$(call layout,$*,flow/lib/run_handoff.tcl,$(@D)/handoff.log)
 
-handoff-%: $(BUILD)/%/final.spef ;
+spef-%: $(BUILD)/%/final.spef ;
 
 # flat timing of the top with the tiles' own netlists and parasitics, in
 # each mode at SS and FF
