@@ -22,8 +22,10 @@ design_resets = $(call design_key,$1,[r["port"] + "=" + str(int(r["active"] == "
 block_liberty = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [kit_liberty $$corner $$flavours]' | tclsh)
 block_setting = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; if {[info exists $2]} {puts [set $2]}' | tclsh)
 
-# Views are written at every corner of the block and at the typical one
-view_corners = $(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [lsort -unique [concat $$corners TT]]' | tclsh)
+# Views are written at every corner of the block and at the typical one,
+# which the sign-off of the level above reads, unless the block's include
+# names its view corners (VIEW_CORNERS_block)
+view_corners = $(or $(VIEW_CORNERS_$1),$(shell echo 'source flow/lib/kit.tcl; source flow/$1/setup.tcl; puts [lsort -unique [concat $$corners TT]]' | tclsh))
 
 # Stamps hold a hash of a stage's inputs: its command, the content of its
 # files and the stamp of the stage before. A stamp is rewritten only when the
@@ -217,6 +219,7 @@ early-synth-%: $(BUILD)/%/synth.v
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
+.NOTINTERMEDIATE: $(BUILD)/%/handoff.stamp $(BUILD)/%/final.spef $(BUILD)/handoff/%/MANIFEST
 .DELETE_ON_ERROR:
 FORCE:
 

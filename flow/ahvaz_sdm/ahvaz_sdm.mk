@@ -7,6 +7,10 @@ TILE_VIEWS := $(BUILD)/corr_tile/corr_tile.lef $(BUILD)/corr_tile/corr_tile_SS.l
 
 $(TILE_VIEWS): $(BUILD)/corr_tile/views.sha256 ;
 
+# The top's views are for chip integration, at its own corners. Its SRAMs
+# and tiles have no view set for a typical session of the top.
+VIEW_CORNERS_ahvaz_sdm := FF SS
+
 # A new tile abstract redoes the top from synthesis on, since the tile's
 # outline sets the floorplan and its view the synthesized timing.
 $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.odb: $(TILE_VIEWS)
