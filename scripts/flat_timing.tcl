@@ -30,10 +30,18 @@ foreach lib [macro_liberty $view_corner] {
 # both levels' netlists, linked into one hierarchy
 read_verilog $tile_build/final.v
 read_verilog $top_build/final.v
-link_design ahvaz_sdm
+link_design -hier ahvaz_sdm
 
 read_spef $top_build/final.spef
-set tiles [get_cells -filter "ref_name == corr_tile" *]
+# The hierarchical link gives each copy of the tile a module of its own
+# (corr_tile_u_tile_1 and so on).
+set tiles {}
+for {set index 0} {$index < 12} {incr index} {
+    set tile [get_cells -quiet u_tile_$index]
+    if {[llength $tile] == 1 && [string match corr_tile* [get_property $tile ref_name]]} {
+        lappend tiles $tile
+    }
+}
 if {[llength $tiles] != 12} {
     puts "check flat-timing $mode $view_corner: FAIL found [llength $tiles] tiles, not 12"
     exit 1
@@ -51,15 +59,52 @@ source $sdc
 set_propagated_clock [all_clocks]
 
 # every loaded net must carry parasitics
+# Synthesis leaves some outputs unconnected (an adder's CON where only SN
+# is used), and extraction writes no parasitics for a net without a load,
+# so drivers whose net has no other pin are left out of the count.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "check flat-timing $mode $view_corner: FAIL the annotation report could not be read"
     exit 1
 }
+set unannotated 0
+set unloaded 0
+set section none
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+        set section unannotated
+        continue
+    } elseif {[regexp {^Found} $line]} {
+        set section other
+        continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        puts "check flat-timing $mode $view_corner: FAIL unannotated driver $name not found"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        incr unannotated
+        if {$unannotated <= 20} {
+            puts "flat-timing: no parasitics on the loaded net of $name"
+        }
+    } else {
+        incr unloaded
+    }
+}
+if {$unannotated + $unloaded != $listed} {
+    puts "check flat-timing $mode $view_corner: FAIL read $unannotated loaded and $unloaded unloaded drivers of $listed listed"
+    exit 1
+}
+puts "flat-timing: $listed drivers without parasitics, $unloaded of them with no load"
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
@@ -69,6 +114,6 @@ set verdict PASS
 if {$setup < 0 || $hold < 0 || $unannotated > 0 || $partial > 0} {
     set verdict FAIL
 }
-puts [format "check flat-timing %s %s: %s setup %.1f ps hold %.1f ps, %d nets without parasitics" \
+puts [format "check flat-timing %s %s: %s setup %.1f ps hold %.1f ps, %d loaded nets without parasitics" \
     $mode $view_corner $verdict $setup $hold [expr {$unannotated + $partial}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

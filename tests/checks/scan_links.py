@@ -11,26 +11,33 @@ with open(source) as stream:
 
 
 def flop_after(net):
-    """Span of the SI connection that the net drives, and that flop's QN net"""
-    found = re.search(r"\.SI\(" + re.escape(net) + r"\)", text)
+    """Span of the SI connection that the net reaches, through any buffers
+    or inverters that repair put on it, and that flop's QN net"""
+    queue = [net]
+    found = None
+    while queue and not found and len(queue) < 200:
+        net = queue.pop(0)
+        found = re.search(r"\.SI\(" + re.escape(net) + r"\)", text)
+        pattern = r"\b(?:BUF|INV|HB)\w*\s+\S+\s*\(\s*\.A\(" + re.escape(net) + r"\)\s*,\s*\.Y\(([^)]*)\)"
+        queue += [match.group(1) for match in re.finditer(pattern, text)]
     if not found:
-        sys.exit(f"scan_links: no scan input on {net}")
+        sys.exit(f"scan_links: no scan input reached from {net}")
     start = text.rfind(";", 0, found.start()) + 1
     end = text.find(";", found.end())
     output = re.search(r"\.QN\(([^)]*)\)", text[start:end])
     if not output:
         sys.exit(f"scan_links: the flop after {net} has no QN")
-    return found.span(), output.group(1)
+    return found.span(), net, output.group(1)
 
 
-first, first_out = flop_after("scan_in[0]")
+first, first_in, first_out = flop_after("scan_in[0]")
 if mode == "swap":
-    second, _ = flop_after(first_out)
-    edits = [(first, f".SI({first_out})"), (second, ".SI(scan_in[0])")]
+    second, second_in, _ = flop_after(first_out)
+    edits = [(first, f".SI({second_in})"), (second, f".SI({first_in})")]
 elif mode == "break":
     net = "scan_in[0]"
     for _ in range(10):
-        span, net = flop_after(net)
+        span, _, net = flop_after(net)
     edits = [(span, ".SI(1'b0)")]
 else:
     sys.exit(f"scan_links: unknown fault {mode}")
