@@ -1,4 +1,20 @@
 name,figure,value
+ahvaz_sdm,bench_cycles_per_sample,10
+ahvaz_sdm,bench_lost_drains,0
+ahvaz_sdm,bench_signals_tracked,48
+ahvaz_sdm,cell_area_um2,5631.98
+ahvaz_sdm,core_area_um2,104905
+ahvaz_sdm,die_area_um2,107912
+ahvaz_sdm,excepted_endpoints,332
+ahvaz_sdm,exceptions,14
+ahvaz_sdm,hold_slack_ns,0.007604
+ahvaz_sdm,max_delays_ns,0.889
+ahvaz_sdm,period_ns,0.889
+ahvaz_sdm,power_mw,112.071
+ahvaz_sdm,setup_slack_ns,0.008844
+ahvaz_sdm,synth_cells,20830
+ahvaz_sdm,timed_endpoints,31950
+ahvaz_sdm,wire_length_um,558882
 corr_tile,bench_cycles_per_sample,10
 corr_tile,bench_lost_drains,0
 corr_tile,bench_signals_tracked,48
