@@ -5,7 +5,7 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Each row below is a fault that was shown
 with a failing case, together with what changed and what covers it. Rows DR-1 to
 DR-10 come from the review of the plan and rows R2-1 to R2-4 from a second
-review.
+review. Row L-1 comes from the top's first whole sign-off.
 
 The bench runs are selected by ``+test=NAME``, and the crossing bus checker runs
 in all of them. All nine bench runs pass on the RTL at ``TAPS`` = 20. Against
@@ -175,6 +175,17 @@ yet" has its fix in the design but no result behind it so far.
      - A sticky clip flag for each signal, cleared at the start of each
        non-coherent interval and ORed into the sat flag.
      - Bench run ``floor_sat`` (passes).
+   * - L-1
+     - The RTL paired tile c with tile c + 6 in a column, but the floorplan
+       places the top row from east to west, so tile c + 6 stood at the far
+       end of the die. The column registers of the reset tree and the
+       configuration bus were placed between tiles up to 330 um apart, and
+       setup missed by 53.2 ps at SS on 107 tile inputs.
+     - serious
+     - Each column's registers now serve tiles c and 11 - c, which face each
+       other across the spine, and so do the halves of the sample broadcast.
+     - The top's whole sign-off (setup +8.8 ps at SS) and flat timing
+       (+7.6 ps); bench runs and ``broadcast-crossing-writeback`` (pass).
 
 The other bench runs cover the interface rather than a review finding:
 ``reset_corr``, ``reset_apb`` and ``reset_both`` test each reset alone and both

@@ -107,10 +107,12 @@ of the static drop limit is 3% of the supply, measured from its M9 pins, split a
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, under ``build/ahvaz_sdm/``
-for the block and ``build/corr_tile/`` for the tile. The block's netlist and SPEF
-hold the tiles as instances, so a flat analysis reads the tile's netlist and
-SPEF beside them.
+``make handoff`` builds every view from a clean checkout and collects them
+under ``build/handoff/ahvaz_sdm/`` for the block and ``build/handoff/corr_tile/``
+for the tile, each with a ``MANIFEST`` of their SHA-256 hashes. The block's
+netlist and SPEF hold the tiles as instances, so a flat analysis reads the
+tile's netlist and SPEF beside them (``make flat-timing`` does this). The
+tile also has a typical (TT) timing model, which the block's sign-off reads.
 
 =========================  ===================================================
 View                       Contents

@@ -16,4 +16,24 @@ ahvaz_sdm global route           456f6ef   global route   -220.7   -9,618.6    +
 ahvaz_sdm route and final        456f6ef   final          -54.6    -1,155.0    +10.3 (FF)   0                   8 router           35,654 cells
 ahvaz_sdm first sign-off         456f6ef   sign-off       -53.2    -875        met          0                   8 router, M6.W.2   see ahvaz_sdm_signoff.rst
 ahvaz_sdm flat timing            78fd231   extraction     n/a      n/a         n/a          n/a                 2 shorts           see ahvaz_sdm_flat_timing.rst
+corr_tile rebuild, hooks         b1406b3   final          +29.0    0           +10.2 (FF)   0                   0                  2,933.9 (with taps)
+corr_tile sign-off, run 5        b1406b3   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
+ahvaz_sdm timing run             b1406b3   timing only    +8.8     0           +7.6 (FF)    n/a                 n/a                see ahvaz_sdm_second_pass.rst
+ahvaz_sdm second pass            534b6fe   final          +7.3     0           +7.5 (FF)    0                   0                  37,172 cells
+ahvaz_sdm second sign-off        534b6fe   sign-off       +8.8     0           +7.6 (FF)    0                   0                  5,632 (cells)
+ahvaz_sdm flat timing            534b6fe   flat timing    +7.6     0           +6.6 (FF)    n/a                 n/a                see ahvaz_sdm_flat_timing.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+
+Each row names the commit whose files built the layout. The timing run
+checked only slack, electrical limits and clocks. The layouts of b1406b3
+and 534b6fe are the same, stage report for stage report, because the
+commits between them only moved tool-specific steps into hooks.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit da73bd4. Its last change paired each tile
+column's registers with the two tiles that face each other across the spine,
+for the setup misses of the first whole top sign-off
+(``ahvaz_sdm_second_pass.rst``). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded here.
