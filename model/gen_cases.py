@@ -5,6 +5,7 @@ Run from the project root as ``python3 model/gen_cases.py``; it rewrites tests/c
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -32,6 +33,7 @@ OP_RELEASE = 0x0B
 CONCURRENT = 0x01
 NO_QUIET = 0x02
 SWEEP_CORR = 0x04
+STRADDLE = 0x08
 
 # reset options
 FIRST_CYCLE = 0x01
@@ -184,13 +186,23 @@ class Band:
 
 
 class Case:
-    """A run: samples, commands and the expected records."""
+    """A run: samples, commands and the expected records.
+
+    A write that straddles a sample may land before or after it. The main model takes
+    every such write before its sample, and each straddle adds a shadow model that
+    takes that one write after it. One more shadow takes all of them after, to show that
+    the straddles do not interact. A record that only some models form is optional.
+    """
 
     def __init__(self, name, taps, seed):
         self.name = name
         self.taps = taps
         self.rng = random.Random(seed)
         self.model = sdm.SdmModel(taps)
+        self.shadows = []
+        self.all_late = None
+        self.expected = []
+        self.drains_seen = 0
         self.samples = []
         self.commands = []
         self.lower = Band(self.rng)
@@ -211,13 +223,37 @@ class Case:
             raise ValueError("an early sample must follow a sample directly")
         self.samples.append((spacing, lower, upper))
         if accepted:
-            self.model.sample(lower, upper)
+            for model in self.models():
+                model.sample(lower, upper)
             self.since_accepted = 0
+            self.collect()
         else:
-            self.model.early_sample()
+            for model in self.models():
+                model.early_sample()
             self.since_accepted += spacing
         self.paused = False
         self.estimate_ns += spacing * CLOCK_NS
+
+    def models(self):
+        return [self.model] + self.shadows
+
+    def collect(self):
+        """Expected records of the drains made since the last call."""
+        models = self.models()
+        for position in range(self.drains_seen, len(self.model.drains)):
+            drains = [model.drains[position] for model in models]
+            number, g = drains[0][:2]
+            if any(drain[:2] != (number, g) for drain in drains):
+                raise ValueError("%s: the models drain apart at sample %d" % (self.name, number))
+            formed = [model.records[drain[3]] for model, drain in zip(models, drains)
+                      if drain[3] is not None]
+            if not formed:
+                continue
+            if any(record != formed[0] for record in formed):
+                raise ValueError("%s: the records of g %d at sample %d depend on where a write "
+                                 "landed" % (self.name, g, number))
+            self.expected.append((formed[0], len(formed) < len(models)))
+        self.drains_seen = len(self.model.drains)
 
     def run(self, count, spacing=10, widest=None):
         for _ in range(count):
@@ -237,19 +273,44 @@ class Case:
                               mask & 0xFFFFFFFF))
 
     def write(self, address, data, flags=0):
-        self.model.write(address, data)
+        for model in self.models():
+            model.write(address, data)
         self.command(OP_WRITE, flags, address, data)
         self.estimate_ns += APB_NS
 
+    def straddle(self, address, data, offset):
+        """A write with one sample presented offset clk_corr cycles after its start.
+
+        The interface lets the write take effect at that sample or at the next one, which
+        is presented after the transfer has ended.
+        """
+        late = copy.deepcopy(self.model)
+        if self.all_late is None:
+            self.all_late = copy.deepcopy(self.model)
+            self.shadows.append(self.all_late)
+        for model in self.models():
+            if model is not self.all_late:
+                model.write(address, data)
+        self.command(OP_WRITE, STRADDLE, address, data, offset)
+        self.estimate_ns += APB_NS
+        self.shadows.append(late)
+        self.sample()
+        late.write(address, data)
+        self.all_late.write(address, data)
+
     def read(self, address, mask=0xFFFFFFFF, flags=0):
-        self.command(OP_READ, flags, address, self.model.read(address), mask)
+        value = self.model.read(address)
+        if any(model.read(address) != value for model in self.shadows):
+            raise ValueError("%s: a read of %04x depends on where a write landed"
+                             % (self.name, address))
+        self.command(OP_READ, flags, address, value, mask)
         self.estimate_ns += APB_NS
 
     def ready(self, mode, param=0):
         self.command(OP_READY, CONCURRENT, mode, param)
 
     def check_drops(self, zero=True):
-        self.command(OP_CHECK_DROPS, 0, 0, len(self.model.records), int(zero))
+        self.command(OP_CHECK_DROPS, 0, 0, len(self.expected), int(zero))
         self.estimate_ns += 1000 + 4 * APB_NS
 
     def corr_reset(self, options, cut=0, flags=NO_QUIET):
@@ -257,8 +318,8 @@ class Case:
         formed = [number for number, _, _, record in self.model.drains if record is not None]
         if not cut and formed and self.model.accepted - formed[-1] < 25:
             raise ValueError("%s: reset within 25 samples of a record" % self.name)
-        self.command(OP_CORR_RESET, flags, options, len(self.model.records), cut)
-        self.model.reset()
+        self.command(OP_CORR_RESET, flags, options, len(self.expected), cut)
+        self.reset_models()
         self.since_accepted = None
         self.estimate_ns += 200 + 4 * APB_NS
 
@@ -270,19 +331,23 @@ class Case:
         initial = self.model.read(address)
         self.command(OP_SWEEP, SWEEP_CORR if corr else 0, address, offsets, initial)
         if corr:
-            self.model.reset()
+            self.reset_models()
             self.since_accepted = None
         self.estimate_ns += offsets * (400 + 5 * APB_NS)
 
     def release_sweep(self, address, offsets):
         self.command(OP_RELEASE, 0, address, offsets)
-        self.model.reset()
+        self.reset_models()
         self.since_accepted = None
         self.estimate_ns += offsets * (600 + 8 * APB_NS)
 
     def finish(self, figures=False):
-        self.command(OP_FINISH, 0, int(figures), len(self.model.records))
+        self.command(OP_FINISH, 0, int(figures), len(self.expected))
         self.estimate_ns += 2000
+
+    def reset_models(self):
+        for model in self.models():
+            model.reset()
 
     # configuration
     def configure_slot(self, g, setup, enable=True):
@@ -309,24 +374,34 @@ class Case:
         os.makedirs(folder, exist_ok=True)
         header = ("// generated by %s --taps %d from model/sdm_model.py; do not edit\n"
                   % (COMMAND, self.taps))
-        beats = [beat for record in self.model.records for beat in record]
+        beats = [beat for record, _ in self.expected for beat in record]
+        optional = [index for index, (_, maybe) in enumerate(self.expected) if maybe]
         watchdog_ns = int(2 * self.estimate_ns + 20000)
-        info = [self.taps, len(self.samples), len(self.commands), len(self.model.records),
-                len(beats), watchdog_ns]
+        info = [self.taps, len(self.samples), len(self.commands), len(self.expected),
+                len(beats), watchdog_ns, len(optional)]
         files = {
             "info.hex": ["%08x" % value for value in info],
             "samples.hex": ["%02x%x%x" % (spacing, upper, lower)
                             for spacing, lower, upper in self.samples],
             "commands.hex": ["%08x%02x%02x%04x%08x%08x" % command for command in self.commands],
             "records.hex": ["%016x" % beat for beat in beats],
+            "optional.hex": ["%08x" % index for index in optional],
         }
         for name, lines in files.items():
-            with open(os.path.join(folder, name), "w") as handle:
+            path = os.path.join(folder, name)
+            if name == "optional.hex" and not lines:
+                if os.path.exists(path):
+                    os.remove(path)
+                continue
+            with open(path, "w") as handle:
                 handle.write(header)
                 if name == "info.hex":
-                    handle.write("// TAPS, samples, commands, records, beats, watchdog ns\n")
+                    handle.write("// TAPS, samples, commands, records, beats, watchdog ns, "
+                                 "optional records\n")
+                elif name == "optional.hex":
+                    handle.write("// records that may be missing, by index\n")
                 handle.write("\n".join(lines) + ("\n" if lines else ""))
-        return len(self.samples), len(self.commands), len(self.model.records)
+        return len(self.samples), len(self.commands), len(self.expected)
 
 
 # runs
