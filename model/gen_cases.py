@@ -585,6 +585,10 @@ def reassign(taps):
     emitter = Emitter(setups[12], prompt, 0.8)
     case.lower.emitters.append(emitter)
     case.lower.emitters.append(Emitter(setups[14], prompt, 0.6))
+    case.configure_map(0, centred_map(taps, 1))
+    case.configure_slot(2, SlotSetup(carrier=0x00345678, lfsr_a=(0x2A01 << 16) | 0x1F3B,
+                                     lfsr_b=(0x1C07 << 16) | 0x0A55))
+    case.write(sdm.SIG_CFG + 4 * 2, sig_cfg(1, 1, 0))
 
     # slot 3 of tile 3 through 16 assignments, wrapping its number
     case.sample()
@@ -593,6 +597,15 @@ def reassign(taps):
         case.sample()
     case.read(slot_address(15, sdm.CONTROL))
     case.ready(READY_HIGH)
+
+    # Restarts of g 2 around the sample 32 before its period and of g 18 around the last
+    # sample of its period, each with that one sample presented during the write. The
+    # restart may land at that sample or at the next, so the period's record is optional.
+    # The offsets bring the write to the tile during the sample's pass, in its first half
+    # for g 2 and in its second half for g 18.
+    offsets = {2: [16, 17, 18, 19], 18: [12, 13]}
+    case.run_to(sdm.period_start(2) + sdm.PERIOD - 32)
+    case.straddle(slot_address(2, sdm.CONTROL), 0x5, offsets[2][0])
 
     # g 12: restart mid-period on a new code
     case.run_to(832)
@@ -629,6 +642,9 @@ def reassign(taps):
     case.run_to(1400)
     case.write(tap_address(4, 3), 9)
 
+    case.run_to(sdm.period_start(2) + 3 * sdm.PERIOD - 32)
+    case.straddle(slot_address(2, sdm.CONTROL), 0x5, offsets[2][1])
+
     # a write 31 samples before g 18's period makes it partial, 32 before g 19's does not
     case.run_to(1716 - 31)
     case.write(slot_address(18, sdm.CARRIER_RATE), setups[18].carrier)
@@ -662,6 +678,9 @@ def reassign(taps):
     case.run_to(2500)
     case.write(slot_address(21, sdm.CONTROL), 0x5)
 
+    case.run_to(sdm.period_start(2) + 5 * sdm.PERIOD - 32)
+    case.straddle(slot_address(2, sdm.CONTROL), 0x5, offsets[2][2])
+
     # restarts between the last sample of a period and the sample that drains it
     restarts = []
     for g in range(12, 20):
@@ -669,12 +688,27 @@ def reassign(taps):
         case.run_to(number)
         case.write(slot_address(g, sdm.CONTROL), 0x5)
         restarts.append((number, g))
-    case.run_to(3300)
+    case.run_to(sdm.period_start(2) + 7 * sdm.PERIOD - 32)
+    case.straddle(slot_address(2, sdm.CONTROL), 0x5, offsets[2][3])
+    case.run_to(sdm.period_start(18) + 7 * sdm.PERIOD - 1)
+    case.straddle(slot_address(18, sdm.CONTROL), 0x5, offsets[18][0])
+
+    # restarts at known samples, so that later periods do not depend on where the
+    # straddling restarts landed
+    case.run_to(sdm.period_start(18) + 7 * sdm.PERIOD + 40)
+    case.write(slot_address(18, sdm.CONTROL), 0x5)
+    case.run_to(sdm.period_start(2) + 8 * sdm.PERIOD + 80)
+    case.write(slot_address(2, sdm.CONTROL), 0x5)
+    case.run_to(sdm.period_start(18) + 9 * sdm.PERIOD - 1)
+    case.straddle(slot_address(18, sdm.CONTROL), 0x5, offsets[18][1])
+    case.run_to(sdm.period_start(18) + 9 * sdm.PERIOD + 20)
     case.check_drops()
     case.finish()
     formed = {(number, g) for number, g, _, record in case.model.drains if record is not None}
     for number, g in restarts + [(3272, 20), (3282, 21)]:
         assert (number, g) in formed, "no record of g %d at sample %d" % (g, number)
+    maybe = [(record[0] >> 32) & 0x3F for record, optional in case.expected if optional]
+    assert sorted(maybe) == [2] * 4 + [18] * 2, "optional records of g %s" % maybe
     return case
 
 
