@@ -12,61 +12,83 @@ correlator tile, `corr_tile`, and eight SRAM macros.
 *The routed top, 471.3 x 229.0 um: twelve tiles in two rows about the spine,
 the west strip, the crossing-bus strips north and south, and the engine
 between its two columns of four SRAMs in the east. M6 and M7 are hidden so
-that the tiles show. Drawn from the first routed top (runs/ahvaz_sdm_route.rst)
-by flow/lib/picture.tcl with those layers off, and scaled down.*
+that the tiles show. Drawn from the second-pass layout of commit 534b6fe
+(runs/ahvaz_sdm_second_pass.rst) by `make doc-images`, which runs
+flow/lib/picture.tcl with those layers off and scales the picture down.*
 
 ## Targets and results
 
 Figures name the run they come from; the runs are listed in
 [runs/README.rst](runs/README.rst). "Tile" is `corr_tile` signed off alone,
-"top" is `ahvaz_sdm`.
+"top" is `ahvaz_sdm` with the tiles' views, "flat" is the top timed with
+each tile's own netlist and parasitics. The top's figures come from its
+second whole sign-off, on the layout built from commit 534b6fe
+(runs/ahvaz_sdm_second_pass.rst); the tile's from its whole sign-off in the
+same build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload`, RTL of commit 9434941, and the top's first whole sign-off (gatesim on both netlists) |
-| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top -53.2 ps (107 endpoints into the east tiles) | tile sign-off run 4 (commit f902acc); top first whole sign-off (runs/ahvaz_sdm_signoff.rst, layout of commit 456f6ef) |
-| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps (FF); top met in every mode and corner | same runs |
-| Tile utilization | 54% | 53.3% | tile sign-off run 4 |
-| Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | top floorplan (flow/ahvaz_sdm/macros.tcl) |
-| SLVT share | at most 28% at each level | tile 3.4% (routed); top 2.2% (synthesis) | own check `slvt-corr_tile`; top synthesis of commit 9434941 |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.47% VDD, 0.52% VSS with the tiles' 5.1 mW each | tile sign-off run 4; top first whole sign-off |
-| Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback`, trial netlist |
-| Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check, trial netlist |
-| Crossing bus | exactly three stages | three, every bit toggled both ways | same check, trial netlist; crossing checker in every bench run |
-| One-cycle read ports | no exception, one cycle | worst slack +75 ps, no exception on them | own check `read-ports` on the routed tile |
-| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,929 placed (13,131 synthesized); top 20,826 synthesized, about 31,000 placed; about 222,000 in all | tile sign-off run 4; top synthesis and placement (runs/ahvaz_sdm_clock.rst) |
+| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload` on the RTL, and gatesim on both netlists in the top's sign-off |
+| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top +8.8 ps; flat +7.6 ps | tile and top whole sign-off; own check `flat-timing` (runs/ahvaz_sdm_flat_timing.rst) |
+| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps; top +7.6 ps; flat +6.6 ps (all at FF) | same runs |
+| Tile utilization | 54% | 53.3% | own check `utilization-channels` on the routed tile |
+| Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | same check, on the top's placement |
+| SLVT share | at most 28% at each level | tile 3.4%, top 9.3% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.59% VDD, 0.75% VSS with the tiles' 5.1 mW each | tile and top whole sign-off |
+| Power | none given | top 112.1 mW at TT on the workload run, tiles included | top whole sign-off |
+| Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback` on both synthesized netlists |
+| Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check |
+| Crossing bus | exactly three stages | three, every bit toggled both ways | same check; crossing checker in every bench run |
+| One-cycle read ports | no exception, one cycle | worst slack +78.6 ps (accumulator unit 1), no exception on them | own check `read-ports` on the routed tile |
+| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,929 placed (13,125 synthesized); top 37,172 placed with taps (20,830 synthesized); about 228,000 in all | tile and top whole sign-off, final layouts |
 
 ## Status
 
-The design is not signed off. Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+Both levels are signed off. `make signoff` on a clean clone of commit
+f4bebb7, with an empty build folder, built both levels to GDS and gave
+SIGNOFF PASS for `corr_tile` and for `ahvaz_sdm`, and every own check and
+its failing-input test passed (runs/release_signoff.rst, about 63 minutes).
+[signoff/pending](signoff/pending) is empty. The layouts and figures are the
+same as those of the build of commit 534b6fe, whose whole top sign-off
+first showed them.
+
+The RTL is frozen at commit da73bd4, the last RTL change, which paired each
+tile column's registers with the two tiles that face each other across the
+spine (runs/ahvaz_sdm_second_pass.rst). Any later RTL change needs a reason
+from a report, a review or a failing test.
 
 Closed:
 - The interface specification, the bit-exact reference model and the
   self-checking bench: nine runs, all passing on the RTL at TAPS = 20 in
   about 20 s, and on both netlists of the top from random starts.
 - Mutants (29 of 30 and 19 of 20 control mutants caught at the top, 17 of
-  20 control mutants at the tile) and coverage (100% of lines and branches)
-  pass, and run in CI.
-- The tile is signed off: SIGNOFF PASS in a whole run on commit f902acc
-  (runs/corr_tile_signoff.rst), routed to GDS with its LEF and SS, TT and FF
-  views.
-- The top is placed, clocked and routed on the designed floorplan, and its
-  first whole sign-off ran (runs/ahvaz_sdm_signoff.rst). Hold, static drop
-  (with the tiles' current), equivalence, RTL match, gate simulation, power
-  and crossings pass.
+  20 control mutants at the tile) and coverage (100% of lines and branches,
+  at least 90% required) pass, and run in CI.
+- Both levels are placed, clocked, routed and merged to GDS, with their
+  hand-off views (`make handoff`: GDS, LEF, SS, TT and FF timing models,
+  netlist, SPEF and both modes' SDC).
+- Flat timing across the hierarchy passes in both modes at SS and FF.
+- The project's own checks pass on the final layouts, and each fails on its
+  bad input: scan shift through every chain of both levels, four-state runs
+  with no unknown control output after reset, SLVT share, the read ports of
+  the accumulator and context files, tile utilization and channel widths,
+  broadcast latency, the three-cycle crossing and the write-back bound.
 
-Open:
-- The top misses setup at SS by 53.2 ps on paths from the spine's west
-  half into the east tiles, and has slew, clock slew and port skew misses,
-  router shorts where two SRAMs abut, and DRC markers at the grid's M5 to M8
-  via stacks. Fixes for the last two are in the flow but not yet routed.
-- Flat timing across the hierarchy (make flat-timing, with its failing-input
-  test make test-flat-timing) has no figure yet: the top's extraction refuses
-  the two SRAM-edge shorts (runs/ahvaz_sdm_flat_timing.rst). The top's scan
-  shift simulation and four-state run wait for its final netlist.
-- The RTL is not frozen yet: the top's setup miss may still call for RTL
-  changes.
+Open and known weaknesses:
+- The clock-pin slew check of the own scripts is not written, because the
+  SDC sets no clock slew limit; the sign-off's clocks check holds clock pins
+  to 60 ps at TT (26.7 ps at the top).
+- The tile's equivalence proof takes the value of an out-of-range
+  register-file read at TAPS = 20 as free.
+- Mutants the benches leave alive: at the top, the lost-drain counter,
+  which no port sequence reaches; at the tile, three of the 20 control
+  mutants (the sample register loading while `sample_valid` is low, a slot
+  load condition of the partial tracker, and one bit of the schedule's read
+  group count). Both levels still pass the sign-off's mutant thresholds. The `lfsr_end` run checks the code generator's end-state
+  reload through the correlation results, not chip by chip.
+- Flat timing runs at SS and FF only, and the top's setup margin is 8.8 ps.
+- The OpenROAD fallbacks of the layout hooks (flow/lib/hooks.tcl) have not
+  been run; every recorded layout used the tool hooks in tools/.
 
 ## Using the repository
 
@@ -78,10 +100,12 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the model's self-test, the tile's flow through global placement, equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the model's self-test, the tile's whole flow to its views, equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, and the early sign-off of both levels |
 | `bash tb/run.sh` | every bench run on the RTL |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make handoff` | both levels to GDS and their hand-off views, under build/handoff/ |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each, whole, and the project's own checks with their failing-input tests; `RECORD=--record` writes the figures to runs/signoff.csv |
+| `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
 
 ## Documents
 
