@@ -421,7 +421,9 @@ The bottom row of tiles is placed R0 and the top row MX, so that every tile's pi
 edge faces the spine. Tiles 0 to 5 run west to east in the bottom row and tiles 6
 to 11 run back east to west in the top row. The tile scan chains pass through the
 tiles in number order, so both of their ends come out at the west end of the
-spine, beside the scan ports.
+spine, beside the scan ports. Tiles c and 11 - c therefore face each other
+across the spine, and they share their column's reset, configuration and
+read-back registers, which are placed in the spine between them.
 
 Each bank's coherent and power SRAMs face each other across the engine. The
 coherent SRAMs (16.72 x 42 um) stand 4 um east of the last tile and are mirrored
