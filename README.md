@@ -61,9 +61,10 @@ Closed:
 - The interface specification, the bit-exact reference model and the
   self-checking bench: nine runs, all passing on the RTL at TAPS = 20 in
   about 20 s, and on both netlists of the top from random starts.
-- Mutants (29 of 30 and 19 of 20 control mutants caught at the top, 17 of
-  20 control mutants at the tile) and coverage (100% of lines and branches,
-  at least 90% required) pass, and run in CI.
+- Mutants (top: 29 of 30, and 20 of 20 control mutants; tile: 30 of 30,
+  and 19 of 20 control mutants, in the sign-off's bench and mutants checks
+  on commit 3cfdbe2) and coverage (100% of lines and branches, at least 90%
+  required) pass, and run in CI.
 - Both levels are placed, clocked, routed and merged to GDS, with their
   hand-off views (`make handoff`: GDS, LEF, SS, TT and FF timing models,
   netlist, SPEF and both modes' SDC).
@@ -80,12 +81,15 @@ Open and known weaknesses:
   to 60 ps at TT (26.7 ps at the top).
 - The tile's equivalence proof takes the value of an out-of-range
   register-file read at TAPS = 20 as free.
-- Mutants the benches leave alive: at the top, the lost-drain counter,
-  which no port sequence reaches; at the tile, three of the 20 control
-  mutants (the sample register loading while `sample_valid` is low, a slot
-  load condition of the partial tracker, and one bit of the schedule's read
-  group count). Both levels still pass the sign-off's mutant thresholds. The `lfsr_end` run checks the code generator's end-state
-  reload through the correlation results, not chip by chip.
+- Mutants the bench leaves alive: at the top, the lost-drain counter, which
+  no port sequence can reach (the engine takes 60 cycles a drain, full
+  drains come at least 94 cycles apart, and every drain after a reset is
+  partial); at the tile, one control mutant that changes the schedule's read
+  group count only while no read is active, which no port can show. The
+  bench's straddled configuration writes in the `reassign` run are placed by
+  cycle offsets that were measured on the RTL, so a change in the
+  configuration or broadcast latency could make them miss the two mutants
+  they were written for, though the run would still pass.
 - Flat timing runs at SS and FF only, and the top's setup margin is 8.8 ps.
 - The OpenROAD fallbacks of the layout hooks (flow/lib/hooks.tcl) have not
   been run; every recorded layout used the tool hooks in tools/.
