@@ -1,11 +1,11 @@
 Release sign-off of both levels
 ===============================
 
-``make signoff RECORD=--record`` ran on a clean clone of commit f4bebb7,
+``make signoff RECORD=--record`` ran on a clean clone of commit 1d23745,
 with an empty build folder. It built the tile and the top from synthesis
 to GDS and their hand-off views, ran the sign-off command on each level,
 whole, and then every own check and its failing-input test on the final
-layouts. It took about 63 minutes on 8 threads. Every part passed.
+layouts. It took about 60 minutes on 8 threads. Every part passed.
 
 .. code-block:: text
 
@@ -13,9 +13,14 @@ layouts. It took about 63 minutes on 8 threads. Every part passed.
    SIGNOFF PASS ahvaz_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    make signoff: every part passed
 
-The layouts, views and figures were the same as those of the build of
-commit 534b6fe (``ahvaz_sdm_second_pass.rst``). The tile's views had the
-same hashes, and the recorded figures in ``signoff.csv`` did not change.
+The layouts, views and timing figures were the same as those of the build
+of commit 534b6fe (``ahvaz_sdm_second_pass.rst``), and the tile's views had
+the same hashes. A first release run on commit f4bebb7 had also passed
+every part. The bench then gained random data on the sample lines between
+samples and straddled configuration writes, which caught three more
+mutants and raised the workload run's power a little (tile 5.10 to
+5.11 mW, top 112.1 to 112.5 mW). This run recorded those figures in
+``signoff.csv``.
 
 =============================  ===================  ===================
 Figure                         corr_tile            ahvaz_sdm
@@ -23,17 +28,18 @@ Figure                         corr_tile            ahvaz_sdm
 Setup WNS at SS                +26.9 ps             +8.8 ps
 Hold WNS (FF)                  +10.3 ps             +7.6 ps
 Timed endpoints                19,304               31,950
-Power (TT, workload run)       5.10 mW              112.1 mW
+Power (TT, workload run)       5.11 mW              112.5 mW
 Static drop, VDD / VSS         0.15%                0.59% / 0.75%
 Synthesized cells              13,125               20,830
 Cell area                      2,903.4 um2          5,632 um2
 Wire length                    93,715 um            558,882 um
-Mutants caught, all / control  30 of 30 / 17 of 20  29 of 30 / 19 of 20
+Mutants caught, all / control  30 of 30 / 19 of 20  29 of 30 / 20 of 20
 =============================  ===================  ===================
 
-The three control mutants that the tile's bench leaves alive (one set
-aside as well) and the top's one (the lost-drain counter) are listed as
-misses in the README. The own checks on the final layouts gave:
+The tile's one surviving control mutant (one more was set aside by the
+draw) and the top's one (the lost-drain counter) cannot be seen at the
+ports. The README gives the reasons. The own checks on the final layouts
+gave:
 
 .. code-block:: text
 

@@ -10,7 +10,7 @@ ahvaz_sdm,exceptions,14
 ahvaz_sdm,hold_slack_ns,0.007604
 ahvaz_sdm,max_delays_ns,0.889
 ahvaz_sdm,period_ns,0.889
-ahvaz_sdm,power_mw,112.071
+ahvaz_sdm,power_mw,112.48
 ahvaz_sdm,setup_slack_ns,0.008844
 ahvaz_sdm,synth_cells,20830
 ahvaz_sdm,timed_endpoints,31950
@@ -25,7 +25,7 @@ corr_tile,excepted_endpoints,0
 corr_tile,exceptions,2
 corr_tile,hold_slack_ns,0.010281
 corr_tile,period_ns,0.889
-corr_tile,power_mw,5.10047
+corr_tile,power_mw,5.11294
 corr_tile,setup_slack_ns,0.026918
 corr_tile,synth_cells,13125
 corr_tile,timed_endpoints,19304
