@@ -63,8 +63,9 @@ Closed:
   self-checking bench: nine runs, all passing on the RTL at TAPS = 20 in
   about 20 s, and on both netlists of the top from random starts.
 - Mutants (top: 29 of 30, and 20 of 20 control mutants; tile: 30 of 30,
-  and 19 of 20 control mutants, in the release sign-off) and coverage (100% of lines and branches, at least 90%
-  required) pass, and run in CI.
+  and 19 of 20 control mutants, in the release sign-off) and coverage (100%
+  of lines and branches, at least 90% required) pass. CI runs the top's
+  mutants and coverage, whose bench drives all twelve tiles.
 - Both levels are placed, clocked, routed and merged to GDS, with their
   hand-off views (`make handoff`: GDS, LEF, SS, TT and FF timing models,
   netlist, SPEF and both modes' SDC).
@@ -91,6 +92,9 @@ Open and known weaknesses:
   configuration or broadcast latency could make them miss the two mutants
   they were written for, though the run would still pass.
 - Flat timing runs at SS and FF only, and the top's setup margin is 8.8 ps.
+- The design is smaller than the plan's estimate: about 228,000 placed
+  cells against 340,000, mostly because the tile has 15,929 cells against
+  about 27,000.
 - The OpenROAD fallbacks of the layout hooks (flow/lib/hooks.tcl) have not
   been run; every recorded layout used the tool hooks in tools/.
 
@@ -104,7 +108,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the model's self-test, the tile's whole flow to its views, equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, and the early sign-off of both levels |
+| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views, equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, and the early sign-off of both levels |
 | `bash tb/run.sh` | every bench run on the RTL |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
 | `make handoff` | both levels to GDS and their hand-off views, under build/handoff/ |
