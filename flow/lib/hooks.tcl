@@ -16,9 +16,11 @@ proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
     detailed_route
 }
 
-# Routed wiring: the router's own check of the saved wires
+# OpenROAD has no check of the wiring by metal alone, beyond the router's
+# own rule check that the stages run before this step, so the step fails
+# rather than pass unchecked.
 proc layout_check_wiring {} {
-    detailed_route -check_only
+    error "wiring: no wiring check in this tool"
 }
 
 # Extraction that the timer reads

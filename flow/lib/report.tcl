@@ -75,10 +75,15 @@ proc report_stage {stage} {
     return $mix
 }
 
-# Reads an SDC file and fails on any warning while reading it, such as a
-# name that matches nothing
-proc read_constraints {file} {
-    with_output_to_variable text [list read_sdc $file]
+# Reads an SDC file, into a mode if one is given, and fails on any warning
+# while reading it, such as a name that matches nothing, but those that the
+# tool's hooks tolerate
+proc read_constraints {file {mode ""}} {
+    set command [list read_sdc $file]
+    if {$mode ne ""} {
+        set command [list read_sdc -mode $mode $file]
+    }
+    with_output_to_variable text $command
     puts -nonewline $text
     foreach line [split $text \n] {
         if {[regexp {^\[(WARNING|ERROR) (STA-[0-9]+)\]} $line -> kind code]

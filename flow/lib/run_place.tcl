@@ -36,10 +36,3 @@ read_constraints constraints/$block.func.sdc
 estimate_parasitics -placement
 report_stage place
 save_stage place
-
-# early views for the level above: the placed outline and pins, and timing
-# at this corner with an ideal clock. They go to a folder of their own, so
-# that they never stand in for the routed views under the same names.
-file mkdir $build/early
-write_abstract_lef -bloat_occupied_layers $build/early/$block.lef
-write_timing_model -library_name ${block}_$corner -cell_name $block $build/early/${block}_$corner.lib

@@ -23,19 +23,10 @@ proc load_stage_scenes {stage} {
     set_dont_use $::dont_use
 }
 
-# Reads the constraints of every mode, each into its own mode, and fails on
-# any warning while reading them but those that the tool's hooks tolerate.
+# Reads the constraints of every mode, each into its own mode
 proc read_mode_constraints {} {
     foreach mode $::modes {
-        set file constraints/$::block.$mode.sdc
-        with_output_to_variable text [list read_sdc -mode $mode $file]
-        puts -nonewline $text
-        foreach line [split $text \n] {
-            if {[regexp {^\[(WARNING|ERROR) (STA-[0-9]+)\]} $line -> kind code]
-                && $code ni [layout_tolerated_warnings]} {
-                error "constraints: $file: $line"
-            }
-        }
+        read_constraints constraints/$::block.$mode.sdc $mode
     }
 }
 
