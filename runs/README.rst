@@ -16,6 +16,7 @@ ahvaz_sdm global route           456f6ef   global route   -220.7   -9,618.6    +
 ahvaz_sdm route and final        456f6ef   final          -54.6    -1,155.0    +10.3 (FF)   0                   8 router           35,654 cells
 ahvaz_sdm first sign-off         456f6ef   sign-off       -53.2    -875        met          0                   8 router, M6.W.2   see ahvaz_sdm_signoff.rst
 ahvaz_sdm flat timing            78fd231   extraction     n/a      n/a         n/a          n/a                 2 shorts           see ahvaz_sdm_flat_timing.rst
+ahvaz_sdm on placement views    c354afe   clock          n/a      n/a         n/a          n/a                 n/a                see ahvaz_sdm_placement_views.rst
 corr_tile rebuild, hooks         b1406b3   final          +29.0    0           +10.2 (FF)   0                   0                  2,933.9 (with taps)
 corr_tile sign-off, run 5        b1406b3   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
 ahvaz_sdm timing run             b1406b3   timing only    +8.8     0           +7.6 (FF)    n/a                 n/a                see ahvaz_sdm_second_pass.rst
