@@ -66,5 +66,12 @@ gate of the engine's drain buffer row 0 (``gen_row[0].u_gate.u_icg/ENA``).
 Tile 11 stands at the west end of the top row, so this is the longest
 drain path across the die. It meets timing with 8.8 ps to spare.
 
+Two steps after the layout failed on the way and were mended. The top's
+views stage stopped at TT, for which the top has no tile or SRAM views set,
+so the top's views are now written at SS and FF only. It had also read its
+constraints through a filter that let no warning pass, and stopped on the
+note about the tiles' tied number pins, which the layout stages already
+let pass.
+
 Not checked here: the clock tree was not tried with other skew bounds, and
 the 8.8 ps of setup margin was not widened.

@@ -96,7 +96,8 @@ Open and known weaknesses:
   cells against 340,000, mostly because the tile has 15,929 cells against
   about 27,000.
 - The OpenROAD fallbacks of the layout hooks (flow/lib/hooks.tcl) have not
-  been run; every recorded layout used the tool hooks in tools/.
+  been run, and their wiring check fails on purpose, since OpenROAD has none;
+  every recorded layout used the tool hooks in tools/.
 
 ## Using the repository
 
