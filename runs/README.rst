@@ -25,6 +25,7 @@ ahvaz_sdm second sign-off        534b6fe   sign-off       +8.8     0           +
 ahvaz_sdm flat timing            534b6fe   flat timing    +7.6     0           +6.6 (FF)    n/a                 n/a                see ahvaz_sdm_flat_timing.rst
 release make signoff, both      f4bebb7   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
 release make signoff, both      1d23745   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
+release make signoff, both      dbba539   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The timing run

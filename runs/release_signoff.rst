@@ -1,11 +1,11 @@
 Release sign-off of both levels
 ===============================
 
-``make signoff RECORD=--record`` ran on a clean clone of commit 1d23745,
+``make signoff RECORD=--record`` ran on a clean clone of commit dbba539,
 with an empty build folder. It built the tile and the top from synthesis
 to GDS and their hand-off views, ran the sign-off command on each level,
 whole, and then every own check and its failing-input test on the final
-layouts. It took about 60 minutes on 8 threads. Every part passed.
+layouts. It took about 58 minutes on 8 threads. Every part passed.
 
 .. code-block:: text
 
@@ -19,8 +19,11 @@ the same hashes. A first release run on commit f4bebb7 had also passed
 every part. The bench then gained random data on the sample lines between
 samples and straddled configuration writes, which caught three more
 mutants and raised the workload run's power a little (tile 5.10 to
-5.11 mW, top 112.1 to 112.5 mW). This run recorded those figures in
-``signoff.csv``.
+5.11 mW, top 112.1 to 112.5 mW). A second release run, on commit 1d23745,
+passed every part and recorded those figures in ``signoff.csv``. This
+third run followed a clean-up of the layout scripts (one constraint
+filter, no unread early views) and gave the same views, hashes and
+figures.
 
 =============================  ===================  ===================
 Figure                         corr_tile            ahvaz_sdm

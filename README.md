@@ -24,7 +24,7 @@ Figures name the run they come from; the runs are listed in
 each tile's own netlist and parasitics. The top's figures come from its
 second whole sign-off, on the layout built from commit 534b6fe
 (runs/ahvaz_sdm_second_pass.rst); the tile's from its whole sign-off in the
-same build. The release sign-off of commit 1d23745 (runs/release_signoff.rst)
+same build. The release sign-off of commit dbba539 (runs/release_signoff.rst)
 gave the same timing figures.
 
 | Target | Specification | Measured | Run |
@@ -35,8 +35,8 @@ gave the same timing figures.
 | Tile utilization | 54% | 53.3% | own check `utilization-channels` on the routed tile |
 | Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | same check, on the top's placement |
 | SLVT share | at most 28% at each level | tile 3.4%, top 9.3% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.59% VDD, 0.76% VSS with the tiles' 5.11 mW each | release sign-off, commit 1d23745 |
-| Power | none given | top 112.5 mW at TT on the workload run, tiles included (tile 5.11 mW) | release sign-off, commit 1d23745 |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.59% VDD, 0.76% VSS with the tiles' 5.11 mW each | release sign-off, commit dbba539 |
+| Power | none given | top 112.5 mW at TT on the workload run, tiles included (tile 5.11 mW) | release sign-off, commit dbba539 |
 | Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback` on both synthesized netlists |
 | Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check |
 | Crossing bus | exactly three stages | three, every bit toggled both ways | same check; crossing checker in every bench run |
@@ -46,9 +46,9 @@ gave the same timing figures.
 ## Status
 
 Both levels are signed off. `make signoff` on a clean clone of commit
-1d23745, with an empty build folder, built both levels to GDS and gave
+dbba539, with an empty build folder, built both levels to GDS and gave
 SIGNOFF PASS for `corr_tile` and for `ahvaz_sdm`, and every own check and
-its failing-input test passed (runs/release_signoff.rst, about 60 minutes).
+its failing-input test passed (runs/release_signoff.rst, about 58 minutes).
 [signoff/pending](signoff/pending) is empty. The layouts and figures are the
 same as those of the build of commit 534b6fe, whose whole top sign-off
 first showed them.
