@@ -1,4 +1,4 @@
-# ahvaz_sdm sign-off: the top, with twelve correlator tiles and six SRAMs
+# ahvaz_sdm sign-off: the top, with twelve correlator tiles and eight SRAMs (at TAPS = 20)
 include = "signoff/ahvaz_sdm.limits.toml"
 design = "designs/ahvaz_sdm.json"
 
