@@ -48,7 +48,7 @@ endef
 
 lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl \
     flow/lib/hooks.tcl tools/layout_hooks.tcl
-block_tcl = $(wildcard flow/$1/*.tcl)
+block_tcl = $(filter-out flow/$1/eco.tcl,$(wildcard flow/$1/*.tcl))
 mode_sdc = $(wildcard constraints/$1.*.sdc)
 
 KLAYOUT ?= klayout
@@ -106,9 +106,16 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call layout,$*,flow/lib/run_route.tcl,$(@D)/route.log)
 
+# ECO: the last repairs on the routed database, and their change list
+$(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_eco.tcl,log),$(@D)/route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/eco.tcl flow/lib/run_eco.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(call mode_sdc,$*))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	$(call layout,$*,flow/lib/run_eco.tcl,$(@D)/eco.log)
+
 # fill and the final database
-$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_final.tcl,log),$(@D)/route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_final.tcl flow/$*/setup.tcl $(call mode_sdc,$*))
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_final.tcl,log),$(@D)/eco.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/run_final.tcl flow/$*/setup.tcl $(call mode_sdc,$*))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout,$*,flow/lib/run_final.tcl,$(@D)/final.log)
@@ -191,6 +198,7 @@ place-%: $(BUILD)/%/place.odb ;
 clock-%: $(BUILD)/%/clock.odb ;
 global-route-%: $(BUILD)/%/global_route.odb ;
 route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/eco.odb ;
 final-%: $(BUILD)/%/final.gds $(BUILD)/%/final.png ;
 views-%: $(BUILD)/%/views.sha256 ;
 equiv-%: $(BUILD)/%/equiv.pass ;
@@ -216,9 +224,9 @@ early-synth-%: $(BUILD)/%/synth.v
 .PHONY: ci-function ci-model
 
 .NOTINTERMEDIATE: $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/global_place.stamp $(BUILD)/%/place.stamp $(BUILD)/%/clock.stamp $(BUILD)/%/equiv.stamp
-.NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
+.NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/eco.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
-.NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
+.NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/eco.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
 .NOTINTERMEDIATE: $(BUILD)/%/handoff.stamp $(BUILD)/%/final.spef $(BUILD)/handoff/%/MANIFEST
 .DELETE_ON_ERROR:
 FORCE:

@@ -85,13 +85,9 @@ set hold_margin 10
 # routing
 # Design repair on the global routes did not finish in 15 minutes at the
 # top, with or without the incremental router, so slew and load are left to
-# the repairs of placement, the tree and detailed routing.
+# the repairs of placement, the tree and the ECO stage.
 set layer_adjustment 0.25
 set repair_design_routed 0
-# Design repair on the extracted wires aims 15% under the slew and load
-# limits: the first whole sign-off found 75 pins over the slew limit at SS,
-# on long nets from single-strength flops, which the estimates had passed.
-set routed_slew_margin 15
 set bottom_layer M2
 set top_layer M7
 

@@ -4,7 +4,7 @@
 source flow/lib/start.tcl
 source flow/lib/scenes.tcl
 set clock_tree_built 1
-load_stage_scenes route
+load_stage_scenes eco
 
 filler_placement $fill_cells
 global_connect

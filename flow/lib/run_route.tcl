@@ -1,5 +1,5 @@
-# Detailed route stage: signal and clock wires along the global routes,
-# then setup and hold repair on extracted wires
+# Detailed route stage: signal and clock wires along the global routes, then
+# timing on extracted wires, which the ECO stage repairs
 
 source flow/lib/start.tcl
 source flow/lib/scenes.tcl
@@ -9,6 +9,9 @@ load_stage_scenes global_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+detailed_route -check_only
+layout_check_wiring
+save_stage route
 
 # The port budgets are read again on extracted wires, as sign-off reads
 # them, because the register nearest the mean clock arrival moves.
@@ -16,17 +19,4 @@ set_extraction_rules_file [kit_dir]/rcx_patterns.rules
 layout_extract
 read_mode_constraints
 propagate_clocks
-report_scenes route_before_repair
-
-# A block may ask design repair for a margin under the slew and load limits.
-if {![info exists routed_slew_margin]} {
-    set routed_slew_margin 0
-}
-layout_routed_repair $setup_margin $hold_margin $routed_slew_margin
-detailed_route -check_only
-layout_check_wiring
-save_stage route
-
-# Extraction drops the router's patches, so it comes after the stage is saved.
-layout_extract
 report_scenes route

@@ -1,0 +1,230 @@
+# ECO stage helpers: protected cells, snapshots and the change list
+
+# Registers at the ports: those that a port's net reaches, or that reach it,
+# through buffers and inverters alone, other than through the ports matching
+# the skip patterns (clocks, resets, scan), as instance names
+proc port_registers {skip} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern [$bterm getName]]} {
+                set skipped 1
+            }
+        }
+        set net [$bterm getNet]
+        if {$skipped || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set nets [list $net]
+        set seen [dict create]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] != $output} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    lappend names [$inst getName]
+                    continue
+                }
+                set inputs {}
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                        lappend inputs [$other getNet]
+                    }
+                }
+                if {[llength $inputs] != 1} {
+                    continue
+                }
+                if {$output} {
+                    lappend nets {*}$inputs
+                } else {
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                            lappend nets [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Marks what the repair must leave alone: every clock net and the buffers and
+# clock gates that drive one, the port registers and the instances matching the
+# block's patterns. Returns the counts of instances and nets marked.
+proc protect_eco_cells {port_skip patterns} {
+    set block [ord::get_db_block]
+    set insts {}
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                lappend insts [$inst getName]
+            }
+        }
+    }
+    set insts [concat $insts [port_registers $port_skip]]
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend insts [$inst getName]
+            }
+        }
+    }
+    set insts [lsort -unique $insts]
+    foreach name $insts {
+        [$block findInst $name] setDoNotTouch 1
+    }
+    foreach name $nets {
+        [$block findNet $name] setDoNotTouch 1
+    }
+    return [list [llength $insts] [llength $nets]]
+}
+
+proc release_eco_cells {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+# Each instance's master and each net's wiring (length, number of wire
+# elements and bounding box), to compare before and after the repair
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set wires [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box [$wire getBBox]
+        dict set wires [$net getName] [list [$wire getLength] [$wire count] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list $masters $wires]
+}
+
+# Worst setup slack, setup TNS and worst hold slack of every scene, and the
+# counts of slew, capacitance and fanout violations
+proc eco_timing {} {
+    set figures [dict create]
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            dict set figures $scene [list \
+                [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene]]
+        }
+    }
+    dict set figures limits [list [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    return $figures
+}
+
+# Writes the change list and returns the number of violations left
+proc write_eco_changes {file before after timing_before timing_after protected} {
+    lassign $before masters_before wires_before
+    lassign $after masters_after wires_after
+
+    set sized {}
+    set removed {}
+    dict for {name master} $masters_before {
+        if {![dict exists $masters_after $name]} {
+            lappend removed "$name $master"
+        } elseif {[dict get $masters_after $name] ne $master} {
+            lappend sized "$name $master -> [dict get $masters_after $name]"
+        }
+    }
+    set added {}
+    dict for {name master} $masters_after {
+        if {![dict exists $masters_before $name]} {
+            lappend added "$name $master"
+        }
+    }
+    set rerouted {}
+    dict for {name wire} $wires_after {
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+            lappend rerouted $name
+        }
+    }
+
+    set channel [open $file w]
+    puts $channel "ECO on the routed $::block"
+    puts $channel ""
+    puts $channel [format "%-10s %12s %12s %12s %12s %12s %12s" scene \
+        setup_before setup_after tns_before tns_after hold_before hold_after]
+    set misses 0
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            lassign [dict get $timing_before $scene] setup0 tns0 hold0
+            lassign [dict get $timing_after $scene] setup1 tns1 hold1
+            puts $channel [format "%-10s %12.1f %12.1f %12.1f %12.1f %12.1f %12.1f" $scene \
+                $setup0 $setup1 $tns0 $tns1 $hold0 $hold1]
+            if {$setup1 < 0} {
+                incr misses
+            }
+            if {$hold1 < 0} {
+                incr misses
+            }
+        }
+    }
+    lassign [dict get $timing_before limits] slew0 cap0 fanout0
+    lassign [dict get $timing_after limits] slew1 cap1 fanout1
+    puts $channel ""
+    puts $channel [format "%-22s %8s %8s" limit before after]
+    puts $channel [format "%-22s %8d %8d" "slew violations" $slew0 $slew1]
+    puts $channel [format "%-22s %8d %8d" "capacitance violations" $cap0 $cap1]
+    puts $channel [format "%-22s %8d %8d" "fanout violations" $fanout0 $fanout1]
+    incr misses [expr {$slew1 + $cap1 + $fanout1}]
+
+    puts $channel ""
+    lassign $protected protected_insts protected_nets
+    puts $channel "protected: $protected_insts instances, $protected_nets clock nets"
+    puts $channel "cells sized: [llength $sized]"
+    puts $channel "cells added: [llength $added]"
+    puts $channel "cells removed: [llength $removed]"
+    puts $channel "nets rerouted: [llength $rerouted]"
+    if {[llength $sized] + [llength $added] + [llength $removed] + [llength $rerouted] == 0} {
+        puts $channel "no change: the routed layout needed none"
+    }
+    foreach {title items} [list sized $sized added $added removed $removed rerouted $rerouted] {
+        if {[llength $items] == 0} {
+            continue
+        }
+        puts $channel ""
+        puts $channel "$title:"
+        foreach item [lsort $items] {
+            puts $channel "  $item"
+        }
+    }
+    close $channel
+    return $misses
+}

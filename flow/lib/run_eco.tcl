@@ -1,0 +1,44 @@
+# ECO stage: what routing left of setup, hold, slew and load misses, mended
+# in place on extracted wires by sizing and buffering
+
+source flow/lib/start.tcl
+source flow/lib/scenes.tcl
+source flow/lib/eco.tcl
+source flow/$block/eco.tcl
+set modes $eco_modes
+set corners $eco_corners
+set dont_use $eco_dont_use
+set clock_tree_built 1
+load_stage_scenes route
+
+# timing as routed
+set_extraction_rules_file [kit_dir]/rcx_patterns.rules
+layout_extract
+read_mode_constraints
+propagate_clocks
+set timing_before [eco_timing]
+report_scenes eco_before
+
+# repair
+set protected [protect_eco_cells $eco_port_skip $eco_untouched]
+puts "eco: [lindex $protected 0] instances and [lindex $protected 1] clock nets protected"
+set before [eco_snapshot]
+layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin
+release_eco_cells
+detailed_route -check_only
+layout_check_wiring
+set after [eco_snapshot]
+save_stage eco
+
+# timing after the repair
+# Extraction drops the router's patches, so it comes after the stage is saved.
+layout_extract
+read_mode_constraints
+propagate_clocks
+set timing_after [eco_timing]
+report_scenes eco
+set misses [write_eco_changes $build/eco_changes.rpt $before $after $timing_before $timing_after $protected]
+puts [exec head -20 $build/eco_changes.rpt]
+if {$misses > 0} {
+    error "eco: $misses timing or limit misses left (see $build/eco_changes.rpt)"
+}
