@@ -206,7 +206,7 @@ equiv-%: $(BUILD)/%/equiv.pass ;
 # CI: the function checks of both levels, the model's self-test, the tile
 # through global placement with its checks and proof, and the early sign-off
 # of both levels (the top on its synthesized netlist)
-ci: ci-function ci-model ci-flow views-corr_tile early-synth-ahvaz_sdm
+ci: ci-function ci-model ci-flow views-corr_tile early-synth-ahvaz_sdm test-eco-changes
 ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile
 
 SIGNOFF_CORES := 8

@@ -40,7 +40,7 @@ checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports \
     scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm broadcast-crossing-writeback utilization-channels
 test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports \
     test-scan-shift-ahvaz_sdm test-four-state-ahvaz_sdm test-slvt-ahvaz_sdm \
-    test-broadcast-crossing-writeback test-utilization-channels
+    test-broadcast-crossing-writeback test-utilization-channels test-eco-changes
 
 # scan shift through every chain
 # The equivalence netlist was written without scan outputs, so their nets
@@ -160,3 +160,8 @@ test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
 	@sed 's/-period 889 /-period 500 /' constraints/ahvaz_sdm.func.sdc > $(CHECKS_BUILD)/flat/short_period.sdc
 	@grep -q -- '-period 500 ' $(CHECKS_BUILD)/flat/short_period.sdc
 	$(call expect_failure,FLAT_SDC=$(CHECKS_BUILD)/flat/short_period.sdc $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/short_period.log),flat-timing,a 500 ps clk_corr period)
+
+# the ECO stage's change list and its misses, on made-up snapshots
+.PHONY: test-eco-changes
+test-eco-changes:
+	@tclsh tests/checks/eco_changes.tcl $(CHECKS_BUILD)/$@

@@ -97,7 +97,7 @@ proc protect_eco_cells {port_skip patterns} {
     foreach name $nets {
         [$block findNet $name] setDoNotTouch 1
     }
-    return [list [llength $insts] [llength $nets]]
+    return [list $insts $nets]
 }
 
 proc release_eco_cells {} {
@@ -153,9 +153,19 @@ proc write_eco_changes {file before after timing_before timing_after protected} 
     lassign $before masters_before wires_before
     lassign $after masters_after wires_after
 
+    lassign $protected protected_insts protected_nets
+    set guarded [dict create]
+    foreach name $protected_insts {
+        dict set guarded $name 1
+    }
     set sized {}
     set removed {}
+    set touched {}
     dict for {name master} $masters_before {
+        if {[dict exists $guarded $name] && (![dict exists $masters_after $name]
+            || [dict get $masters_after $name] ne $master)} {
+            lappend touched $name
+        }
         if {![dict exists $masters_after $name]} {
             lappend removed "$name $master"
         } elseif {[dict get $masters_after $name] ne $master} {
@@ -206,8 +216,8 @@ proc write_eco_changes {file before after timing_before timing_after protected} 
     incr misses [expr {$slew1 + $cap1 + $fanout1}]
 
     puts $channel ""
-    lassign $protected protected_insts protected_nets
-    puts $channel "protected: $protected_insts instances, $protected_nets clock nets"
+    puts $channel "protected: [llength $protected_insts] instances, [llength $protected_nets] clock nets, [llength $touched] of them changed"
+    incr misses [llength $touched]
     puts $channel "cells sized: [llength $sized]"
     puts $channel "cells added: [llength $added]"
     puts $channel "cells removed: [llength $removed]"
@@ -215,7 +225,7 @@ proc write_eco_changes {file before after timing_before timing_after protected} 
     if {[llength $sized] + [llength $added] + [llength $removed] + [llength $rerouted] == 0} {
         puts $channel "no change: the routed layout needed none"
     }
-    foreach {title items} [list sized $sized added $added removed $removed rerouted $rerouted] {
+    foreach {title items} [list "protected but changed" $touched sized $sized added $added removed $removed rerouted $rerouted] {
         if {[llength $items] == 0} {
             continue
         }

@@ -21,7 +21,7 @@ report_scenes eco_before
 
 # repair
 set protected [protect_eco_cells $eco_port_skip $eco_untouched]
-puts "eco: [lindex $protected 0] instances and [lindex $protected 1] clock nets protected"
+puts "eco: [llength [lindex $protected 0]] instances and [llength [lindex $protected 1]] clock nets protected"
 set before [eco_snapshot]
 layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin
 release_eco_cells
@@ -40,5 +40,5 @@ report_scenes eco
 set misses [write_eco_changes $build/eco_changes.rpt $before $after $timing_before $timing_after $protected]
 puts [exec head -20 $build/eco_changes.rpt]
 if {$misses > 0} {
-    error "eco: $misses timing or limit misses left (see $build/eco_changes.rpt)"
+    error "eco: $misses timing or limit misses left, or protected cells changed (see $build/eco_changes.rpt)"
 }
