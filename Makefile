@@ -72,11 +72,18 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout,$*,flow/lib/run_floorplan.tcl,$(@D)/floorplan.log)
 
 # global placement and scan stitching
+# A block whose chains pass through macros also hashes the files that its
+# include lists in global_place_inputs_BLOCK (their chain lengths).
 $(BUILD)/%/global_place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_global_place.tcl,log),$(@D)/floorplan.stamp $(lib_tcl) flow/lib/run_global_place.tcl flow/$*/setup.tcl constraints/$*.func.sdc)
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_global_place.tcl,log),$(@D)/floorplan.stamp $(lib_tcl) flow/lib/run_global_place.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(global_place_inputs_$*))
 
 $(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.stamp
 	$(call layout,$*,flow/lib/run_global_place.tcl,$(@D)/global_place.log)
+
+# The stage writes the length of each chain, for the level above. A build
+# from before that list has none until the stage is redone.
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/global_place.odb
+	@test -s $@ || { echo "$@ is missing: remove $(<D)/global_place.odb to redo the global placement that writes it"; false; }
 
 # placement with repair
 $(BUILD)/%/place.stamp: $(BUILD)/%/global_place.odb FORCE
@@ -218,6 +225,7 @@ early-synth-%: $(BUILD)/%/synth.v
 .NOTINTERMEDIATE: $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/global_place.stamp $(BUILD)/%/place.stamp $(BUILD)/%/clock.stamp $(BUILD)/%/equiv.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
+.NOTINTERMEDIATE: $(BUILD)/%/scan_chains.txt
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
 .NOTINTERMEDIATE: $(BUILD)/%/handoff.stamp $(BUILD)/%/final.spef $(BUILD)/handoff/%/MANIFEST
 .DELETE_ON_ERROR:

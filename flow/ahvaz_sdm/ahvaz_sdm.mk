@@ -15,6 +15,11 @@ VIEW_CORNERS_ahvaz_sdm := FF SS
 # outline sets the floorplan and its view the synthesized timing.
 $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.odb: $(TILE_VIEWS)
 
+# The top's chains run through the tiles' and are balanced on their lengths,
+# so a new list of them redoes the top's stitching.
+global_place_inputs_ahvaz_sdm := $(BUILD)/corr_tile/scan_chains.txt
+$(TOP_BUILD)/global_place.stamp: $(global_place_inputs_ahvaz_sdm)
+
 # pictures of the floorplan and the placement, with the macros
 $(TOP_BUILD)/%_cells.png: $(TOP_BUILD)/%.odb flow/ahvaz_sdm/picture.tcl
 	@echo "picture: ahvaz_sdm $* > $(TOP_BUILD)/$*_picture.log"

@@ -3,6 +3,7 @@
 
 source flow/lib/start.tcl
 load_stage floorplan
+file delete $build/scan_chains.txt
 
 # Timing-driven placement may be turned off for a block (place_timing_driven
 # 0), since it also spreads registers along long paths.
@@ -19,7 +20,7 @@ if {![info exists scan_groups]} {
 if {![info exists scan_last_barred]} {
     set scan_last_barred {}
 }
-stitch_scan_groups $scan_groups $scan_in $scan_out $scan_last_barred
+set chain_lengths [stitch_scan_groups $scan_groups $scan_in $scan_out $scan_last_barred]
 global_placement {*}$place_options -incremental
 
 global_connect
@@ -29,3 +30,12 @@ check_constraints
 report_stage global_place
 save_stage global_place
 write_equivalence_netlist $build/global_place.v
+
+# Chain lengths for the level above, which balances its chains through this
+# block's. The list is written last and the old one goes at the start, so
+# that a list stands only beside a finished stage.
+set stream [open $build/scan_chains.txt w]
+foreach {chain length} $chain_lengths {
+    puts $stream "$chain $length"
+}
+close $stream

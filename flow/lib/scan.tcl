@@ -100,12 +100,15 @@ proc snake_order {flops band going_down} {
     return $order
 }
 
-# Stitches scan flops into chains of equal length by location, by default
-# all of them into chains 0 and up. The flops are split into as many columns
-# as chains, by x. Each chain runs down the west half of its column and back
-# up the east half, so that both of its ends lie at the north edge, where
-# scan_in[k] and scan_out[k] are. No chain ends on a flop whose name matches
-# one of the patterns in last_barred.
+# Stitches scan flops into chains by location, by default all of them into
+# chains 0 and up. A chain may first pass through the scan chains of macros,
+# which the RTL links from scan_in[k] on, and its own flops then follow the
+# last macro. Each chain gets as many flops as bring the totals nearest to
+# equal. The flops are split into as many columns as chains, by x, and each
+# chain runs down the west half of its column and back up the east half, so
+# that both of its ends lie at the north edge. No chain ends on a flop whose
+# name matches one of the patterns in last_barred. Returns each chain's
+# number and length.
 proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barred {}}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
@@ -119,12 +122,37 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barr
         lappend placed [list [lindex [inst_centre $inst] 0] $inst]
     }
     set placed [lsort -integer -index 0 $placed]
-    set total [llength $placed]
 
+    # macro chains ahead of each chain's own flops
+    set heads {}
+    set segments {}
+    set passed {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set k [expr {$first + $chain}]
+        lassign [macro_segments $in_port $out_port $k] head count length
+        lappend heads $head
+        lappend segments $count
+        lappend passed $length
+    }
+    set shares [own_shares $passed [llength $placed]]
+
+    set lengths {}
     set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set k [expr {$first + $chain}]
-        set end [expr {($chain + 1) * $total / $chains}]
+        set share [lindex $shares $chain]
+        set total [expr {[lindex $passed $chain] + $share}]
+        puts "scan: chain $k has [lindex $segments $chain] macro chains of [lindex $passed $chain]\
+            flops and $share own flops, $total in all"
+        lappend lengths $k $total
+        if {$share == 0} {
+            if {[lindex $segments $chain] == 0} {
+                error "scan: chain $k has neither macro chains nor flops"
+            }
+            continue
+        }
+
+        set end [expr {$start + $share}]
         set column [lmap item [lrange $placed $start [expr {$end - 1}]] {lindex $item 1}]
         set start $end
         set half [expr {[llength $column] / 2}]
@@ -133,7 +161,7 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barr
             [snake_order [lrange $column $half end] $band 0]]
         set order [move_barred_ends $order $last_barred]
 
-        set net [[$block findBTerm "$in_port\[$k\]"] getNet]
+        set net [lindex $heads $chain]
         foreach inst $order {
             set si [$inst findITerm SI]
             $si disconnect
@@ -146,8 +174,128 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barr
             }
         }
         connect_scan_output [$block findBTerm "$out_port\[$k\]"] $net
-        puts "scan: chain $k has [llength $order] flops"
     }
+    return $lengths
+}
+
+# Follows chain k from its input port through macros, each from its
+# scan_in[j] pin to its own scan_out[j], and returns the net after the last
+# of them, the number of macro chains passed and their flops. That net must
+# be the one on the chain's output port, which the block's own flops then
+# take over.
+proc macro_segments {in_port out_port k} {
+    set block [ord::get_db_block]
+    set pattern [format {^%s\[([0-9]+)\]$} $in_port]
+    set net [[$block findBTerm "$in_port\[$k\]"] getNet]
+    set count 0
+    set length 0
+    set seen {}
+    while {$net ne "NULL"} {
+        if {[dict exists $seen [$net getId]]} {
+            error "scan: chain $k runs in a loop at net [$net getName]"
+        }
+        dict set seen [$net getId] 1
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] && [regexp $pattern [[$iterm getMTerm] getName] -> bit]} {
+                lappend inputs [list $inst $bit]
+            }
+        }
+        if {[llength $inputs] == 0} {
+            break
+        }
+        if {[llength $inputs] > 1} {
+            error "scan: chain $k forks into [llength $inputs] macros at net [$net getName]"
+        }
+        lassign [lindex $inputs 0] inst bit
+        set net [[$inst findITerm "$out_port\[$bit\]"] getNet]
+        incr count
+        incr length [macro_chain_length [[$inst getMaster] getName] $bit]
+    }
+
+    set port_net [[$block findBTerm "$out_port\[$k\]"] getNet]
+    set from_macro [expr {$port_net ne "NULL" && [driven_by_macro $port_net]}]
+    if {$count > 0 && $net eq "NULL"} {
+        error "scan: chain $k stops at an open macro output after $count macro chains"
+    }
+    if {$count > 0 && !($from_macro && [$port_net getId] == [$net getId])} {
+        error "scan: chain $k leaves its macros on net [$net getName], which does not drive $out_port\[$k\]"
+    }
+    if {$count == 0 && $from_macro} {
+        error "scan: a macro drives $out_port\[$k\], but $in_port\[$k\] reaches no macro"
+    }
+    list $net $count $length
+}
+
+proc driven_by_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Length of chain j of a macro, from the list that the macro's own global
+# placement writes beside its database
+proc macro_chain_length {master j} {
+    global macro_chains
+    set file [file join [file dirname $::build] $master scan_chains.txt]
+    if {![info exists macro_chains($master)]} {
+        if {![file exists $file]} {
+            error "scan: $file is missing; the global placement of $master writes it"
+        }
+        set stream [open $file]
+        set macro_chains($master) [dict create {*}[read $stream]]
+        close $stream
+    }
+    if {![dict exists $macro_chains($master) $j]} {
+        error "scan: $file has no chain $j"
+    }
+    dict get $macro_chains($master) $j
+}
+
+# Own flops for each chain, given the flops that each passes in macros, so
+# that the totals come as near equal as whole flops allow. A chain whose
+# macros alone exceed the mean gets none. The shares are cut at the floor of
+# each cumulative target, which splits a block without macros as equal
+# columns always did.
+proc own_shares {passed total} {
+    set kept {}
+    for {set chain 0} {$chain < [llength $passed]} {incr chain} {
+        lappend kept $chain
+    }
+    while {1} {
+        set sum $total
+        foreach chain $kept {
+            incr sum [lindex $passed $chain]
+        }
+        set count [llength $kept]
+        set below {}
+        foreach chain $kept {
+            if {[lindex $passed $chain] * $count <= $sum} {
+                lappend below $chain
+            }
+        }
+        if {[llength $below] == $count} {
+            break
+        }
+        set kept $below
+    }
+
+    set shares [lrepeat [llength $passed] 0]
+    set before 0
+    set start 0
+    set index 0
+    foreach chain $kept {
+        incr index
+        incr before [lindex $passed $chain]
+        set end [expr {($index * $sum - $count * $before) / $count}]
+        lset shares $chain [expr {$end - $start}]
+        set start $end
+    }
+    return $shares
 }
 
 # Moves the last flop whose name matches none of the patterns to the end of
@@ -170,17 +318,20 @@ proc move_barred_ends {order patterns} {
 }
 
 # Stitches the chains of each clock in turn: groups is a list of clocks, each
-# followed by its number of chains, which take the next chain numbers
+# followed by its number of chains, which take the next chain numbers.
+# Returns each chain's number and length.
 proc stitch_scan_groups {groups in_port out_port {last_barred {}}} {
     set first 0
+    set lengths {}
     foreach {clock chains} $groups {
-        stitch_scan_chains $chains $in_port $out_port [scan_flops $clock] $first $last_barred
+        lappend lengths {*}[stitch_scan_chains $chains $in_port $out_port [scan_flops $clock] $first $last_barred]
         incr first $chains
     }
+    return $lengths
 }
 
-# Moves an output port onto the last flop's net. The RTL ties scan outputs
-# low, so the tie cell that drove the port goes when nothing else reads it.
+# Moves an output port onto the last flop's net. Where the RTL tied the
+# output low, the tie cell goes when nothing else reads it.
 proc connect_scan_output {bterm net} {
     set old [$bterm getNet]
     $bterm disconnect
@@ -202,5 +353,13 @@ proc connect_scan_output {bterm net} {
             odb::dbInst_destroy $inst
         }
         odb::dbNet_destroy $old
+        return
+    }
+
+    # A net that a macro drives keeps the port's name from synthesis, which
+    # in a SPEF or SDC would read as the port's net, so it is renamed
+    # (scan_out[0] becomes scan_out_0_head).
+    if {[$old getName] eq [$bterm getName]} {
+        $old rename "[string map {[ _ ] {}} [$bterm getName]]_head"
     }
 }
