@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Copies a stitched netlist with a fault in scan chain 0: the first two links
-swapped, or the chain broken at its tenth flop"""
+"""Copies a stitched netlist with a fault in the first scan chain whose input
+reaches a flop of the netlist itself rather than a hardened block: the first
+two links swapped, or the chain broken at its tenth flop"""
 
 import re
 import sys
@@ -10,7 +11,7 @@ with open(source) as stream:
     text = stream.read()
 
 
-def flop_after(net):
+def flop_after(net, required=True):
     """Span of the SI connection that the net reaches, through any buffers
     or inverters that repair put on it, and that flop's QN net"""
     queue = [net]
@@ -21,6 +22,8 @@ def flop_after(net):
         pattern = r"\b(?:BUF|INV|HB)\w*\s+\S+\s*\(\s*\.A\(" + re.escape(net) + r"\)\s*,\s*\.Y\(([^)]*)\)"
         queue += [match.group(1) for match in re.finditer(pattern, text)]
     if not found:
+        if not required:
+            return None
         sys.exit(f"scan_links: no scan input reached from {net}")
     start = text.rfind(";", 0, found.start()) + 1
     end = text.find(";", found.end())
@@ -30,12 +33,20 @@ def flop_after(net):
     return found.span(), net, output.group(1)
 
 
-first, first_in, first_out = flop_after("scan_in[0]")
+width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", text, re.M)
+if not width:
+    sys.exit("scan_links: no scan_in bus in the netlist")
+starts = [f"scan_in[{k}]" for k in range(int(width.group(1)) + 1)]
+chain_input = next((port for port in starts if flop_after(port, required=False)), None)
+if not chain_input:
+    sys.exit("scan_links: no scan input reaches a flop of the netlist")
+
+first, first_in, first_out = flop_after(chain_input)
 if mode == "swap":
     second, second_in, _ = flop_after(first_out)
     edits = [(first, f".SI({second_in})"), (second, f".SI({first_in})")]
 elif mode == "break":
-    net = "scan_in[0]"
+    net = chain_input
     for _ in range(10):
         span, _, net = flop_after(net)
     edits = [(span, ".SI(1'b0)")]
