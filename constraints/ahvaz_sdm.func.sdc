@@ -48,10 +48,10 @@ set_output_delay {*}$corr_outside -min 0 [get_ports {mem_wr_out[*]}]
 
 # scan ports
 # They carry no function in this mode, and the chain ends lie anywhere in the
-# die, so only 10% of the period is given to the outside. Chain 3 holds the
+# die, so only 10% of the period is given to the outside. Chain 7 holds the
 # pclk registers, so it is timed with APB.
-set corr_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set corr_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set corr_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set corr_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$corr_outside -max 89 $corr_scan_inputs
 set_input_delay {*}$corr_outside -min 0 $corr_scan_inputs
 set_output_delay {*}$corr_outside -max 89 $corr_scan_outputs
@@ -65,11 +65,11 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# scan chain 3
-set_input_delay {*}$apb_outside -max 1000 [get_ports {scan_in[3]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$apb_outside -max 1000 [get_ports {scan_out[3]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
+# scan chain 7
+set_input_delay {*}$apb_outside -max 1000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max 1000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # The clocks are asynchronous and meet only in the APB bridge (handshake, held address and data, and
 # the view of each side's reset). Each crossing is held to one clk_corr period of wire and logic, which

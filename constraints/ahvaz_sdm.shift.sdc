@@ -25,7 +25,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # port delays
 # Both clocks shift at 100 MHz, and every port gives 40% of the period to
-# the outside, as the tile does. Chain 3 holds the pclk registers, so its
+# the outside, as the tile does. Chain 7 holds the pclk registers, so its
 # ports are timed with APB.
 source /opt/signoff/sdc.tcl
 set corr_outside [at_mean_arrival clk_corr]
@@ -34,17 +34,17 @@ set port_budget 4000
 
 # clk_corr ports
 set corr_inputs [get_ports {sample_valid sample_lower[*] sample_upper[*] metric_ready mem_wr_in[*]
-    scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set corr_outputs [get_ports {metric_valid metric_data[*] mem_wr_out[*]
-    scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$corr_outside -max $port_budget $corr_inputs
 set_input_delay {*}$corr_outside -min 0 $corr_inputs
 set_output_delay {*}$corr_outside -max $port_budget $corr_outputs
 set_output_delay {*}$corr_outside -min 0 $corr_outputs
 
 # pclk ports
-set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[3]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[3]}]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[7]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$apb_outside -max $port_budget $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max $port_budget $apb_outputs

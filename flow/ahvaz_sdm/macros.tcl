@@ -8,9 +8,9 @@ proc place_fixed {inst x y orient} {
 # tiles
 # The bottom row is placed R0 and the top row MX, so that every tile's pin
 # edge faces the spine. Tiles 0 to 5 run west to east in the bottom row and
-# tiles 6 to 11 run back east to west in the top row. The tile scan chains
-# pass through the tiles in number order, so both of their ends come out at
-# the west end of the spine, beside the scan ports.
+# tiles 6 to 11 run back east to west in the top row. The RTL links the tile
+# scan chains in number order, so each link runs to the next tile along the
+# spine.
 set core_x $core_margin
 set core_y $core_margin
 set tile_at [dict create]

@@ -39,9 +39,9 @@ for {set bit 0} {$bit < 288} {incr bit} {
 }
 
 # west edge
-# The clock, the samples and the tile scan chains meet the west end of the
-# spine, where the port registers and the first broadcast stage are. The APB
-# bridge takes the north part of the west strip.
+# The clock, the samples and the scan ports meet the west end of the spine,
+# where the port registers and the first broadcast stage are. The APB bridge
+# takes the north part of the west strip.
 set spine_centre [expr {$core_y + ($spine_bottom + $spine_top) / 2}]
 place_side_pins west clk_corr $spine_centre 0
 place_side_pins west [concat sample_valid [bus sample_lower 4] [bus sample_upper 4]] \

@@ -38,15 +38,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # scan
-# Each chain stays within one clock. Chains 0 to 2 hold the top's clk_corr
-# flops and chain 3 its pclk flops, in the order of scan_groups (clock, then
-# number of chains). Chains 4 to 7 pass through the tiles and are stitched
-# in the RTL.
+# Each chain stays within one clock, and scan_groups gives each clock's
+# number of chains in port order. The RTL runs chains 0 to 6 through seven
+# or six tile chains each, and the top's clk_corr flops follow the last tile
+# in shares that even out the totals, taken from the tiles' own chain lists.
+# Chain 7 holds the pclk flops alone.
 set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
-set scan_chains 4
-set scan_groups {clk_corr 3 pclk 1}
+set scan_groups {clk_corr 7 pclk 1}
 
 # A chain that ends on a synchroniser's first stage would carry its
 # metastable output to a port, so no chain ends there.

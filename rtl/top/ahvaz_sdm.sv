@@ -10,7 +10,8 @@ module ahvaz_sdm (
   input  logic         presetn,
 
   input  logic         scan_en,
-  // Chains 0 to 3 are the top's own and are stitched after synthesis.
+  // Chains 0 to 6 run through the tiles, and layout adds the top's clk_corr
+  // flops at their tails. Chain 7 holds the pclk flops alone.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -190,11 +191,28 @@ module ahvaz_sdm (
   logic [TILES-1:0]                 drain_partial;
   logic [TILES-1:0][3:0]            drain_assign;
   logic [TILES-1:0][ENTRY_BITS-1:0] drain_data;
-  logic [TILES:0][3:0]              tile_scan;
+  logic [TILES-1:0][3:0]            tile_scan_in;
+  logic [TILES-1:0][3:0]            tile_scan_out;
 
-  assign tile_scan[0]  = scan_in[7:4];
-  assign scan_out[7:4] = tile_scan[TILES];
-  assign scan_out[3:0] = 4'd0;
+  // Tile scan
+  // The 48 tile chains are taken tile by tile in number order, which is the
+  // floorplan's snake, and cut into runs of seven for chains 0 to 6. Chain 6
+  // gets the six left over. Segment s is chain s % 4 of tile s / 4.
+  localparam int SEGMENTS = 4 * TILES;
+  localparam int RUN      = 7;
+
+  for (genvar s = 0; s < SEGMENTS; s++) begin : g_scan_segment
+    if (s % RUN == 0) begin : g_head
+      assign tile_scan_in[s / 4][s % 4] = scan_in[s / RUN];
+    end else begin : g_link
+      assign tile_scan_in[s / 4][s % 4] = tile_scan_out[(s - 1) / 4][(s - 1) % 4];
+    end
+    if (s % RUN == RUN - 1 || s == SEGMENTS - 1) begin : g_tail
+      assign scan_out[s / RUN] = tile_scan_out[s / 4][s % 4];
+    end
+  end
+
+  assign scan_out[7] = 1'b0;
 
   corr_tile u_tile_0 (
     .clk_corr      (clk_corr),
@@ -217,8 +235,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[0]),
     .drain_data    (drain_data[0]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[0]),
-    .scan_out      (tile_scan[1])
+    .scan_in       (tile_scan_in[0]),
+    .scan_out      (tile_scan_out[0])
   );
 
   corr_tile u_tile_1 (
@@ -242,8 +260,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[1]),
     .drain_data    (drain_data[1]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[1]),
-    .scan_out      (tile_scan[2])
+    .scan_in       (tile_scan_in[1]),
+    .scan_out      (tile_scan_out[1])
   );
 
   corr_tile u_tile_2 (
@@ -267,8 +285,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[2]),
     .drain_data    (drain_data[2]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[2]),
-    .scan_out      (tile_scan[3])
+    .scan_in       (tile_scan_in[2]),
+    .scan_out      (tile_scan_out[2])
   );
 
   corr_tile u_tile_3 (
@@ -292,8 +310,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[3]),
     .drain_data    (drain_data[3]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[3]),
-    .scan_out      (tile_scan[4])
+    .scan_in       (tile_scan_in[3]),
+    .scan_out      (tile_scan_out[3])
   );
 
   corr_tile u_tile_4 (
@@ -317,8 +335,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[4]),
     .drain_data    (drain_data[4]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[4]),
-    .scan_out      (tile_scan[5])
+    .scan_in       (tile_scan_in[4]),
+    .scan_out      (tile_scan_out[4])
   );
 
   corr_tile u_tile_5 (
@@ -342,8 +360,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[5]),
     .drain_data    (drain_data[5]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[5]),
-    .scan_out      (tile_scan[6])
+    .scan_in       (tile_scan_in[5]),
+    .scan_out      (tile_scan_out[5])
   );
 
   corr_tile u_tile_6 (
@@ -367,8 +385,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[6]),
     .drain_data    (drain_data[6]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[6]),
-    .scan_out      (tile_scan[7])
+    .scan_in       (tile_scan_in[6]),
+    .scan_out      (tile_scan_out[6])
   );
 
   corr_tile u_tile_7 (
@@ -392,8 +410,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[7]),
     .drain_data    (drain_data[7]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[7]),
-    .scan_out      (tile_scan[8])
+    .scan_in       (tile_scan_in[7]),
+    .scan_out      (tile_scan_out[7])
   );
 
   corr_tile u_tile_8 (
@@ -417,8 +435,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[8]),
     .drain_data    (drain_data[8]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[8]),
-    .scan_out      (tile_scan[9])
+    .scan_in       (tile_scan_in[8]),
+    .scan_out      (tile_scan_out[8])
   );
 
   corr_tile u_tile_9 (
@@ -442,8 +460,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[9]),
     .drain_data    (drain_data[9]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[9]),
-    .scan_out      (tile_scan[10])
+    .scan_in       (tile_scan_in[9]),
+    .scan_out      (tile_scan_out[9])
   );
 
   corr_tile u_tile_10 (
@@ -467,8 +485,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[10]),
     .drain_data    (drain_data[10]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[10]),
-    .scan_out      (tile_scan[11])
+    .scan_in       (tile_scan_in[10]),
+    .scan_out      (tile_scan_out[10])
   );
 
   corr_tile u_tile_11 (
@@ -492,8 +510,8 @@ module ahvaz_sdm (
     .drain_assign  (drain_assign[11]),
     .drain_data    (drain_data[11]),
     .scan_en       (scan_en),
-    .scan_in       (tile_scan[11]),
-    .scan_out      (tile_scan[12])
+    .scan_in       (tile_scan_in[11]),
+    .scan_out      (tile_scan_out[11])
   );
 
   // Metric engine
