@@ -149,6 +149,47 @@ Addresses that the map below does not name read 0 and ignore writes, without an
 error. ``apb_pslverr`` is 1 only for an access made while the ``clk_corr`` domain is
 in reset; such an access has no effect and reads 0.
 
+Scan chains
+~~~~~~~~~~~
+
+In shift mode each ``scan_in[k]`` feeds chain k, and the chain's content leaves on
+``scan_out[k]``, one flip-flop per rising edge of the chain's clock. Every chain
+stays within one clock and one level. Chains 0 to 6 are on ``clk_corr``, and chain 7
+holds the ``pclk`` flip-flops of the APB bridge.
+
+Each ``clk_corr`` chain first passes through a run of tile chains and then through
+a share of the top's own ``clk_corr`` flip-flops. The 48 tile chains are taken in
+tile order, chains 0 to 3 of each tile, and cut into runs of seven, so chain c
+enters the tiles at chain ``(7*c) mod 4`` of tile ``(7*c) div 4``. Chain 6 passes
+the six that are left. The top's own flip-flops are shared out so that the seven
+lengths differ by one at most, which gives chain 6 the largest share. For example,
+chain 1 enters tile 1 at its chain 3, runs through all four chains of tile 2 and
+chains 0 and 1 of tile 3, and then through 812 of the top's flip-flops.
+
+The lengths below were measured by the scan shift check on the globally placed
+netlist, with the tiles' own stitched netlists.
+
+=====  ============  ==============================================  ==============  ======
+Chain  Clock         Tile chains passed                              Own flip-flops  Length
+=====  ============  ==============================================  ==============  ======
+0      ``clk_corr``  tile 0 chains 0 to 3, tile 1 chains 0 to 2      812             9,096
+1      ``clk_corr``  tile 1 chain 3, tile 2 chains 0 to 3,           812             9,097
+                     tile 3 chains 0 and 1
+2      ``clk_corr``  tile 3 chains 2 and 3, tile 4 chains 0 to 3,    813             9,097
+                     tile 5 chain 0
+3      ``clk_corr``  tile 5 chains 1 to 3, tile 6 chains 0 to 3      811             9,096
+4      ``clk_corr``  tile 7 chains 0 to 3, tile 8 chains 0 to 2      813             9,097
+5      ``clk_corr``  tile 8 chain 3, tile 9 chains 0 to 3,           812             9,097
+                     tile 10 chains 0 and 1
+6      ``clk_corr``  tile 10 chains 2 and 3, tile 11 chains 0 to 3   1,996           9,097
+7      ``pclk``      none                                            86              86
+=====  ============  ==============================================  ==============  ======
+
+Each scan flip-flop passes its input on inverted, because ASAP7's scan flip-flops
+have only an inverted output. A chain of odd length therefore returns the stream
+inverted (chains 1, 2, 4, 5 and 6). The first stage of the crossing bus is on no
+chain.
+
 Clocks and resets
 -----------------
 

@@ -291,10 +291,12 @@ shift      1             both at 10 ns
 Scan is full and muxed. Chains stay within one clock domain and one level, so
 the ``pclk`` flip-flops of the bridge form a chain of their own. Each tile has
 four chains, stitched by placement and balanced in length (1,183, 1,184, 1,183
-and 1,184 of its 4,734 flip-flops in the placed tile). At the top,
-``scan_in[4+k]`` runs through chain k of tiles 0 to 11 in turn to
-``scan_out[4+k]``, and ``scan_in[3:0]`` feed the top's own chains. Clock gates are
-ASAP7 ICG cells with their SE pin on ``scan_en``, so gated flip-flops shift.
+and 1,184 of its 4,734 flip-flops in the placed tile). At the top, the RTL takes
+the 48 tile chains in tile order and cuts them into runs of seven for
+``scan_in[6:0]``, and the layout adds the top's own ``clk_corr`` flip-flops at the
+end of each run, so that the seven chains come out equal to within one flip-flop.
+Chain 7 holds the ``pclk`` flip-flops. Clock gates are ASAP7 ICG cells with their
+SE pin on ``scan_en``, so gated flip-flops shift.
 Synthesis maps to plain flip-flops, and the flow swaps each for the scan
 flip-flop of the same drive after the floorplan.
 
@@ -419,11 +421,10 @@ Macros and orientations
 
 The bottom row of tiles is placed R0 and the top row MX, so that every tile's pin
 edge faces the spine. Tiles 0 to 5 run west to east in the bottom row and tiles 6
-to 11 run back east to west in the top row. The tile scan chains pass through the
-tiles in number order, so both of their ends come out at the west end of the
-spine, beside the scan ports. Tiles c and 11 - c therefore face each other
-across the spine, and they share their column's reset, configuration and
-read-back registers, which are placed in the spine between them.
+to 11 run back east to west in the top row. The tile scan chains are linked in
+number order, so each link runs to the next tile along the spine. Tiles c and 11 - c
+face each other across the spine, and they share their column's reset,
+configuration and read-back registers, which are placed in the spine between them.
 
 Each bank's coherent and power SRAMs face each other across the engine. The
 coherent SRAMs (16.72 x 42 um) stand 4 um east of the last tile and are mirrored

@@ -41,3 +41,20 @@ column's registers with the two tiles that face each other across the spine,
 for the setup misses of the first whole top sign-off
 (``ahvaz_sdm_second_pass.rst``). A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded here.
+
+The top RTL's tile scan stitching changed after the freeze, at commit f5b6fcc,
+because the chains were unbalanced. The four chains through all twelve tiles held
+up to 14,208 flip-flops against a mean of about 7,900 for the ``clk_corr`` chains,
+and they set the shift time. The RTL now cuts the 48 tile chains, in tile order,
+into seven runs for chains 0 to 6, and the layout puts the top's own ``clk_corr``
+flip-flops at the end of each run in shares that even out the lengths. Chain 7
+holds the ``pclk`` flip-flops. The change touches scan connectivity only, and the
+lock, design and bench checks pass on it. The scan shift check measured these
+lengths, chains 0 to 7 in order:
+
+==============================  ===================================================  =======
+Netlist                         Chain lengths                                        Longest
+==============================  ===================================================  =======
+release sign-off, final         2,289/2,290/2,290/86/14,196/14,208/14,196/14,208     14,208
+this change, global placement   9,096/9,097/9,097/9,096/9,097/9,097/9,097/86         9,097
+==============================  ===================================================  =======
