@@ -166,8 +166,10 @@ lengths differ by one at most, which gives chain 6 the largest share. For exampl
 chain 1 enters tile 1 at its chain 3, runs through all four chains of tile 2 and
 chains 0 and 1 of tile 3, and then through 812 of the top's flip-flops.
 
-The lengths below were measured by the scan shift check on the globally placed
-netlist, with the tiles' own stitched netlists.
+The lengths below were measured by the scan shift check on the routed netlists
+of the top and the tile. Each chain's own flip-flops form one column of the top,
+and the columns go to the chains in the west-to-east order of the tiles where
+the chains leave the array.
 
 =====  ============  ==============================================  ==============  ======
 Chain  Clock         Tile chains passed                              Own flip-flops  Length
