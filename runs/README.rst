@@ -26,11 +26,18 @@ ahvaz_sdm flat timing            534b6fe   flat timing    +7.6     0           +
 release make signoff, both      f4bebb7   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
 release make signoff, both      1d23745   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
 release make signoff, both      dbba539   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
+ahvaz_sdm drain region, 72 um    87bf481   global route   n/a      n/a         n/a          2.0% over 100%      n/a                see ahvaz_sdm_drain_region.rst
+ahvaz_sdm drain region, 120 um   87bf481   global route   n/a      n/a         n/a          5.0% over 100%      n/a                see ahvaz_sdm_drain_region.rst
+corr_tile ECO stage              5048711   ECO            +29.1    0           +10.2 (FF)   n/a                 n/a                see eco_first_runs.rst
+ahvaz_sdm ECO, aim 5 ps          a1bce62   ECO            +5.6     0           +11.7 (FF)   n/a                 n/a                see eco_first_runs.rst
+ahvaz_sdm ECO, aim 15 ps         5048711   ECO            +16.5    0           +11.9 (FF)   n/a                 n/a                see eco_first_runs.rst
+ahvaz_sdm timing run             5048711   timing only    +19.4    0           +11.8 (FF)   n/a                 n/a                see eco_first_runs.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
-Each row names the commit whose files built the layout. The timing run
-checked only slack, electrical limits and clocks. The layouts of b1406b3
-and 534b6fe are the same, stage report for stage report, because the
+Each row names the commit whose files built the layout. The drain region
+trials ran with the region added to that commit's floorplan script. The
+timing runs checked only slack, electrical limits and clocks. The layouts
+of b1406b3 and 534b6fe are the same, stage report for stage report, because the
 commits between them only moved tool-specific steps into hooks.
 
 RTL freeze
