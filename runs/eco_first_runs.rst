@@ -63,6 +63,43 @@ final stage read 16.3 ps at SS on the top, and the sign-off command's
 slack, electrical and clocks parts on that layout gave setup +19.4 ps and
 hold +11.8 ps.
 
+Worst paths of the top
+----------------------
+
+After the ECO stage we read the worst endpoint of every group of like
+endpoints at SS in func, on the final layout of 5048711 (the router's own
+timing on extracted wires, one mode and corner loaded).
+
+=====  ======================================================  =========  =======
+Slack  Endpoints                                               Count      Start
+=====  ======================================================  =========  =======
++14.9  ``mem_wr_out[*]`` ports                                  143        crossing stage 3
++17.4  ``u_engine.u_buffer.gen_row[*].taps[*]``                 40         ``u_tile_11``, ``u_tile_5``
++18.7  ``u_cfg_bus.engine_wdata_q[*]``                          2          bridge
++19.8  ``u_engine.u_buffer.beat_assignment[*]``                 1          ``u_tile_11``
++20.4  ``u_engine.u_coherent.drain_sums[*]``                    6          engine
++23.2  ``u_engine.u_power.square_i[*]``                         5          engine
++23.5  ``scan_out[*]`` ports                                    2          own scan flops
++23.8  ``u_engine.u_power.cross_q[*]``                          4          engine
++28.3  ``u_engine.u_coherent.sum_copy[*]``                      12         engine
++29.4  ``u_engine.u_regs.gen_config[*].config_value[*]``        22         bridge
++33.7  ``u_engine.u_buffer.gen_row[*].u_gate.u_icg`` (enable)   5          ``u_tile_11``
+=====  ======================================================  =========  =======
+
+The count is the number of endpoints of the group within the first 400.
+The drain buffer's row clock gates, which held the worst path of the last
+release (+8.8 ps in sign-off), now have 33.7 ps, and the paths from the far
+tiles into the buffer's ``taps`` registers 17.4 ps.
+
+Two things limit the margin. The third crossing stage stands at its pins
+with a 445 ps output budget and a minimum output delay of 0 ps, and the
+hold repair put a string of seven buffers (about 250 ps at SS) after each
+of these flops, which leaves 14.9 ps of setup. The drain paths from tiles 11
+and 5 cross about 270 um of spine in one cycle after the tile's own clock to
+output (556 ps from its clock pin at SS, insertion included), and gathering
+the buffer in the middle of the array overflowed global route
+(``ahvaz_sdm_drain_region.rst``).
+
 Not checked: a net counts as rerouted when its wire length, number of wire
 elements or bounding box changed, so a reroute that keeps all three is not
 counted. The OpenROAD fallback of the repair step (``flow/lib/hooks.tcl``)
