@@ -136,15 +136,34 @@ proc stitch_scan_chains {chains in_port out_port {flops ""} {first 0} {last_barr
     }
     set shares [own_shares $passed [llength $placed]]
 
+    # Where every chain leaves a macro, the columns go to the chains in the
+    # order of those macros from west to east, so that the wire from the
+    # last macro to the chain's own flops stays short.
+    set column_order {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend column_order [list $chain $chain]
+    }
+    if {[lsearch -exact $segments 0] < 0} {
+        set column_order {}
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            lappend column_order [list [head_macro_x [lindex $heads $chain]] $chain]
+        }
+    }
+    set column_order [lmap item [lsort -integer -index 0 $column_order] {lindex $item 1}]
+
     set lengths {}
-    set start 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set k [expr {$first + $chain}]
-        set share [lindex $shares $chain]
-        set total [expr {[lindex $passed $chain] + $share}]
+        set total [expr {[lindex $passed $chain] + [lindex $shares $chain]}]
         puts "scan: chain $k has [lindex $segments $chain] macro chains of [lindex $passed $chain]\
-            flops and $share own flops, $total in all"
+            flops and [lindex $shares $chain] own flops, $total in all"
         lappend lengths $k $total
+    }
+
+    set start 0
+    foreach chain $column_order {
+        set k [expr {$first + $chain}]
+        set share [lindex $shares $chain]
         if {$share == 0} {
             if {[lindex $segments $chain] == 0} {
                 error "scan: chain $k has neither macro chains nor flops"
@@ -226,6 +245,17 @@ proc macro_segments {in_port out_port k} {
         error "scan: a macro drives $out_port\[$k\], but $in_port\[$k\] reaches no macro"
     }
     list $net $count $length
+}
+
+# x of the centre of the macro that drives the net
+proc head_macro_x {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$inst getMaster] isBlock]} {
+            return [lindex [inst_centre $inst] 0]
+        }
+    }
+    error "scan: no macro drives [$net getName]"
 }
 
 proc driven_by_macro {net} {
