@@ -32,6 +32,8 @@ corr_tile ECO stage              5048711   ECO            +29.1    0           +
 ahvaz_sdm ECO, aim 5 ps          a1bce62   ECO            +5.6     0           +11.7 (FF)   n/a                 n/a                see eco_first_runs.rst
 ahvaz_sdm ECO, aim 15 ps         5048711   ECO            +16.5    0           +11.9 (FF)   n/a                 n/a                see eco_first_runs.rst
 ahvaz_sdm timing run             5048711   timing only    +19.4    0           +11.8 (FF)   n/a                 n/a                see eco_first_runs.rst
+release make signoff, both       e84a395   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_signoff.rst
+release make signoff, both       c568f13   sign-off       +53.2    0           +13.4 (FF)   0                   0                  port skew failed, see release_signoff.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region

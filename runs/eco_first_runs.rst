@@ -91,14 +91,21 @@ The drain buffer's row clock gates, which held the worst path of the last
 release (+8.8 ps in sign-off), now have 33.7 ps, and the paths from the far
 tiles into the buffer's ``taps`` registers 17.4 ps.
 
-Two things limit the margin. The third crossing stage stands at its pins
-with a 445 ps output budget and a minimum output delay of 0 ps, and the
-hold repair put a string of seven buffers (about 250 ps at SS) after each
-of these flops, which leaves 14.9 ps of setup. The drain paths from tiles 11
-and 5 cross about 270 um of spine in one cycle after the tile's own clock to
-output (556 ps from its clock pin at SS, insertion included), and gathering
-the buffer in the middle of the array overflowed global route
-(``ahvaz_sdm_drain_region.rst``).
+The sign-off of the same layout (release run of e84a395, whose slack
+figures equal those of the timing run on 5048711) puts the worst
+setup path on the drain buffer: ``u_tile_11/drain_data[13]`` to
+``gen_row[3].taps[13]``, +19.4 ps. It reads the ``mem_wr_out`` ports at
++78.5 ps, where the router's timing above has +14.9 ps, so the ports are not
+what limits the margin in sign-off. The router's figure includes a string
+of seven hold buffers (about 250 ps at SS) that hold repair put after each
+third-stage flop, whose port has a minimum output delay of 0 ps.
+
+What limits the margin is the drain port's single cycle. The drain paths
+from tiles 11 and 5 cross about 270 um of spine after the tile's own clock
+to output (556 ps from its clock pin at SS, insertion included), and
+gathering the buffer in the middle of the array overflowed global route
+(``ahvaz_sdm_drain_region.rst``). A shorter path needs a register stage in
+the spine, which is an RTL change.
 
 Not checked: a net counts as rerouted when its wire length, number of wire
 elements or bounding box changed, so a reroute that keeps all three is not
