@@ -91,9 +91,28 @@ The block has eight chains, each within one clock. Chains 0 to 6 are on
 and ends in a share of the top's own flip-flops, which makes the seven chains equal
 to within one flip-flop (9,096 or 9,097). Chain 7 holds the 86 ``pclk`` flip-flops
 of the APB bridge and is shifted by ``pclk``. A full load therefore takes 9,097
-shift cycles, about 91 us at 100 MHz. The chain table is in *Ahvaz-SDM
-interface*, section "Scan chains". Chains of odd length return the stream
-inverted, since every scan flip-flop has an inverted output. The first stage of
+shift cycles, about 91 us at 100 MHz. The lengths below were measured by
+the scan shift check on the routed netlists. *Ahvaz-SDM interface*, section
+"Scan chains", says how the tile chains are cut into runs.
+
+=====  ============  ==============================================  ==============  ======
+Chain  Clock         Tile chains passed                              Own flip-flops  Length
+=====  ============  ==============================================  ==============  ======
+0      ``clk_corr``  tile 0 chains 0 to 3, tile 1 chains 0 to 2      812             9,096
+1      ``clk_corr``  tile 1 chain 3, tile 2 chains 0 to 3,           812             9,097
+                     tile 3 chains 0 and 1
+2      ``clk_corr``  tile 3 chains 2 and 3, tile 4 chains 0 to 3,    813             9,097
+                     tile 5 chain 0
+3      ``clk_corr``  tile 5 chains 1 to 3, tile 6 chains 0 to 3      811             9,096
+4      ``clk_corr``  tile 7 chains 0 to 3, tile 8 chains 0 to 2      813             9,097
+5      ``clk_corr``  tile 8 chain 3, tile 9 chains 0 to 3,           812             9,097
+                     tile 10 chains 0 and 1
+6      ``clk_corr``  tile 10 chains 2 and 3, tile 11 chains 0 to 3   1,996           9,097
+7      ``pclk``      none                                            86              86
+=====  ============  ==============================================  ==============  ======
+
+Chains of odd length return the stream inverted, since every scan flip-flop
+has an inverted output. The first stage of
 the crossing bus is on no chain. It is loaded from ``mem_wr_in`` and observed
 through the second stage.
 
