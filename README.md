@@ -81,7 +81,7 @@ Closed:
   fails on any miss it leaves (runs/eco_first_runs.rst).
 - The outline goals of the limits hold at both levels, and the top's eight
   scan chains stay within one clock each, with the seven `clk_corr` chains
-  at 9,096 or 9,097 flops (doc/interface.rst, section "Scan chains").
+  at 9,096 or 9,097 flops (*Ahvaz-SDM interface*, section "Scan chains").
 - Flat timing across the hierarchy passes in both modes at SS and FF.
 - The project's own checks pass on the final layouts, and each fails on its
   bad input: scan shift through every chain of both levels, four-state runs
