@@ -1,4 +1,4 @@
-# ECO stage helpers: protected cells, snapshots and the change list
+# ECO stage procedures: protected cells, snapshots and the change list
 
 # Registers at the ports: those that a port's net reaches, or that reach it,
 # through buffers and inverters alone, other than through the ports matching
@@ -65,7 +65,7 @@ proc port_registers {skip} {
 
 # Marks what the repair must leave alone: every clock net and the buffers and
 # clock gates that drive one, the port registers and the instances matching the
-# block's patterns. Returns the counts of instances and nets marked.
+# block's patterns. Returns the names of the instances and nets marked.
 proc protect_eco_cells {port_skip patterns} {
     set block [ord::get_db_block]
     set insts {}
@@ -100,13 +100,21 @@ proc protect_eco_cells {port_skip patterns} {
     return [list $insts $nets]
 }
 
-proc release_eco_cells {} {
+# Clears the marks of protect_eco_cells, and only those
+proc release_eco_cells {protected} {
     set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
+    lassign $protected insts nets
+    foreach name $insts {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 0
+        }
     }
-    foreach net [$block getNets] {
-        $net setDoNotTouch 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
     }
 }
 

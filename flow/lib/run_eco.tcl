@@ -24,7 +24,7 @@ set protected [protect_eco_cells $eco_port_skip $eco_untouched]
 puts "eco: [llength [lindex $protected 0]] instances and [llength [lindex $protected 1]] clock nets protected"
 set before [eco_snapshot]
 layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin
-release_eco_cells
+release_eco_cells $protected
 detailed_route -check_only
 layout_check_wiring
 set after [eco_snapshot]
