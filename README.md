@@ -24,8 +24,10 @@ Figures name the run they come from; the runs are listed in
 each tile's own netlist and parasitics. Unless a row says otherwise, the
 figures come from the release sign-off of commit e84a395
 (runs/release_signoff.rst), which built both levels from a clean clone.
-The layout scripts, constraints and RTL of the current commit are those of
-e84a395.
+The RTL and constraints of the current commit are those of e84a395, and its
+layout scripts differ only in how the ECO stage clears its do-not-touch
+marks and in comments. Rebuilt from them, both levels' final DEFs are
+byte-identical to those of the release build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
