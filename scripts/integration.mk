@@ -1,0 +1,49 @@
+# Figures of the final layouts for the integration notes
+
+CLOCK_CORNERS := SS FF
+INTEGRATION_THREADS := 2
+integration_levels := corr_tile ahvaz_sdm
+
+# Clock insertion and skew of level $1 at corner $2, from database $3 into
+# report $4, logged to $5. The sessions take fewer threads than the flow,
+# and only their own: the variable is private, so that the stamps of the
+# stages behind a report keep the flow's command lines.
+clock_figures_cmd = CLOCK_CORNER=$2 CLOCK_DB=$3 CLOCK_REPORT=$4 CLOCK_TILE_FIGURES=$(BUILD)/corr_tile/clock_figures_$2.txt \
+    $(call pnr_cmd,$1,scripts/clock_figures.tcl,$5)
+
+define clock_figures
+	@echo "clock figures: $1 at $2 > $(@D)/clock_figures_$2.log"
+	@rm -f $@
+	@$(call clock_figures_cmd,$1,$2,$(BUILD)/$1/final.odb,$@,$(@D)/clock_figures_$2.log) \
+	    || { tail -20 $(@D)/clock_figures_$2.log; false; }
+	@grep '^check clock-figures' $(@D)/clock_figures_$2.log
+	@test -s $@
+endef
+
+$(BUILD)/corr_tile/clock_figures_%.txt: private THREADS = $(INTEGRATION_THREADS)
+$(BUILD)/corr_tile/clock_figures_%.txt: $(BUILD)/corr_tile/final.odb scripts/clock_figures.tcl
+	$(call clock_figures,corr_tile,$*)
+
+$(BUILD)/ahvaz_sdm/clock_figures_%.txt: private THREADS = $(INTEGRATION_THREADS)
+$(BUILD)/ahvaz_sdm/clock_figures_%.txt: $(BUILD)/ahvaz_sdm/final.odb $(BUILD)/corr_tile/clock_figures_%.txt \
+    scripts/clock_figures.tcl
+	$(call clock_figures,ahvaz_sdm,$*)
+
+.PHONY: clock-figures test-clock-figures pin-map
+clock-figures: $(foreach level,$(integration_levels),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/$(level)/clock_figures_$(corner).txt))
+
+# The figures must fail on a tile whose leaf clock net has lost its driver,
+# and on the top at a corner for which its tiles and SRAMs have no view.
+test-clock-figures: private THREADS = $(INTEGRATION_THREADS)
+test-clock-figures: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb $(BUILD)/corr_tile/clock_figures_SS.txt
+	@mkdir -p $(BUILD)/corr_tile/tests $(BUILD)/ahvaz_sdm/tests
+	$(call layout,corr_tile,tests/checks/clock_cut.tcl,$(BUILD)/corr_tile/tests/clock_cut.log)
+	$(call expect_failure,$(call clock_figures_cmd,corr_tile,SS,$(BUILD)/corr_tile/tests/clock_cut.odb,$(BUILD)/corr_tile/tests/clock_cut.txt,$(BUILD)/corr_tile/tests/clock_figures_cut.log),clock-figures,a tile with a leaf clock net cut)
+	@grep '^check clock-figures' $(BUILD)/corr_tile/tests/clock_figures_cut.log
+	$(call expect_failure,$(call clock_figures_cmd,ahvaz_sdm,TT,$(BUILD)/ahvaz_sdm/final.odb,$(BUILD)/ahvaz_sdm/tests/clock_tt.txt,$(BUILD)/ahvaz_sdm/tests/clock_figures_tt.log),clock-figures,the top at TT without its macros' views)
+	@grep '^check clock-figures' $(BUILD)/ahvaz_sdm/tests/clock_figures_tt.log
+
+# pin map by edge, from the final DEFs
+pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
+	python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def) > doc/pin_map.rst.new
+	mv doc/pin_map.rst.new doc/pin_map.rst
