@@ -14,21 +14,30 @@ proc give_up {reason} {
     exit 1
 }
 
-# Minimum, mean, maximum and spread of a list of arrivals
-proc spread {arrivals} {
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
+# Count, minimum, mean, maximum and spread of a list of pins and their
+# arrivals, with the earliest and the latest pin
+proc spread {items} {
+    set items [lsort -real -index 1 $items]
+    set arrivals [lmap item $items {lindex $item 1}]
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    return [list [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+    return [list [llength $arrivals] $low $mean $high [expr {$high - $low}] \
+        [lindex $items 0 0] [lindex $items end 0]]
 }
 
-# Arrival of the rising clock edge at a clock pin, in ps
+# One line of the report
+proc figure_line {group clock items} {
+    return [format "%-20s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s  %s" $group $clock {*}[spread $items]]
+}
+
+# Arrival of the rising clock edge at a clock pin, in ps, with the pin
 proc rise_arrival {pin} {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         give_up "no clock arrives at [get_full_name $pin]"
     }
-    return $arrival
+    return [list [get_full_name $pin] $arrival]
 }
 
 # views at one corner, layout and extracted wires
@@ -141,15 +150,15 @@ dict for {name unused} $port_cells {
 }
 
 set lines {}
-lappend lines [format "%-16s %-9s %6s %8s %8s %8s %8s" group clock pins min mean max skew]
+lappend lines [format "%-20s %-9s %6s %8s %8s %8s %8s  %s  %s" group clock pins min mean max skew earliest latest]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {![dict exists $groups $clock]} {
         give_up "no port register of clock $clock"
     }
-    lappend lines [format "%-16s %-9s %6d %8.1f %8.1f %8.1f %8.1f" port_registers $clock {*}[spread [dict get $groups $clock]]]
+    lappend lines [figure_line port_registers $clock [dict get $groups $clock]]
 }
 dict for {clock arrivals} $gates {
-    lappend lines [format "%-16s %-9s %6d %8.1f %8.1f %8.1f %8.1f" port_clock_gates $clock {*}[spread $arrivals]]
+    lappend lines [figure_line port_clock_gates $clock $arrivals]
 }
 
 # every register of the level, by clock
@@ -162,7 +171,7 @@ foreach cell [all_registers] {
     dict lappend all [clock_of $pin] [rise_arrival $pin]
 }
 dict for {clock arrivals} $all {
-    lappend lines [format "%-16s %-9s %6d %8.1f %8.1f %8.1f %8.1f" all_registers $clock {*}[spread $arrivals]]
+    lappend lines [figure_line all_registers $clock $arrivals]
 }
 
 # Macro clock pins. Each tile's pin arrival is added to the tile's own
@@ -172,14 +181,14 @@ dict for {master instances} $macro_instances {
     set arrivals {}
     foreach name [lsort -dictionary $instances] {
         set pin [clock_pin [get_cells $name] is_clock]
-        set arrival [rise_arrival $pin]
-        lappend arrivals $arrival
+        set item [rise_arrival $pin]
+        lappend arrivals $item
         if {$master eq "corr_tile"} {
-            lappend tile_lines [list $name $arrival]
+            lappend tile_lines [list $name [lindex $item 1]]
         }
     }
     set clock [clock_of $pin]
-    lappend lines [format "%-16s %-9s %6d %8.1f %8.1f %8.1f %8.1f" ${master}_pins $clock {*}[spread $arrivals]]
+    lappend lines [figure_line ${master}_pins $clock $arrivals]
 }
 
 if {[llength $tile_lines] > 0} {
@@ -191,7 +200,7 @@ if {[llength $tile_lines] > 0} {
     set text [read $channel]
     close $channel
     set number {(-?[0-9.]+)}
-    if {![regexp -line "^all_registers\\s+clk_corr\\s+\\d+\\s+$number\\s+$number\\s+$number\\s+$number\$" $text -> low mean high skew]
+    if {![regexp -line "^all_registers\\s+clk_corr\\s+\\d+\\s+$number\\s+$number\\s+$number\\s+$number\\s" $text -> low mean high skew]
         || ![regexp -line "^corner (\\S+)\$" $text -> tile_corner] || $tile_corner ne $view_corner} {
         give_up "the tile figures $figures give no registers at $view_corner"
     }
@@ -207,8 +216,8 @@ if {[llength $tile_lines] > 0} {
             [expr {$arrival + $low}] [expr {$arrival + $mean}] [expr {$arrival + $high}] $skew]
     }
     set whole [expr {[tcl::mathfunc::max {*}$flop_high] - [tcl::mathfunc::min {*}$flop_low]}]
-    lappend lines [format "tile flops: %.1f to %.1f ps, skew %.1f ps over all twelve (tile insertion %.1f to %.1f ps)" \
-        [tcl::mathfunc::min {*}$flop_low] [tcl::mathfunc::max {*}$flop_high] $whole $low $high]
+    lappend lines [format "tile flops: %.1f to %.1f ps, skew %.1f ps over %d tiles (tile insertion %.1f to %.1f ps)" \
+        [tcl::mathfunc::min {*}$flop_low] [tcl::mathfunc::max {*}$flop_high] $whole [llength $tile_lines] $low $high]
 }
 
 set channel [open $report w]
