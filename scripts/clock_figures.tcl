@@ -98,19 +98,28 @@ set clock_ports [lsort -unique [lmap clock [all_clocks] {
     get_full_name [lindex [get_property $clock sources] 0]}]]
 
 # port registers: the cells that capture an input port's paths or launch an
-# output port's, through arcs that the constraints leave enabled
+# output port's, through arcs that the constraints leave enabled. The scan
+# ports carry no function in this mode, so their registers are given apart.
+proc port_kind {port} {
+    set name [get_full_name $port]
+    if {[string match "$::scan_in\\\[*" $name] || [string match "$::scan_out\\\[*" $name] || $name eq $::scan_enable} {
+        return scan_port
+    }
+    return port
+}
+
 set port_cells [dict create]
 foreach port [all_inputs] {
     if {[get_full_name $port] in $clock_ports} {
         continue
     }
     foreach cell [get_fanout -from $port -flat -only_cells -endpoints_only -trace_arcs enabled] {
-        dict set port_cells [get_full_name $cell] 1
+        dict set port_cells [get_full_name $cell] [port_kind $port] 1
     }
 }
 foreach port [all_outputs] {
     foreach cell [get_fanin -to $port -flat -only_cells -startpoints_only -trace_arcs enabled] {
-        dict set port_cells [get_full_name $cell] 1
+        dict set port_cells [get_full_name $cell] [port_kind $port] 1
     }
 }
 
@@ -124,7 +133,7 @@ foreach cell [all_registers] {
 set groups [dict create]
 set gates [dict create]
 set skipped 0
-dict for {name unused} $port_cells {
+dict for {name kinds} $port_cells {
     # a path between two ports
     if {$name eq ""} {
         continue
@@ -140,7 +149,9 @@ dict for {name unused} $port_cells {
     set cell [get_cells $name]
     if {[dict exists $registers $name]} {
         set pin [clock_pin $cell is_register_clock]
-        dict lappend groups [clock_of $pin] [rise_arrival $pin]
+        foreach kind [dict keys $kinds] {
+            dict lappend groups [list $kind [clock_of $pin]] [rise_arrival $pin]
+        }
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         set pin [clock_pin $cell is_clock]
         dict lappend gates [clock_of $pin] [rise_arrival $pin]
@@ -152,10 +163,13 @@ dict for {name unused} $port_cells {
 set lines {}
 lappend lines [format "%-20s %-9s %6s %8s %8s %8s %8s  %s  %s" group clock pins min mean max skew earliest latest]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    if {![dict exists $groups $clock]} {
+    if {![dict exists $groups [list port $clock]]} {
         give_up "no port register of clock $clock"
     }
-    lappend lines [figure_line port_registers $clock [dict get $groups $clock]]
+    lappend lines [figure_line port_registers $clock [dict get $groups [list port $clock]]]
+    if {[dict exists $groups [list scan_port $clock]]} {
+        lappend lines [figure_line scan_port_registers $clock [dict get $groups [list scan_port $clock]]]
+    }
 }
 dict for {clock arrivals} $gates {
     lappend lines [figure_line port_clock_gates $clock $arrivals]
