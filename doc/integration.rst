@@ -7,7 +7,12 @@ the host configures it over APB on the west edge, and it streams metrics to the
 integrity processor on the east edge. The memory write bus from the acquisition
 engine enters on the north edge and leaves on the south edge three cycles
 later. Ports and registers are specified in *Ahvaz-SDM interface*, and the
-design and floorplan in *Ahvaz-SDM specification*.
+design and floorplan in *Ahvaz-SDM specification*. *Ahvaz-SDM pin map* gives
+every pin group of both levels by edge, with its layer, span and pitch.
+
+The layouts described here are those of the release sign-off of commit
+e84a395. Commit dbb3179 rebuilt them with byte-identical final DEFs, and the
+layout scripts have not changed since. Figures name the run that made them.
 
 Clocks and resets
 -----------------
@@ -21,15 +26,94 @@ Input           Needs                           Minimum reset low time
                 ``clk_corr``
 ``rst_corr_n``  active low, may be asserted     32 ``clk_corr`` and 4 ``pclk``
                 and released at any time        cycles, whichever is longer
+                                                (40 ns at the nominal clocks)
 ``presetn``     active low, may be asserted     4 ``pclk`` cycles
                 and released at any time
 ==============  ==============================  ================================
 
 The block synchronizes both resets itself, so the chip does not need to align
-them to a clock. The two domains can be reset separately. What each reset alone
-does, and when traffic is accepted after it, is given in *Ahvaz-SDM interface*,
-section "Clocks and resets". The metric consumer must be reset together with the
+them to a clock. ``rst_corr_n`` passes a two-flop synchronizer and then a
+four-stage register pipeline along the spine to the tiles, and the engine has
+a two-flop synchronizer of its own. The ``pclk`` side sees the first pipeline
+stage through another two-flop synchronizer. ``presetn`` passes a two-flop
+synchronizer in the bridge. The minimum low times cover these depths with
+margin. They agree with the RTL (``reset_tree`` and ``apb_bridge``) and with
+*Ahvaz-SDM interface*, section "Clocks and resets", which also says what each
+reset alone does and when traffic is accepted after it. The two domains can be
+reset separately. The metric consumer must be reset together with the
 ``clk_corr`` domain, because that reset can cut a record that is partly sent.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables give the arrival of the rising clock edge at the clock pins, in ps
+from the block's clock port, on the final layouts with extracted wires. They
+are nominal figures at each corner, so the constraints' 5% on-chip derates are
+left out. The port is driven by the constraints' driver
+(``BUFx2_ASAP7_75t_R``, about 5 ps at SS). Port registers are the registers
+that capture an input's paths or launch an output's, found by the timer
+through the arcs that the functional constraints leave enabled. The scan
+ports' registers are listed apart, because those ports carry no function in
+that mode. The figures were measured by ``make clock-figures``
+(``scripts/clock_figures.tcl``, one timing session a level and corner) at
+commit 360ddae, on the layouts of e84a395 rebuilt at dbb3179, and are written
+to ``build/LEVEL/clock_figures_CORNER.txt``.
+
+=======================  ============  ======  =====  =====  =====  =====  ====
+Pins                     Clock         Corner  Count  Min    Mean   Max    Skew
+=======================  ============  ======  =====  =====  =====  =====  ====
+Tile port registers      ``clk_corr``  SS      950    264.8  267.6  272.8  8.0
+Tile port registers      ``clk_corr``  FF      950    136.3  139.7  146.0  9.7
+Tile, every register     ``clk_corr``  SS      4,734  264.3  269.1  275.1  10.8
+Tile, every register     ``clk_corr``  FF      4,734  136.3  142.6  149.5  13.2
+Top port registers       ``clk_corr``  SS      651    642.7  653.3  679.8  37.1
+Top port registers       ``clk_corr``  FF      651    342.4  350.4  358.4  16.0
+Top scan port registers  ``clk_corr``  SS      7      672.6  681.6  711.6  39.0
+Top scan port registers  ``clk_corr``  FF      7      353.1  357.6  370.9  17.8
+Top port registers       ``pclk``      SS      81     96.3   97.0   97.8   1.5
+Top port registers       ``pclk``      FF      81     49.9   50.7   51.3   1.4
+Top, every own register  ``clk_corr``  SS      7,157  642.7  680.3  715.3  72.5
+Top, every own register  ``clk_corr``  FF      7,157  342.4  359.1  378.0  35.6
+Tile clock pins          ``clk_corr``  SS      12     389.4  406.0  411.8  22.4
+Tile clock pins          ``clk_corr``  FF      12     213.3  219.4  227.4  14.1
+SRAM clock pins          ``clk_corr``  SS      8      697.1  717.4  725.8  28.7
+SRAM clock pins          ``clk_corr``  FF      8      367.7  372.7  376.7  9.0
+=======================  ============  ======  =====  =====  =====  =====  ====
+
+Skew is the maximum less the minimum. The top's earliest port registers are
+third stages of the crossing bus, fixed under their pins at the south edge,
+and its latest is ``metric_valid``'s register at the east edge. The scan port
+registers are the last own flops of chains 0 to 6, which lie in the spine and
+the engine (the chains' inputs lead into the tiles). The metric output's clock gate, which
+``metric_ready`` enables, is clocked at 598.3 ps at SS and 315.8 ps at FF.
+
+Each tile's flops are reached through its clock pin and then the tile's own
+tree, which takes 264.3 to 275.1 ps at SS and 136.3 to 149.5 ps at FF from the
+tile's pin (the tile's figures above). Added together, the tile flops of the
+whole block are clocked between 653.7 and 686.9 ps at SS (33.2 ps of skew) and
+between 349.6 and 376.9 ps at FF (27.3 ps). The tile's own figures count its
+port driver, where the top drives the pin from a tree buffer, so the sums
+are high by about 5 ps.
+
+========  ======  ===============  ======  ===============
+Tile      Pin SS  Flops SS         Pin FF  Flops FF
+========  ======  ===============  ======  ===============
+0         408.9   673.2 to 684.0   227.4   363.7 to 376.9
+1         389.6   653.9 to 664.7   213.4   349.7 to 362.9
+2         411.7   676.0 to 686.8   220.1   356.4 to 369.6
+3         410.1   674.4 to 685.2   218.8   355.1 to 368.3
+4         407.3   671.6 to 682.4   218.6   354.9 to 368.1
+5         408.3   672.6 to 683.4   218.1   354.4 to 367.6
+6         408.5   672.8 to 683.6   218.3   354.6 to 367.8
+7         407.2   671.5 to 682.3   218.4   354.7 to 367.9
+8         410.3   674.6 to 685.4   218.9   355.2 to 368.4
+9         411.8   676.1 to 686.9   220.2   356.5 to 369.7
+10        389.4   653.7 to 664.5   213.3   349.6 to 362.8
+11        408.9   673.2 to 684.0   227.3   363.6 to 376.8
+========  ======  ===============  ======  ===============
+
+Tiles 1 and 10, which share the second column of the spine, get the clock
+about 20 ps before the others at SS and 6 ps before most of them at FF.
 
 Sample streams
 --------------
@@ -75,9 +159,9 @@ Crossing bus
 ``mem_wr_in[287:0]`` enters on the north edge and ``mem_wr_out[287:0]`` leaves on
 the south edge exactly three ``clk_corr`` cycles later, with no reset, enable or
 logic. The neighbours have 445 ps outside the block at each end. Both pin rows
-are on M7 and spread over the width of the tile array, one bit every 1.34 um
-between 24.8 and 408.3 um from the block's west edge, with each bit's input and
-output at the same x, so the acquisition engine above and the memory controller
+are on M7 and spread over the width of the tile array, one bit every 1.28 or
+1.344 um (1.334 um on average) between 24.848 and 408.272 um from the block's
+west edge, with each bit's input and output at the same x, so the acquisition engine above and the memory controller
 below can route straight in and out. Inside, the bus runs on M7 over the tiles.
 The bus keeps flowing while the block is in reset. In scan shift mode the output
 shows scan chain content, so the memory controller must not act on it then.
@@ -92,7 +176,10 @@ and ends in a share of the top's own flip-flops, which makes the seven chains eq
 to within one flip-flop (9,096 or 9,097). Chain 7 holds the 86 ``pclk`` flip-flops
 of the APB bridge and is shifted by ``pclk``. A full load therefore takes 9,097
 shift cycles, about 91 us at 100 MHz. The lengths below were measured by
-the scan shift check on the routed netlists. *Ahvaz-SDM interface*, section
+the scan shift check on the routed netlists, and they are the lengths that the
+top's global placement wrote for the current layout. The own flip-flops are
+the difference between a chain's length and the lengths of the tile chains it
+passes (1,183 or 1,184 each). *Ahvaz-SDM interface*, section
 "Scan chains", says how the tile chains are cut into runs.
 
 =====  ============  ==============================================  ==============  ======
@@ -116,16 +203,74 @@ has an inverted output. The first stage of
 the crossing bus is on no chain. It is loaded from ``mem_wr_in`` and observed
 through the second stage.
 
+Pins
+----
+
+The block's pins are on M4 on the west and east edges and on M7 on the north
+and south edges, where the crossing bus enters and leaves. The west edge
+carries the clocks, resets, samples, scan and APB pins, with ``clk_corr`` at
+114.492 um from the south edge, level with the spine. The metric stream leaves
+the east edge between 207.6 and 226.3 um. The tile's 235 signal pins are on M3
+along its own north edge. The bottom row of tiles is placed R0 and the top row
+MX, so every tile's pins face the spine. *Ahvaz-SDM pin map* lists each group
+with its span and pitch. It is generated by ``make pin-map``
+(``scripts/pin_map.py``) from the final DEFs, which at commit dbb3179 are
+those of e84a395.
+
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its power mesh is on M8 (horizontal)
-and M9 (vertical), and its supply pins are the M9 straps (1.6 um wide, 10.8 um
-pitch), where the chip's grid joins it. The block uses every layer of the kit up
-to M9, so chip signals should be routed around it. Inside, the tiles' supply pins
-are their M5 straps, which the mesh reaches through via stacks. The block's share
-of the static drop limit is 3% of the supply, measured from its M9 pins, split as
-2% in the top and 1% in the tiles. The chip's own grid drop comes on top of that.
+Each level has one supply pair, VDD and VSS (0.7 V at TT). The block uses every
+layer of the kit up to M9, so chip signals should be routed around it. The
+chip's grid joins the block at its M9 straps. Inside, the mesh reaches the
+tiles' M5 straps and the SRAMs' M4 bars through via stacks.
+
+=========  ===============================  ======================================
+Level      Supply pins (from the LEF)       Grid (from the level's ``pdn.tcl``)
+=========  ===============================  ======================================
+Top        43 VDD and 44 VSS straps on M9,  M1 and M2 rails (0.018 um, 0.54 um
+           vertical, 1.6 um wide, 10.8 um   pitch), M5 straps over the top's rows
+           pitch for each net, from 2.151   (0.12 um, 5.4 um pitch) and over the
+           to 226.809 um                    SRAMs (2.16 um pitch), M8 mesh
+                                            (1.2 um, 5.4 um pitch), M9 mesh
+Tile       11 VDD and 11 VSS straps on M5,  M1 and M2 rails (0.018 um, 0.54 um
+           vertical, 0.12 um wide, 5.4 um   pitch), and the M5 straps
+           pitch for each net, from 1.071
+           to 95.049 um
+=========  ===============================  ======================================
+
+The static drop limit is 3% of the supply on each rail, measured from the
+block's M9 pins, split as 2% in the top and 1% in the tiles. The chip's own
+grid drop comes on top of that. The figures below come from the release
+sign-off of commit e84a395 (``make signoff``, which runs the sign-off command
+on each level whole). The power is that of the TT corner on the activity of
+the bench's ``workload`` run, and the drop is static, with ideal supplies at
+the pins.
+
+==========================  ====================  ==================================
+Figure                      Tile                  Top
+==========================  ====================  ==================================
+Static drop, VDD            0.141% (0.98 mV)      0.587% (4.11 mV, in ``u_tile_0``),
+                                                  estimate
+Static drop, VSS            0.146% (1.02 mV)      0.755% (5.29 mV, in ``u_tile_0``),
+                                                  estimate
+Limit                       1%                    2%
+Power, whole level          5.113 mW              112.95 mW, estimate
+Tiles                                             61.36 mW (12 x 5.113 mW, the
+                                                  tile's own run)
+SRAMs                                             37.23 mW, estimate (8 x 3.15 mW
+                                                  from their typical Liberty, and
+                                                  12.0 mW more, which matches the
+                                                  1.5 mW a macro of the top's
+                                                  sign-off settings)
+The top's own cells                               14.37 mW
+==========================  ====================  ==================================
+
+The top's drop and power rest on the SRAMs' typical-only views and on the
+fixed figure for them, so they are estimates. The drop is computed with each
+tile drawing the 5.113 mW of its own run. The split of the top's power is
+read from the sign-off's instance power list and its macro power figure
+(98.59 mW for the tiles and SRAMs together).
 
 Hand-off views
 --------------
@@ -135,22 +280,65 @@ under ``build/handoff/ahvaz_sdm/`` for the block and ``build/handoff/corr_tile/`
 for the tile, each with a ``MANIFEST`` of their SHA-256 hashes. The block's
 netlist and SPEF hold the tiles as instances, so a flat analysis reads the
 tile's netlist and SPEF beside them (``make flat-timing`` does this). The
-tile also has a typical (TT) timing model, which the block's sign-off reads.
+block has no typical view, because its SRAMs and tiles have no view set for a
+typical session of the top. The tile's typical view is read by the block's
+sign-off for power and clock slew.
 
-=========================  ===================================================
-View                       Contents
-=========================  ===================================================
-GDS                        layout, with the tiles and SRAMs merged in
-LEF                        abstract with pins and obstructions
-Liberty, SS                timing at the slow corner (0.63 V, 100 C)
-Liberty, FF                timing at the fast corner, for hold
-Netlist                    Verilog of the routed design, with scan
-SPEF                       extracted parasitics of the routed design
-SDC                        constraints of function and scan shift modes
-=========================  ===================================================
+========================================  =====  ===============  =================================  ==========================================
+File                                      Level  Corner or mode   Made by                            Checked by
+========================================  =====  ===============  =================================  ==========================================
+``LEVEL.gds``                             both                    the GDS merge (KLayout) of the     sign-off ``drc`` and ``lvs`` (the GDS
+                                                                  final DEF with the kit's cell      against the database, the rule deck,
+                                                                  layouts and, at the top, the       wells, labels, shorts and opens), and
+                                                                  tile's GDS, with the SRAMs left    the view read-back (KLayout's pins
+                                                                  as empty cells                     against the netlist's ports)
+``LEVEL.lef``                             both                    the views stage, an abstract of    the view read-back (the placer's pins
+                                                                  the final database                 against the netlist's ports), and for
+                                                                                                     the tile also the top's sign-off
+                                                                                                     ``macros`` (``lef``, ``liberty`` and
+                                                                                                     ``model``)
+``corr_tile_SS.lib``, ``_TT``, ``_FF``    tile   SS, TT, FF,      the views stage, a timing model    the top's sign-off, which times the
+                                                 functional       of the final database with         block by them (``slack``, ``clocks``,
+                                                 mode             extracted wires, one session a     ``electrical``, ``macros``), flat
+                                                                  corner                             timing, which uses the tile's netlist
+                                                                                                     instead, and the view read-back
+``ahvaz_sdm_SS.lib``, ``_FF``             top    SS, FF,          the views stage, as above          the view read-back (the timer's pins
+                                                 functional                                          against the netlist's ports)
+                                                 mode
+``LEVEL.v``                               both                    the hand-off stage, the netlist    flat timing, hand-off timing, and the
+                                                                  of the final database              view read-back, which takes its ports
+                                                                                                     as reference
+``LEVEL.spef``                            both   one extraction   the hand-off stage, extraction     flat timing (every loaded net
+                                                 for every        with the kit's rules               annotated), and hand-off timing
+                                                 corner
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   both   func, shift      ``constraints/LEVEL.MODE.sdc``     hand-off timing (``make
+                                                                  with the final tree's reference    handoff-timing``), in which the
+                                                                  pins written out, so that it       hand-off netlist, SPEF and Liberty
+                                                                  stands alone                       must give the sign-off's WNS within
+                                                                                                     1 ps in each mode at SS and FF, and
+                                                                                                     the constraints themselves by the
+                                                                                                     sign-off's ``sdc``, ``constrained``
+                                                                                                     and ``exceptions``
+``MANIFEST``                              both                    ``make handoff``                   the SHA-256 of every file above
+========================================  =====  ===============  =================================  ==========================================
+
+The view read-back is part of ``make handoff``. It reads the LEF with the
+placer, each Liberty with the timer and the GDS with KLayout, and compares
+their pins with the netlist's ports. Neither it nor ``make handoff-timing``
+was run for these notes. The files that the views are taken from, the final
+DEF and GDS of each level, passed these parts of the sign-off command in the
+release run of e84a395: ``placement``, ``macros`` (at the top), ``grid``, ``routing``,
+``parasitics``, ``corners``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
+``constrained``, ``exceptions``, ``power``, ``ir``, ``drc``, ``lvs``, ``equiv``,
+``rtl`` and ``gatesim``. The clocks part held the port registers' clock
+arrival within 44.45 ps of their mean at SS (34.2 ps at the top and 5.3 ps
+in the tile), by its own measure.
 
 The SRAMs have a typical timing model only. Their paths inside the block carry a
-10% derate and their figures are estimates. No port path passes through an SRAM.
+10% derate and their timing figures are estimates. No port path passes through
+an SRAM, and the top's worst setup and hold paths in the release sign-off (a
+tile's drain output into the drain buffer at SS, and a scan link between two
+drain buffer stages at FF) do not touch one.
 
 What the block does not do
 --------------------------
