@@ -253,7 +253,6 @@ doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
 
 # the project's own checks beside the sign-off command
 include scripts/checks.mk
-include scripts/integration.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
@@ -293,3 +292,6 @@ signoff:
 	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above)"; fi; \
 	exit $$status
+
+# figures of the final layouts for the integration notes
+include scripts/integration.mk
