@@ -479,8 +479,8 @@ sees the top's drop at the tile's M5 straps plus the tile's drop from there,
 so the two add and the limit is split. The top carries the current of the whole
 block to the tiles and SRAMs and gets 2%, and the tile gets 1% for its short
 path from its straps to its cells. The tile's sign-off run measured 0.15%
-(1 mV). The top's analysis counts 1.5 mW for each SRAM, a fixed figure in place
-of their typical-only models, and counts each tile at the power of the tile's
+(1 mV). The top's analysis adds 1.5 mW for each SRAM to the power that their
+typical-only models give, and counts each tile at the power of the tile's
 own run on the top's workload (5.10 mW in the tile's sign-off run).
 
 Sizes and budgets
