@@ -281,7 +281,8 @@ handoff: handoff-corr_tile handoff-ahvaz_sdm
 SIGNOFF_LEVELS := corr_tile ahvaz_sdm
 RECORD ?=
 OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
-    check-floorplan-corr_tile test-check-floorplan-corr_tile
+    check-floorplan-corr_tile test-check-floorplan-corr_tile \
+    clock-figures test-clock-figures check-pin-map test-check-pin-map
 
 signoff:
 	@status=0; \

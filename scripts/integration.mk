@@ -47,3 +47,24 @@ test-clock-figures: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb $(
 pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
 	python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def) > doc/pin_map.rst.new
 	mv doc/pin_map.rst.new doc/pin_map.rst
+
+# The committed pin map must be the one that the final DEFs give, and the
+# comparison must fail on a copy with one group moved to another edge.
+.PHONY: check-pin-map test-check-pin-map
+PIN_MAP_DOC ?= doc/pin_map.rst
+
+check-pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def) \
+	    > $(CHECKS_BUILD)/$@/pin_map.rst
+	@if cmp -s $(CHECKS_BUILD)/$@/pin_map.rst $(PIN_MAP_DOC); then \
+	    echo "check pin-map: PASS $(PIN_MAP_DOC) is the final DEFs' pin map"; \
+	else \
+	    diff $(PIN_MAP_DOC) $(CHECKS_BUILD)/$@/pin_map.rst | head -6; \
+	    echo "check pin-map: FAIL $(PIN_MAP_DOC) differs from the final DEFs' pin map"; false; \
+	fi
+
+test-check-pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@sed '0,/^north /s/^north /south /' doc/pin_map.rst > $(CHECKS_BUILD)/$@/edited.rst
+	$(call expect_failure,$(MAKE) --no-print-directory check-pin-map PIN_MAP_DOC=$(CHECKS_BUILD)/$@/edited.rst,check-pin-map,a pin map with one group moved to another edge)
