@@ -131,11 +131,18 @@ test-utilization-channels:
 	$(call expect_failure,$(check_script)/utilization_channels.py --tile $(TILE_DEF) --top $(CHECKS_BUILD)/$@/moved.def,utilization-channels,a top DEF with a tile moved 2 um)
 
 # hand-off netlist and parasitics of a routed level
+# The parasitics are extracted by OpenROAD from the final DEF. The router's
+# own extraction put 11% more capacitance on the tile than the sign-off's
+# and moved its hold WNS at SS by 5.6 ps.
+extract_handoff_cmd = BLOCK=$1 $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/lib/extract_handoff.tcl > $2 2>&1
+
 $(BUILD)/%/handoff.stamp: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_handoff.tcl,log),$(@D)/final.stamp $(lib_tcl) flow/lib/run_handoff.tcl flow/$*/setup.tcl)
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_handoff.tcl,log) $(shell $(OPENROAD) -version) $(call extract_handoff_cmd,$*,log),$(@D)/final.stamp $(lib_tcl) flow/lib/run_handoff.tcl flow/lib/extract_handoff.tcl flow/$*/setup.tcl)
 
 $(BUILD)/%/final.spef: $(BUILD)/%/handoff.stamp
 	$(call layout,$*,flow/lib/run_handoff.tcl,$(@D)/handoff.log)
+	@echo "extraction: $* > $(@D)/extract_handoff.log"
+	@$(call extract_handoff_cmd,$*,$(@D)/extract_handoff.log) || { tail -20 $(@D)/extract_handoff.log; false; }
 
 spef-%: $(BUILD)/%/final.spef ;
 
