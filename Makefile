@@ -253,6 +253,7 @@ doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
 
 # the project's own checks beside the sign-off command
 include scripts/checks.mk
+include scripts/handoff_sdc.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
