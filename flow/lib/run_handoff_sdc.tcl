@@ -1,15 +1,22 @@
-# Reference registers of the port budgets in one mode and corner
-# (HANDOFF_MODE, HANDOFF_CORNER), found by OpenROAD on the final layout with
-# the hand-off parasitics, as the sign-off times it. Writes one line a clock
-# to build/BLOCK/handoff_sdc/MODE.CORNER.picks: the clock, the register's
-# clock pin and the mean arrival in ps.
+# Reference registers of the port budgets at one corner (HANDOFF_CORNER),
+# found by OpenROAD on the final layout with the hand-off parasitics, as the
+# sign-off times it. Writes one line a clock to
+# build/BLOCK/handoff_sdc/CORNER.picks: the clock, the register's clock pin
+# and the mean arrival in ps.
 
 source flow/lib/kit.tcl
 set block $::env(BLOCK)
 set build build/$block
 source flow/$block/setup.tcl
-set mode $::env(HANDOFF_MODE)
 set view_corner $::env(HANDOFF_CORNER)
+
+# The registers are found in the functional mode and serve every mode,
+# because the tree is the same in all of them. With scan_en held at 1, the
+# condition on the falling arc of the kit's clock gates is always true, and
+# OpenSTA then turns off their unconditional arc, which carries the rising
+# edge. A search in the shift mode would see every gated register clocked
+# by the falling edge alone.
+set mode [lindex $modes 0]
 
 # A corner without macro views in the setup (the top at TT) takes the
 # tile's view at that corner and the SRAMs' only view.
@@ -57,7 +64,7 @@ foreach name [info globals] {
 
 set folder $build/handoff_sdc
 file mkdir $folder
-set picks [open $folder/$mode.$view_corner.picks w]
+set picks [open $folder/$view_corner.picks w]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {![dict exists $found $clock]} {
         continue

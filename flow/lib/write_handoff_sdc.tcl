@@ -11,7 +11,7 @@ set committed constraints/$block.$mode.sdc
 # reference registers, by corner and clock
 set picks {}
 foreach corner $corners {
-    set channel [open $folder/$mode.$corner.picks]
+    set channel [open $folder/$corner.picks]
     foreach line [split [string trim [read $channel]] \n] {
         lassign $line clock pin mean
         if {[regexp {[{}\\]} $pin]} {
