@@ -1,7 +1,10 @@
 # Hand-off constraints that stand alone, and their timing check
 
+STA ?= sta
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF TT
+HANDOFF_CHECK_CORNERS := SS FF
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 # The reference registers are found by OpenROAD, whose timer the sign-off
 # uses. The router's own timer reads clock arrivals a few hundredths of a ps
@@ -29,7 +32,31 @@ $(BUILD)/%/handoff_sdc/sdc.sha256: $(BUILD)/%/handoff_sdc.stamp
 
 handoff-sdc-%: $(BUILD)/%/handoff_sdc/sdc.sha256 ;
 
-.PHONY: handoff-sdc
+.PHONY: handoff-sdc handoff-timing test-handoff-timing
 handoff-sdc: handoff-sdc-corr_tile handoff-sdc-ahvaz_sdm
+
+# setup and hold WNS with the hand-off SDC alone, against the sign-off's
+handoff_timing_cmd = LEVEL=$1 MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
+    $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1
+
+handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256
+	@mkdir -p $(CHECKS_BUILD)/handoff-timing
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    log=$(CHECKS_BUILD)/handoff-timing/$*.$$mode.$$corner.log; \
+	    $(call handoff_timing_cmd,$*,$$mode,$$corner,,$$log) || status=1; \
+	    grep '^check handoff-timing' $$log || { echo "check handoff-timing $* $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
+	done; done; exit $$status
+
+handoff-timing: handoff-timing-corr_tile handoff-timing-ahvaz_sdm
+
+# The check must fail on a copy of the tile's SS constraints without the
+# configuration bus's maximum input delay.
+handoff_test_folder = $(CHECKS_BUILD)/test-handoff-timing
+test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256
+	@mkdir -p $(handoff_test_folder)
+	@sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.sdc; \
+	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_test_folder)/no_cfg_delay.sdc; \
+	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $(handoff_test_folder)/no_cfg_delay.sdc) )) -eq 1
+	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,HANDOFF_SDC=$(handoff_test_folder)/no_cfg_delay.sdc,$(handoff_test_folder)/check.log); status=$$?; grep '^check' $(handoff_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
 
 .NOTINTERMEDIATE: $(BUILD)/%/handoff_sdc.stamp $(BUILD)/%/handoff_sdc/sdc.sha256
