@@ -86,6 +86,9 @@ foreach line [split $annotation \n] {
         continue
     }
     set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+    }
     if {[llength $pin] != 1} {
         puts "check flat-timing $mode $view_corner: FAIL unannotated driver $name not found"
         exit 1
