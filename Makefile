@@ -292,3 +292,6 @@ signoff:
 	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above)"; fi; \
 	exit $$status
+
+# checks on the benches, beside the sign-off
+include scripts/bench_checks.mk

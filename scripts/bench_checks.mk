@@ -1,0 +1,75 @@
+# Checks on the benches beside the sign-off: register-file reads and straddled writes
+
+BENCH_CHECKS_BUILD = $(BUILD)/bench-checks
+VERILATOR ?= verilator
+SBY ?= sby
+bench_tool = $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style
+tile_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
+
+.PHONY: bench-checks test-bench-checks register-file-reads test-register-file-reads \
+    formal-schedule-reads test-formal-schedule-reads test-straddle-landing
+
+bench-checks: register-file-reads formal-schedule-reads
+test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing
+
+OWN_CHECKS += bench-checks test-bench-checks
+ci: bench-checks test-bench-checks
+
+# Every bench run on the RTL with the register-file checkers bound; each run prints
+# how many reads they checked. tb/run.sh builds in build/tb.
+register-file-reads:
+	@bash tb/run.sh
+
+# The bad input is one tile whose read group is forced to 6 for one cycle of a pass.
+test-register-file-reads:
+	@mkdir -p $(BENCH_CHECKS_BUILD)
+	@$(bench_tool) --top-module register_file_fault_tb -Mdir $(BENCH_CHECKS_BUILD)/register_file_fault \
+	    $(tile_rtl) tb/models/ICGx1_ASAP7_75t_R.v tb/register_file_check.sv tests/benches/register_file_fault_tb.sv \
+	    > $(BENCH_CHECKS_BUILD)/register_file_fault.build.log 2>&1 || { tail -20 $(BENCH_CHECKS_BUILD)/register_file_fault.build.log; false; }
+	@$(BENCH_CHECKS_BUILD)/register_file_fault/Vregister_file_fault_tb > $(BENCH_CHECKS_BUILD)/register_file_fault.log 2>&1; \
+	    grep -h 'reads checked' $(BENCH_CHECKS_BUILD)/register_file_fault.log
+	@if grep 'accumulator file read at address 6, past its last entry 4' $(BENCH_CHECKS_BUILD)/register_file_fault.log; then \
+	    echo "test register-file-reads: PASS the check failed on a read group forced to 6"; \
+	else \
+	    echo "test register-file-reads: FAIL the check passed a read group forced to 6"; false; \
+	fi
+
+# Proof that the tile's schedule keeps the read group within the accumulator file
+# while reads are active
+formal-schedule-reads:
+	@mkdir -p $(BENCH_CHECKS_BUILD)
+	@$(SBY) -f -d $(BENCH_CHECKS_BUILD)/schedule_reads tests/formal/schedule_reads.sby \
+	    > $(BENCH_CHECKS_BUILD)/schedule_reads.log 2>&1; status=$$?; \
+	    grep -E 'summary: (successful|engine|  failed)|DONE' $(BENCH_CHECKS_BUILD)/schedule_reads.log; \
+	    test $$status -eq 0 && grep -q 'DONE (PASS' $(BENCH_CHECKS_BUILD)/schedule_reads.log
+
+# The bad input is a schedule whose group count wraps one group late.
+test-formal-schedule-reads:
+	@mkdir -p $(BENCH_CHECKS_BUILD)/late_wrap
+	@sed "s/GROUP_BITS'(GROUPS - 1)/GROUP_BITS'(GROUPS)/" rtl/tile/corr_schedule.sv > $(BENCH_CHECKS_BUILD)/late_wrap/corr_schedule.sv
+	@! cmp -s rtl/tile/corr_schedule.sv $(BENCH_CHECKS_BUILD)/late_wrap/corr_schedule.sv
+	@sed 's#^rtl/tile/corr_schedule.sv#$(BENCH_CHECKS_BUILD)/late_wrap/corr_schedule.sv#' tests/formal/schedule_reads.sby \
+	    > $(BENCH_CHECKS_BUILD)/late_wrap/schedule_reads.sby
+	@$(SBY) -f -d $(BENCH_CHECKS_BUILD)/late_wrap/run $(BENCH_CHECKS_BUILD)/late_wrap/schedule_reads.sby \
+	    > $(BENCH_CHECKS_BUILD)/late_wrap.log 2>&1; \
+	    grep -E 'summary:   failed|DONE' $(BENCH_CHECKS_BUILD)/late_wrap.log; \
+	    if grep -q 'DONE (FAIL' $(BENCH_CHECKS_BUILD)/late_wrap.log; then \
+	        echo "test formal-schedule-reads: PASS the proof failed on a schedule that wraps one group late"; \
+	    else \
+	        echo "test formal-schedule-reads: FAIL the proof did not fail on a schedule that wraps one group late"; false; \
+	    fi
+
+# The reassign run, with the bench told that a write takes one bus stage more and then
+# one less than the design's, must fail both times: its straddled writes then land on
+# the wrong side of their samples.
+test-straddle-landing:
+	@bash tb/run.sh reassign
+	@for stages in 8 6; do \
+	    log=build/tb/reassign.config_stages_$$stages.log; \
+	    build/tb/obj/Vahvaz_sdm_tb +test=reassign +config_stages=$$stages +period_ns=0.889 > $$log 2>&1; \
+	    grep '^ERROR' $$log; \
+	    if tail -5 $$log | grep -q '^BENCH PASS' || ! grep -q 'did not land where it was placed' $$log; then \
+	        echo "test straddle-landing: FAIL the reassign run passed with config_stages=$$stages"; exit 1; \
+	    fi; \
+	    echo "test straddle-landing: PASS the reassign run failed with config_stages=$$stages"; \
+	done
