@@ -5,12 +5,13 @@ VERILATOR ?= verilator
 SBY ?= sby
 bench_tool = $(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style
 tile_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
+engine_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_bit.sv $(wildcard rtl/engine/*.sv)
 
 .PHONY: bench-checks test-bench-checks register-file-reads test-register-file-reads \
-    formal-schedule-reads test-formal-schedule-reads test-straddle-landing
+    formal-schedule-reads test-formal-schedule-reads test-straddle-landing engine-bench test-engine-bench
 
-bench-checks: register-file-reads formal-schedule-reads
-test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing
+bench-checks: register-file-reads formal-schedule-reads engine-bench
+test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing test-engine-bench
 
 OWN_CHECKS += bench-checks test-bench-checks
 ci: bench-checks test-bench-checks
@@ -73,3 +74,25 @@ test-straddle-landing:
 	    fi; \
 	    echo "test straddle-landing: PASS the reassign run failed with config_stages=$$stages"; \
 	done
+
+# The engine's own bench, which the sign-off runs only in its coverage and mutants
+# checks, built with engine file $1 in folder $2 and run there
+engine_build = mkdir -p $2 && $(bench_tool) --top-module sdm_engine_tb -Mdir $2/obj \
+    $(filter-out rtl/engine/sdm_engine.sv,$(engine_rtl)) $1 tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram*.v \
+    tb/sdm_engine_tb.sv > $2/build.log 2>&1 || { tail -20 $2/build.log; false; }
+engine_run = $1/obj/Vsdm_engine_tb +seed=1 +period_ns=0.889 > $1/run.log 2>&1; \
+    grep -E '^(ERROR|BENCH|one|drains|back)' $1/run.log; test "$$(grep -v '^- ' $1/run.log | tail -1)" = "BENCH PASS"
+
+engine-bench:
+	@$(call engine_build,rtl/engine/sdm_engine.sv,$(BENCH_CHECKS_BUILD)/engine)
+	@$(call engine_run,$(BENCH_CHECKS_BUILD)/engine)
+
+# The bad input is the engine with the lost-drain event's first-beat term stuck at 0,
+# the mutant that the top's bench can't reach.
+test-engine-bench:
+	@mkdir -p $(BENCH_CHECKS_BUILD)/engine_lost
+	@sed 's/assign lost_event = beat_valid & beat_first &/assign lost_event = beat_valid \& 1'"'"'b0 \&/' \
+	    rtl/engine/sdm_engine.sv > $(BENCH_CHECKS_BUILD)/engine_lost/sdm_engine.sv
+	@! cmp -s rtl/engine/sdm_engine.sv $(BENCH_CHECKS_BUILD)/engine_lost/sdm_engine.sv
+	@$(call engine_build,$(BENCH_CHECKS_BUILD)/engine_lost/sdm_engine.sv,$(BENCH_CHECKS_BUILD)/engine_lost)
+	$(call expect_failure,{ $(call engine_run,$(BENCH_CHECKS_BUILD)/engine_lost); },engine-bench,an engine whose lost-drain event never fires)
