@@ -1,4 +1,4 @@
-# Checks on the benches beside the sign-off: register-file reads and straddled writes
+# Bench checks beside the sign-off, and their failing-input tests
 
 BENCH_CHECKS_BUILD = $(BUILD)/bench-checks
 VERILATOR ?= verilator
@@ -75,8 +75,8 @@ test-straddle-landing:
 	    echo "test straddle-landing: PASS the reassign run failed with config_stages=$$stages"; \
 	done
 
-# The engine's own bench, which the sign-off runs only in its coverage and mutants
-# checks, built with engine file $1 in folder $2 and run there
+# The engine's own bench, built with engine file $1 in folder $2 and run there. It stays
+# outside the sign-off, whose mutants check mutates only the flattened top.
 engine_build = mkdir -p $2 && $(bench_tool) --top-module sdm_engine_tb -Mdir $2/obj \
     $(filter-out rtl/engine/sdm_engine.sv,$(engine_rtl)) $1 tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram*.v \
     tb/sdm_engine_tb.sv > $2/build.log 2>&1 || { tail -20 $2/build.log; false; }
