@@ -297,3 +297,6 @@ signoff:
 
 # figures of the final layouts for the integration notes
 include scripts/integration.mk
+
+# checks on the benches, beside the sign-off
+include scripts/bench_checks.mk
