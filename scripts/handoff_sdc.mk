@@ -35,11 +35,26 @@ handoff-sdc-%: $(BUILD)/%/handoff_sdc/sdc.sha256 ;
 .PHONY: handoff-sdc handoff-timing test-handoff-timing
 handoff-sdc: handoff-sdc-corr_tile handoff-sdc-ahvaz_sdm
 
+# Clock gate models for the timer
+# The kit's clock gates give their CLK to GCLK arcs the condition
+# "(ENA) + (!ENA * SE)". With scan_en held at 1 the timer then turns the
+# rising arc off, and the gated registers of the shift mode are clocked by
+# the falling edge alone. The copies drop the condition, as the sign-off's
+# timing does. Integration must do the same to time the shift mode.
+kit_seq_liberty := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
+gate_liberty := $(addprefix $(BUILD)/liberty/,$(notdir $(kit_seq_liberty)))
+
+$(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -gt 0 || { echo "liberty: no clock gate condition in $<"; false; }
+	@mv $@.new $@
+
 # setup and hold WNS with the hand-off SDC alone, against the sign-off's
 handoff_timing_cmd = LEVEL=$1 MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
     $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1
 
-handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256
+handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256 $(gate_liberty)
 	@mkdir -p $(CHECKS_BUILD)/handoff-timing
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    log=$(CHECKS_BUILD)/handoff-timing/$*.$$mode.$$corner.log; \
@@ -52,7 +67,7 @@ handoff-timing: handoff-timing-corr_tile handoff-timing-ahvaz_sdm
 # The check must fail on a copy of the tile's SS constraints without the
 # configuration bus's maximum input delay.
 handoff_test_folder = $(CHECKS_BUILD)/test-handoff-timing
-test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256
+test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256 $(gate_liberty)
 	@mkdir -p $(handoff_test_folder)
 	@sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.sdc; \
 	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_test_folder)/no_cfg_delay.sdc; \

@@ -48,14 +48,19 @@ if {[regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tre
 }
 
 if {[catch {
-    # The kit's own Liberty, as the hand-off's users read it. The sign-off
-    # reads a copy of the SEQ libraries without the condition on the clock
-    # gates' falling arc, and in the shift mode the two disagree, because
-    # that condition turns off the gates' rising arc while scan_en is 1.
+    # The kit's Liberty, with the SEQ libraries taken from the copies whose
+    # clock gates have no condition on their CLK to GCLK arcs (the make
+    # include says why)
     source flow/lib/kit.tcl
     source flow/$level/setup.tcl
     suppress_msg 1212
     foreach lib [concat [kit_liberty $check_corner $flavours] [macro_liberty $check_corner]] {
+        if {[string match *_SEQ_* [file tail $lib]]} {
+            set lib build/liberty/[file tail $lib]
+            if {![file exists $lib]} {
+                error "no clock gate copy $lib"
+            }
+        }
         read_liberty $lib
     }
     read_verilog build/$level/final.v
