@@ -283,7 +283,8 @@ SIGNOFF_LEVELS := corr_tile ahvaz_sdm
 RECORD ?=
 OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
     check-floorplan-corr_tile test-check-floorplan-corr_tile \
-    clock-figures test-clock-figures check-pin-map test-check-pin-map
+    clock-figures test-clock-figures check-pin-map test-check-pin-map \
+    handoff-timing test-handoff-timing
 
 signoff:
 	@status=0; \
