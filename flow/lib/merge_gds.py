@@ -26,11 +26,32 @@ black_boxes = globals().get("black_boxes", "").split()
 lefdef.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(kit, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in flavours
 ] + [os.path.abspath(lef) for lef in macro_lefs]
+
+# Placement blockages are no layout, and the kit's layer map has no layer
+# for them, so the reader would give them a number of its own.
+lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+# The reader draws the die area on a layer of its own. The kit's cells carry
+# their outline on the kit's boundary layer, so the die area goes there too.
+reader = options.lefdef_config
+layer_map = reader.layer_map
+
+
+def mapped_layer(name):
+    info = layer_map.mapping(layer_map.logical(pya.LayerInfo(name)))
+    return layout.layer(info.layer, info.datatype)
+
+
+die_area = top.shapes(mapped_layer("DIEAREA"))
+if die_area.size() != 1:
+    print(f"gds: {die_area.size()} die area shapes in {def_file}, not one")
+    sys.exit(1)
+top.shapes(mapped_layer("BOUNDARY")).insert(die_area)
 
 cells = pya.Layout()
 for tag in flavours:
