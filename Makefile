@@ -253,10 +253,12 @@ doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
 
 # the project's own checks beside the sign-off command
 include scripts/checks.mk
+include scripts/handoff_views.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
-# constraints of both modes, with a list of their hashes
+# constraints of both modes, with a list of their hashes once every view has
+# been read back by the tool that consumes it (scripts/handoff_views.mk)
 $(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUILD)/%/final.spef
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
@@ -265,6 +267,7 @@ $(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUIL
 	@cp $(BUILD)/$*/final.v $(@D)/$*.v
 	@cp $(BUILD)/$*/final.spef $(@D)/$*.spef
 	@cp $(call mode_sdc,$*) $(@D)/
+	@$(call handoff_set,$*,$(@D))
 	@cd $(@D) && sha256sum $$(ls | grep -v '^MANIFEST$$') > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@echo "hand-off: $*"; sed 's/^[0-9a-f]* */  /' $@
 
