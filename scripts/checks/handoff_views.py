@@ -161,7 +161,7 @@ def read_liberty_view(check, args, path, ports):
 
 
 def kit_layers(path):
-    """Metal layers of the kit's LEF/DEF layer map: name to (layer, datatype)"""
+    """Layers of the LEF/DEF layer map in the kit's KLayout technology, by name"""
     text = open(path).read()
     found = re.search(r"<lefdef>.*?<layer-map>(.*?)</layer-map>", text, re.S)
     if not found:
@@ -213,7 +213,11 @@ def compare_outline(check, view, args, top, box, die_shapes, abstract):
 def read_gds_view(check, args, ports, abstract, power_names):
     """The GDS as KLayout reads it: top cell, outline and pin labels"""
     view = f"gds {os.path.basename(args.gds)}"
-    layers = kit_layers(args.layer_map)
+    try:
+        layers = kit_layers(args.layer_map)
+    except (ValueError, OSError) as error:
+        check.fail(view, f"no layer map: {error}")
+        return
     metals = sorted(name for name in layers if re.fullmatch(r"M\d+", name))
     try:
         layout = db.Layout()
@@ -241,7 +245,7 @@ def read_gds_view(check, args, ports, abstract, power_names):
         info = layout.get_info(index)
         if not top.shapes(index).is_empty() and (info.layer, info.datatype) not in known:
             check.fail(view, f"{top.shapes(index).size()} shapes on layer {info.layer}/{info.datatype}, "
-                       "which the kit's layer map does not name")
+                       "which the LEF/DEF layer map of the kit's KLayout technology does not name")
 
     # outline: the box on the kit's boundary layer, where its cells carry
     # theirs, and the die area layer of the DEF reader where present
@@ -294,7 +298,8 @@ def read_gds_view(check, args, ports, abstract, power_names):
                 continue
             placed[name] = metal
             if metal not in drawn:
-                drawn[metal] = db.Region(top.begin_shapes_rec(layout.find_layer(*layers[metal])))
+                index = layout.find_layer(*layers[metal])
+                drawn[metal] = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
             if not on_region(drawn[metal], point):
                 bare.append(name)
     for name in sorted(set(ports) - set(placed)):
