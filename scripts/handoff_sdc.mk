@@ -66,12 +66,12 @@ handoff-timing: handoff-timing-corr_tile handoff-timing-ahvaz_sdm
 
 # The check must fail on a copy of the tile's SS constraints without the
 # configuration bus's maximum input delay.
-handoff_test_folder = $(CHECKS_BUILD)/test-handoff-timing
+handoff_timing_test_folder = $(CHECKS_BUILD)/test-handoff-timing
 test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256 $(gate_liberty)
-	@mkdir -p $(handoff_test_folder)
+	@mkdir -p $(handoff_timing_test_folder)
 	@sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.sdc; \
-	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_test_folder)/no_cfg_delay.sdc; \
-	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $(handoff_test_folder)/no_cfg_delay.sdc) )) -eq 1
-	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,HANDOFF_SDC=$(handoff_test_folder)/no_cfg_delay.sdc,$(handoff_test_folder)/check.log); status=$$?; grep '^check' $(handoff_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
+	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_timing_test_folder)/no_cfg_delay.sdc; \
+	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $(handoff_timing_test_folder)/no_cfg_delay.sdc) )) -eq 1
+	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,HANDOFF_SDC=$(handoff_timing_test_folder)/no_cfg_delay.sdc,$(handoff_timing_test_folder)/check.log); status=$$?; grep '^check' $(handoff_timing_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
 
 .NOTINTERMEDIATE: $(BUILD)/%/handoff_sdc.stamp $(BUILD)/%/handoff_sdc/sdc.sha256
