@@ -288,7 +288,7 @@ RECORD ?=
 OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
     check-floorplan-corr_tile test-check-floorplan-corr_tile \
     clock-figures test-clock-figures check-pin-map test-check-pin-map \
-    handoff-timing test-handoff-timing
+    handoff-timing test-handoff-timing test-handoff-views
 
 signoff:
 	@status=0; \
