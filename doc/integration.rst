@@ -308,13 +308,14 @@ File                                      Level  Corner or mode   Made by       
 ``LEVEL.v``                               both                    the hand-off stage, the netlist    flat timing, hand-off timing, and the
                                                                   of the final database              view read-back, which takes its ports
                                                                                                      as reference
-``LEVEL.spef``                            both   one extraction   the hand-off stage, extraction     flat timing (every loaded net
-                                                 for every        with the kit's rules               annotated), and hand-off timing
-                                                 corner
-``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   both   func, shift      ``constraints/LEVEL.MODE.sdc``     hand-off timing (``make
-                                                                  with the final tree's reference    handoff-timing``), in which the
-                                                                  pins written out, so that it       hand-off netlist, SPEF and Liberty
-                                                                  stands alone                       must give the sign-off's WNS within
+``LEVEL.spef``                            both   one extraction   the hand-off stage, OpenROAD's     flat timing (every loaded net
+                                                 for every        extraction from the final DEF      annotated), and hand-off timing
+                                                 corner           with the kit's rules and via
+                                                                  resistances
+``LEVEL.MODE.CORNER.sdc``                 both   func, shift;     ``make handoff-sdc``, which        hand-off timing (``make
+                                                 SS, TT, FF       writes ``constraints/LEVEL.MODE``  handoff-timing``), in which the
+                                                                  ``.sdc`` with the final tree's     hand-off netlist, SPEF and Liberty
+                                                                  reference register written out     must give the sign-off's WNS within
                                                                                                      1 ps in each mode at SS and FF, and
                                                                                                      the constraints themselves by the
                                                                                                      sign-off's ``sdc``, ``constrained``
