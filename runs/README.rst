@@ -34,6 +34,8 @@ ahvaz_sdm ECO, aim 15 ps         5048711   ECO            +16.5    0           +
 ahvaz_sdm timing run             5048711   timing only    +19.4    0           +11.8 (FF)   n/a                 n/a                see eco_first_runs.rst
 release make signoff, both       e84a395   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_signoff.rst
 release make signoff, both       c568f13   sign-off       +53.2    0           +13.4 (FF)   0                   0                  port skew failed, see release_signoff.rst
+release 1.0, make signoff        1cb95be   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_1.0.rst
+release 1.0, --release runs      1cb95be   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_1.0.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region
