@@ -258,8 +258,9 @@ include scripts/handoff_views.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
-# stand-alone constraints of each mode and corner, with a list of their hashes once every view has
-# been read back by the tool that consumes it (scripts/handoff_views.mk)
+# stand-alone constraints of each mode and corner, with a list of their
+# hashes once every view has been read back by the tool that consumes it
+# (scripts/handoff_views.mk)
 $(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUILD)/%/final.spef \
     $(BUILD)/%/handoff_sdc/sdc.sha256
 	@rm -rf $(@D)

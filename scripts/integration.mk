@@ -44,8 +44,10 @@ test-clock-figures: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb $(
 	@grep '^check clock-figures' $(BUILD)/ahvaz_sdm/tests/clock_figures_tt.log
 
 # pin map by edge, from the final DEFs
+pin_map_cmd = python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def)
+
 pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
-	python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def) > doc/pin_map.rst.new
+	$(pin_map_cmd) > doc/pin_map.rst.new
 	mv doc/pin_map.rst.new doc/pin_map.rst
 
 # The committed pin map must be the one that the final DEFs give, and the
@@ -55,8 +57,7 @@ PIN_MAP_DOC ?= doc/pin_map.rst
 
 check-pin-map: $(BUILD)/corr_tile/final.odb $(BUILD)/ahvaz_sdm/final.odb
 	@mkdir -p $(CHECKS_BUILD)/$@
-	@python3 scripts/pin_map.py $(foreach level,$(integration_levels),$(level)=$(BUILD)/$(level)/final.def) \
-	    > $(CHECKS_BUILD)/$@/pin_map.rst
+	@$(pin_map_cmd) > $(CHECKS_BUILD)/$@/pin_map.rst
 	@if cmp -s $(CHECKS_BUILD)/$@/pin_map.rst $(PIN_MAP_DOC); then \
 	    echo "check pin-map: PASS $(PIN_MAP_DOC) is the final DEFs' pin map"; \
 	else \

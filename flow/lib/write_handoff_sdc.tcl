@@ -37,7 +37,7 @@ set channel [open $committed]
 set lines [split [string trimright [read $channel]] \n]
 close $channel
 
-# The committed SDC with the sign-off's helper left out and each
+# The committed SDC without the sign-off command's SDC procedures, and each
 # at_mean_arrival call replaced by its register at the corners given
 proc standalone {lines block mode committed corners picks} {
     set out {}
@@ -67,7 +67,7 @@ proc standalone {lines block mode committed corners picks} {
             continue
         }
         if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|clock_tree_built} $line]} {
-            error "handoff: $committed: line left that needs the sign-off's helper: $line"
+            error "handoff: $committed: line left that needs the sign-off command's SDC procedures: $line"
         }
         lappend out $line
     }
