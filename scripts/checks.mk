@@ -161,12 +161,16 @@ flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
 	    grep '^check flat-timing' $$log || { echo "check flat-timing $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
 
-# The check must fail on constraints whose clk_corr period is cut to 500 ps
+# The check must fail on constraints whose clk_corr period is cut to 500 ps,
+# and on top parasitics without those of an input port's loaded net
 test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@sed 's/-period 889 /-period 500 /' constraints/ahvaz_sdm.func.sdc > $(CHECKS_BUILD)/flat/short_period.sdc
 	@grep -q -- '-period 500 ' $(CHECKS_BUILD)/flat/short_period.sdc
 	$(call expect_failure,FLAT_SDC=$(CHECKS_BUILD)/flat/short_period.sdc $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/short_period.log),flat-timing,a 500 ps clk_corr period)
+	@python3 tests/checks/drop_spef_net.py $(BUILD)/ahvaz_sdm/final.spef sample_valid $(CHECKS_BUILD)/flat/no_port_net.spef
+	$(call expect_failure,FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat/no_port_net.spef $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/no_port_net.log),flat-timing,top parasitics without the net of input port sample_valid)
+	@grep '^check flat-timing' $(CHECKS_BUILD)/flat/no_port_net.log
 
 # the ECO stage's change list and its misses, on made-up snapshots
 .PHONY: test-eco-changes

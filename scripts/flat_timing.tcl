@@ -32,7 +32,11 @@ read_verilog $tile_build/final.v
 read_verilog $top_build/final.v
 link_design -hier ahvaz_sdm
 
-read_spef $top_build/final.spef
+set top_spef $top_build/final.spef
+if {[info exists ::env(FLAT_TOP_SPEF)]} {
+    set top_spef $::env(FLAT_TOP_SPEF)
+}
+read_spef $top_spef
 # The hierarchical link gives each copy of the tile a module of its own
 # (corr_tile_u_tile_1 and so on).
 set tiles {}
@@ -85,16 +89,25 @@ foreach line [split $annotation \n] {
     if {$section ne "unannotated" || $name eq ""} {
         continue
     }
+    # An input port drives its net from outside, so every pin on that net is
+    # a load, where a driving pin counts itself among its net's pins. The
+    # timer gives no net of a port, so the port's net is found by its name.
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
+    set own_pins 1
+    if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+        set net [get_nets -quiet $name]
+        set own_pins 0
+        if {[llength $net] != 1} {
+            puts "check flat-timing $mode $view_corner: FAIL no net of the unannotated input port $name"
+            exit 1
+        }
+    } else {
         puts "check flat-timing $mode $view_corner: FAIL unannotated driver $name not found"
         exit 1
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] > $own_pins} {
         incr unannotated
         if {$unannotated <= 20} {
             puts "flat-timing: no parasitics on the loaded net of $name"
