@@ -145,6 +145,22 @@ Hand-off MANIFEST
    1a2e1c39a5a55f4dc676c2068d7a80d0efa19eabf9d62b5cbe8ff93988f38ea1  ahvaz_sdm_FF.lib
    e7fc8360ec4c6d07d72509184d1ba452985fddef5fcb691c2e8b80d2fa3dc52d  ahvaz_sdm_SS.lib
 
+Changes after the release run
+-----------------------------
+
+A reading of the change after the run found that flat timing's count of
+nets without parasitics took every unannotated input port as unloaded,
+because the timer gives no net of a port. The check as it ran in the release
+run passed top parasitics without the net of ``sample_valid``. Commit
+71a577d finds a port's net by its name and adds that bad input to
+``test-flat-timing``, which now fails it with one loaded net without
+parasitics. Rerun on the release 1.0 layouts, the four flat sessions gave
+the figures above again, with 0 loaded nets without parasitics.
+
+Commit 0ca695f changed only comments, a message and the pin map's make
+rule. Rebuilt with it, the hand-off SDC files have the hashes of the
+release run.
+
 What was not run
 ----------------
 

@@ -84,7 +84,10 @@ Closed:
 - The outline goals of the limits hold at both levels, and the top's eight
   scan chains stay within one clock each, with the seven `clk_corr` chains
   at 9,096 or 9,097 flops (*Ahvaz-SDM interface*, section "Scan chains").
-- Flat timing across the hierarchy passes in both modes at SS and FF.
+- Flat timing across the hierarchy passes in both modes at SS and FF. Its
+  count of nets without parasitics missed input ports in the release run;
+  commit 71a577d mends that, and its rerun on the release layouts gave the
+  same figures (runs/release_1.0.rst).
 - The hand-off set stands alone. `make handoff` writes for each level and
   mode a constraints file per corner in which the final tree's register
   nearest the mean clock arrival is named as the reference pin, so it needs
