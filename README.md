@@ -57,7 +57,11 @@ and failing-input test passed. `signoff run signoff/corr_tile.toml
 --release` and `signoff run signoff/ahvaz_sdm.toml --release` then gave
 SIGNOFF PASS with nothing open, and `make handoff` collected the hand-off
 views with their MANIFEST. The sign-off lines and the MANIFEST are in
-runs/release_1.0.rst. [signoff/pending](signoff/pending) is empty.
+runs/release_1.0.rst. [signoff/pending](signoff/pending) is empty. The
+commits after 1cb95be change the documents and run records, comments, the
+pin map's make rule, and the flat timing check, which was mended and rerun
+on the release layouts with the same figures; none changes the layouts or
+the hand-off files.
 
 The RTL is frozen at commit da73bd4. One change came after it, at commit
 f5b6fcc: the top's tile scan chains are cut into seven runs, so that the
