@@ -306,3 +306,6 @@ include scripts/integration.mk
 
 # checks on the benches, beside the sign-off
 include scripts/bench_checks.mk
+
+# ECO on release 1.0 (eco/)
+include eco/eco.mk
