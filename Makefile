@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD := build
+export BUILD
 DESIGNS ?= designs
 
 -include flow/ahvaz_sdm/ahvaz_sdm.mk

@@ -3,7 +3,7 @@
 
 source flow/lib/kit.tcl
 set block $::env(BLOCK)
-set build build/$block
+set build [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)/$block" : "build/$block"}]
 source flow/$block/setup.tcl
 
 read_block_lefs $flavours
@@ -38,3 +38,16 @@ interp delete $kit_rc
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
 write_spef $build/final.spef
+
+# fixed date line
+# The writer stamps the time of writing, which would give each rebuild of an
+# unchanged layout a new hash in the hand-off MANIFEST.
+set channel [open $build/final.spef]
+set parasitics [read $channel]
+close $channel
+if {![regsub -line {^\*DATE .*$} $parasitics {*DATE ""} parasitics]} {
+    error "extraction: no *DATE line in $build/final.spef"
+}
+set channel [open $build/final.spef w]
+puts -nonewline $channel $parasitics
+close $channel

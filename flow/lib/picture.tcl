@@ -1,7 +1,7 @@
 # Picture of a block's final layout from its DEF, drawn by OpenROAD's viewer
 
 set block $::env(BLOCK)
-set build build/$block
+set build [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)/$block" : "build/$block"}]
 source flow/lib/kit.tcl
 source flow/$block/setup.tcl
 

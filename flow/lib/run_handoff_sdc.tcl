@@ -6,7 +6,7 @@
 
 source flow/lib/kit.tcl
 set block $::env(BLOCK)
-set build build/$block
+set build [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)/$block" : "build/$block"}]
 source flow/$block/setup.tcl
 set view_corner $::env(HANDOFF_CORNER)
 

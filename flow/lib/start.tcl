@@ -1,7 +1,7 @@
 # Start of every layout stage: the block's settings and the library
 
 set block $::env(BLOCK)
-set build build/$block
+set build [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)/$block" : "build/$block"}]
 
 source flow/lib/kit.tcl
 source flow/lib/rc.tcl

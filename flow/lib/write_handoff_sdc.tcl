@@ -5,7 +5,7 @@
 # Usage: tclsh flow/lib/write_handoff_sdc.tcl BLOCK MODE CORNERS
 
 lassign $argv block mode corners
-set folder build/$block/handoff_sdc
+set folder [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)" : "build"}]/$block/handoff_sdc
 set committed constraints/$block.$mode.sdc
 
 # reference registers, by corner and clock
