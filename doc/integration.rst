@@ -94,7 +94,8 @@ tile's pin (the tile's figures above). Added together, the tile flops of the
 whole block are clocked between 653.7 and 686.9 ps at SS (33.2 ps of skew) and
 between 349.6 and 376.9 ps at FF (27.3 ps). The tile's own figures count its
 port driver, where the top drives the pin from a tree buffer, so the sums
-are high by about 5 ps.
+are high by about 5 ps at SS. ``make clock-figures`` does not check that
+the clock nets carry parasitics.
 
 ========  ======  ===============  ======  ===============
 Tile      Pin SS  Flops SS         Pin FF  Flops FF
@@ -336,7 +337,14 @@ the read-back passed with 235 ports at the tile and 757 at the top, and
 ``make handoff-timing`` matched the sign-off's setup and hold WNS within
 0.001 ps in both modes at SS and FF at both levels.
 
-The hand-off SDC files need no file of this repository. They are read after
+The read-back has limits. It does not read the SPEF or the SDC files back,
+and a Liberty bus bit without its pin group is caught only by its zero
+capacitance. Its failing-input test runs on the tile only. The unconnected
+ports (tile ``cfg_addr[1:0]``, top ``apb_paddr[1:0]``) have pin shapes and
+labels but no drawn metal.
+
+The hand-off SDC files need no file of this repository and nothing from the
+sign-off command. They are read after
 the netlist, the Liberty and the SPEF of one corner, with the clocks
 propagated. Each names the final tree's register nearest the mean clock
 arrival at that corner as the ``-reference_pin`` of its port delays, and
@@ -344,7 +352,8 @@ that register differs between corners, so each corner has its own file. To
 time the shift mode, the kit's clock gate cells must be read without the
 condition ``(ENA) + (!ENA * SE)`` on their CLK to GCLK arcs. With it, and
 ``scan_en`` held at 1, OpenSTA turns the rising arc off and clocks the gated
-registers on the falling edge alone. The hand-off timing check reads copies
+registers on the falling edge alone, and the tile's shift setup then reads
+3.6 ns high. The hand-off timing check reads copies
 of the kit's SEQ libraries with that condition taken out, and the sign-off's
 timing does the same.
 
