@@ -19,7 +19,7 @@ byte-identical final DEFs, so the picture is also that of release 1.0.*
 
 ## Targets and results
 
-Figures name the run they come from; the runs are listed in
+Every figure names the run it comes from, and the runs are listed in
 [runs/README.rst](runs/README.rst). "Tile" is `corr_tile` signed off alone,
 "top" is `ahvaz_sdm` with the tiles' views, "flat" is the top timed with
 each tile's own netlist and parasitics. Unless a row says otherwise, the
@@ -47,185 +47,67 @@ typical-only views and are estimates.
 | Scan chains | every clk_corr chain within 10% of their mean | 9,096 to 9,097 flops on chains 0 to 6 (mean 9,096.7), 86 on the pclk chain | own check `scan-shift-ahvaz_sdm` on the final top |
 | Clock insertion at SS | none given | top `clk_corr` port registers 642.7 to 679.8 ps (37.1 ps skew), tile port registers 264.8 to 272.8 ps, tile flops across the block 653.7 to 686.9 ps | own check `clock-figures` on the final layouts |
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit 1cb95be, and every figure above comes from its
-release run unless its row says otherwise. On a clean clone with an empty
-build folder, `make signoff RECORD=--record` built both levels to GDS and
-gave SIGNOFF PASS for `corr_tile` and for `ahvaz_sdm`, and every own check
-and failing-input test passed. `signoff run signoff/corr_tile.toml
---release` and `signoff run signoff/ahvaz_sdm.toml --release` then gave
-SIGNOFF PASS with nothing open, and `make handoff` collected the hand-off
-views with their MANIFEST. The sign-off lines and the MANIFEST are in
-runs/release_1.0.rst. [signoff/pending](signoff/pending) is empty. The
-commits after 1cb95be change the documents and run records, comments, the
-pin map's make rule, and the flat timing check, which was mended and rerun
-on the release layouts with the same figures; none changes the layouts or
-the hand-off files.
+### Release 1.0
 
-The RTL is frozen at commit da73bd4. One change came after it, at commit
-f5b6fcc: the top's tile scan chains are cut into seven runs, so that the
-`clk_corr` chains are equal in length. It touches scan connectivity only
-(runs/README.rst, section "RTL freeze"). The final DEFs of release 1.0 are
-byte-identical to those of commit e84a395. Its GDS differs only in the die
-area drawn on the kit's boundary layer and in leaving out placement
-blockages, and its hand-off SPEF is now extracted as the sign-off extracts.
+Release 1.0 is commit 1cb95be, and it is signed off. Built from a clean
+clone, `make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
+`ahvaz_sdm` with every own check and failing-input test passing. Then
+`signoff run signoff/corr_tile.toml --release` and
+`signoff run signoff/ahvaz_sdm.toml --release` gave SIGNOFF PASS with
+nothing open.
+[signoff/pending](signoff/pending) is empty. The record, with the sign-off
+lines, the hand-off MANIFEST, what the release closes and the commits after
+it, is [Release 1.0](runs/release_1.0.rst).
 
-Closed:
-- The interface specification, the bit-exact reference model and the
-  self-checking bench: nine runs, all passing on the RTL at TAPS = 20, and
-  on both netlists of the top from random starts.
-- Mutants (top: 29 of 30, and 20 of 20 control mutants; tile: 30 of 30,
-  and 19 of 20 control mutants) and coverage (100% of lines and branches,
-  at least 90% required) pass. CI runs the top's mutants and coverage,
-  whose bench drives all twelve tiles.
-- Both levels are placed, clocked, routed and merged to GDS. Each has an
-  ECO stage between routing and fill (flow/lib/run_eco.tcl, settings in
-  flow/corr_tile/eco.tcl and flow/ahvaz_sdm/eco.tcl) that repairs setup,
-  hold, slew and load on the routed database, leaves the clock tree, the
-  port registers and the crossing bus stages alone, writes a change list
-  and fails on any miss it leaves (runs/eco_first_runs.rst).
-- The outline goals of the limits hold at both levels, and the top's eight
-  scan chains stay within one clock each, with the seven `clk_corr` chains
-  at 9,096 or 9,097 flops (*Ahvaz-SDM interface*, section "Scan chains").
-- Flat timing across the hierarchy passes in both modes at SS and FF. Its
-  count of nets without parasitics missed input ports in the release run;
-  commit 71a577d mends that, and its rerun on the release layouts gave the
-  same figures (runs/release_1.0.rst).
-- The hand-off set stands alone. `make handoff` writes for each level and
-  mode a constraints file per corner in which the final tree's register
-  nearest the mean clock arrival is named as the reference pin, so it needs
-  nothing from the sign-off command. `make handoff-timing` times the
-  hand-off netlist, SPEF and Liberty with those files alone, and its setup
-  and hold WNS equal the sign-off's within 0.001 ps in both modes at SS and
-  FF at both levels (1 ps allowed). Each view is read back by its consumer
-  before the MANIFEST is written: the LEF by the placer, each Liberty by the
-  timer and the GDS by KLayout, whose top cell, outline and pin labels are
-  held to the netlist's ports (235 at the tile, 757 at the top).
-- The integration notes give every hand-off file with what made and checked
-  it, the clock insertion and skew at the port registers and at each tile's
-  clock pin at SS and FF (`make clock-figures`), the supply pins, mesh and
-  drop figures, the scan chain table, the reset lengths and a generated pin
-  map by edge (doc/pin_map.rst, `make pin-map`, held to the final DEFs by
-  the own check `check-pin-map`).
-- Register-file reads: checkers bound to every read port of the tile's
-  accumulator and context files run in every bench run of `bash tb/run.sh`
-  (the workload run checks 738,480 reads, none past the last entry), and a
-  read group forced past the last entry fails them. A k-induction proof
-  shows that the tile's schedule keeps the read group inside the
-  accumulator file while reads are active (`make formal-schedule-reads`).
-- The `reassign` run places its straddled configuration writes from the
-  broadcast latency and the configuration write latency, and checks that
-  each lands on the side of its sample where it was placed; one bus stage
-  more or less fails the run (`make test-straddle-landing`).
-- The project's own checks pass on the final layouts, and each fails on its
-  bad input: scan shift through every chain of both levels, four-state runs
-  with no unknown control output after reset, SLVT share, the read ports of
-  the accumulator and context files, tile utilization and channel widths,
-  broadcast latency, the three-cycle crossing and the write-back bound, the
-  ECO stage's change list, the clock figures, the pin map, hand-off timing
-  and the view read-back, the register-file checkers, the schedule proof,
-  the straddle landing and the engine bench.
+<!-- A later release goes here, under its own heading. -->
 
-Open and known weaknesses:
-- The top's timing through the SRAMs, its power and its drop rest on the
-  SRAMs' typical-only views (a 10% derate in timing, 1.5 mW added to each
-  SRAM's own power in the drop), so they are estimates.
-- To time the shift mode, the timer needs the kit's clock gates without the
-  condition on their CLK to GCLK arcs. With it, and `scan_en` held at 1,
-  OpenSTA turns the rising arc off and clocks the gated registers on the
-  falling edge alone (the tile's shift setup then reads 3.6 ns high). The
-  hand-off timing check reads copies of the kit's SEQ libraries without
-  that condition, made at build time, and the integration notes say so.
-- The clock-pin slew check of the own scripts is not written, because the
-  SDC sets no clock slew limit. The sign-off's clocks check holds clock pins
-  to 60 ps at TT (26.1 ps at the top).
-- The tile's equivalence proof still takes the value of an out-of-range
-  register-file read as free. The checkers and the schedule proof cover
-  active reads only. That reads while inactive are unused comes from the
-  RTL, not from a proof. The sign-off counts a `bind` as reaching inside the
-  design, so the checkers run only in `bash tb/run.sh`, not in the
-  sign-off's bench, gatesim or mutants runs.
-- Mutants the benches leave alive: at the top, the lost-drain counter (top
-  mutant 21), which no port sequence can reach (the engine takes 60 cycles a
-  drain, full drains come at least 94 cycles apart, and every drain after a
-  reset is partial). `make engine-bench` runs a bench of the engine alone
-  that saturates the counter and reads it back, and it fails on that
-  mutant's change (`make test-engine-bench`). The sign-off cannot count it,
-  because its mutants check mutates only the flattened top. At the tile, one
-  control mutant changes the schedule's read group count only while no read
-  is active, which no port can show.
-- The specification gives no configuration write latency. The bench's seven
-  edges come from the bridge and bus stages, and the straddle landing check
-  pins only its difference from the broadcast latency, so a change of equal
-  size in both would pass.
-- Flat timing runs at SS and FF only. Its worst path (+6.4 ps) runs from the
-  last own flop of scan chain 0 to `scan_out[0]` in the functional mode,
-  whose port budget is 10% of the period, because that chain's own flops lie
-  far from its scan pins. The top's worst sign-off paths (+19.4 ps) run from
-  the far tiles' drain ports into the drain buffer in one cycle. Gathering
-  the buffer in the middle of the spine overflowed global route
-  (runs/ahvaz_sdm_drain_region.rst), and more margin needs a register stage
-  in the spine, which is an RTL change.
-- The top's port skew is close to its limit: its crossing bus's third
-  stages, fixed under their pins at the die's north and south edges, stood
-  34.2 ps from the mean arrival at SS against 44.45 ps allowed. The c568f13
-  layout, which differed only in its scan wiring, put 12 of them over by up
-  to 1.4 ps (runs/release_signoff.rst).
-- The design is smaller than the plan's estimate: about 230,000 placed
-  cells against 340,000, mostly because the tile has 15,926 cells against
-  about 27,000.
-- The view read-back does not read the SPEF or the SDC files back. A Liberty
-  bus bit without its pin group is caught only by its zero capacitance. The
-  unconnected ports (tile `cfg_addr[1:0]`, top `apb_paddr[1:0]`) have pin
-  shapes and labels but no drawn metal, and the SRAMs are empty cells in the
-  top's GDS. The failing-input test of the read-back runs on the tile only.
-- The clock figures do not check that the clock nets carry parasitics, and
-  the tile-flop sums count the tile's port driver, so they are about 5 ps
-  high at SS. Tiles 1 and 10 get `clk_corr` about 20 ps before the others at
-  SS.
-- The sign-off's own notes in the release run say what it left out. Its
-  DRC deck ran on a sample of windows (36 of the tile's 70, 221 of the top's
-  1,104; `--seed` draws others), and ASAP7 has no LVS deck, so LVS traced the
-  GDS's metal and vias to the cells' pins without extracting devices.
-  Equivalence and the RTL comparison hold `scan_en` at 0 and leave the scan
-  outputs out (the own scan-shift check flushes every chain), and at the top
-  12 of 23,488 compare points (`u_engine.u_power.cross_i`) rest on 20,000
-  random cycles rather than a proof. Power leaves glitches out, because the
-  activity comes from a run without cell delays.
-- The ECO stage counts a net as rerouted when its wire length, number of
-  wire elements or bounding box changed, so a reroute that keeps all three
-  is not counted. Its test feeds the change list made-up snapshots, and no
-  layout was broken on purpose to see the stage fail.
-- The OpenROAD fallbacks of the layout hooks (flow/lib/hooks.tcl) have not
-  been run, and their wiring check fails on purpose, since OpenROAD has none.
-  Every recorded layout used the tool hooks in tools/. The hand-off
-  extraction, the hand-off SDC's reference registers and the hand-off timing
-  check run in OpenROAD and OpenSTA, for the reasons that tools/README.rst
-  gives.
+## Open
 
-## Using the repository
+[Release 1.0](runs/release_1.0.rst), section "Open items", gives each item in
+full, and the integration notes give those that concern integration.
 
-The tools the project needs are the sign-off command `signoff` (the project's
-sign-off), Verilator, Yosys, OpenROAD, OpenSTA, KLayout, SymbiYosys with Yices, and the synthesis, layout,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step. `build/` holds every result; it can be
-a link to a cache folder.
+- The top's timing through the SRAMs, its power and its drop are estimates.
+- Flat timing runs at SS and FF only, and the top has no TT timing model.
+- More setup margin on the drain paths (+19.4 ps) needs a register stage in the spine.
+- The top's port skew at SS is 34.2 ps against 44.45 ps allowed.
+- DRC ran on a sample of windows, and LVS traced metal without extracting devices.
+- Equivalence holds `scan_en` at 0 and takes out-of-range register-file reads as free.
+- Top mutant 21 is killed only by the engine bench, outside the sign-off.
+- The specification gives no configuration write latency.
+- No clock-pin slew check of our own is written.
+- The OpenROAD fallbacks of the layout hooks have not been run, nor the ECO stage on a broken layout.
+- The hand-off read-back skips the SPEF and SDC files.
+- Shift timing needs the kit's clock gates read without their CLK to GCLK condition.
+
+## Building and checking
+
+The tools the project needs are the sign-off command `signoff`, Verilator,
+Yosys, OpenROAD, OpenSTA, KLayout, SymbiYosys with Yices, and the synthesis,
+layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step. `build/` holds every result and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests, and the early sign-off of both levels |
-| `bash tb/run.sh` | every bench run on the RTL |
+| `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
-| `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage; the change list is build/LEVEL/eco_changes.rpt |
-| `make handoff` | both levels to GDS and their hand-off views, under build/handoff/, each view read back by the tool that consumes it before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
+| `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, whole, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
+| `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
+| `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
 | `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
-| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone, held to the sign-off's WNS within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json) |
+| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json) |
+| `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
 | `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt |
 | `make pin-map` | the pin map by edge, doc/pin_map.rst, from the final DEFs (`make check-pin-map` compares the committed one) |
 | `make bench-checks` | the bench runs with the register-file checkers, the schedule's proof and the engine bench |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each, whole, and the project's own checks with their failing-input tests; `RECORD=--record` writes the figures to runs/signoff.csv |
-| `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
+| `make formal-schedule-reads` | the k-induction proof that the tile's schedule keeps its reads inside the accumulator file |
+| `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
+| `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
+| `make doc-images` | the layout pictures under doc/images/ |
 
 ## Documents
 
