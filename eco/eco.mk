@@ -61,8 +61,63 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/route.stamp
 
 .NOTINTERMEDIATE: $(ECO_TOP)/route.stamp $(ECO_TOP)/route.odb
 
-# released layout, then the ECO through its final database
-.PHONY: eco-layout
+# released layout, then the ECO through its final database, its GDS,
+# views, hand-off set and equivalence proof
+.PHONY: eco-layout eco-handoff
 eco-layout: eco-sources $(ECO_BUILD)/corr_tile
 	@$(MAKE) --no-print-directory $(RELEASE_TOP)/final.odb
 	@$(eco_make) $(ECO_TOP)/final.odb
+
+eco-handoff: eco-layout
+	@$(eco_make) $(ECO_BUILD)/handoff/ahvaz_sdm/MANIFEST $(ECO_TOP)/equiv.pass
+
+# equivalence of the ECO's final netlist against the patched RTL, guided by
+# the changed synthesis's stages
+$(ECO_TOP)/final_equiv.v: $(ECO_TOP)/final.odb flow/lib/run_equivalence_netlist.tcl flow/lib/views.tcl
+	$(call layout,ahvaz_sdm,flow/lib/run_equivalence_netlist.tcl,$(@D)/equivalence_netlist.log)
+
+$(ECO_TOP)/equiv.pass: $(ECO_TOP)/final_equiv.v
+	@rm -f $@
+	@echo "equivalence: ECO top > $(@D)/equiv.log"
+	@$(call equiv_cmd,ahvaz_sdm,$(@D)/final_equiv.v,$(@D)/stages,$(@D)/equiv,$(call design_includes,ahvaz_sdm),$(call block_liberty,ahvaz_sdm),$(call design_clocks,ahvaz_sdm),$(call design_resets,ahvaz_sdm),$(call design_files,ahvaz_sdm)) > $(@D)/equiv.log 2>&1 || { tail -40 $(@D)/equiv.log; false; }
+	@tail -3 $(@D)/equiv.log
+	@touch $@
+
+# repair of the changed nets alone, in place of the ECO stage
+$(ECO_TOP)/eco.stamp: $(ECO_TOP)/route.odb FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,ahvaz_sdm,flow/lib/run_functional_repair.tcl,log),$(@D)/route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/eco.tcl flow/lib/run_functional_repair.tcl flow/ahvaz_sdm/setup.tcl flow/ahvaz_sdm/eco.tcl $(call mode_sdc,ahvaz_sdm))
+
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.stamp
+	$(call layout,ahvaz_sdm,flow/lib/run_functional_repair.tcl,$(@D)/eco.log)
+
+.NOTINTERMEDIATE: $(ECO_TOP)/eco.stamp $(ECO_TOP)/eco.odb
+
+# the project's own checks on the ECO's final layout, with the release's tiles
+ECO_CHECKS := scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm flat-timing clock-figures check-pin-map
+ECO_BENCH_CHECKS := eco-bench eco-engine-bench test-eco-engine-bench
+
+.PHONY: eco-checks eco-function eco-signoff
+eco-checks: eco-handoff
+	@$(eco_make) -k TOP_STAGE=final $(ECO_CHECKS)
+
+# CI: the ECO configuration's function checks on the patched copy
+eco-function: eco-sources
+	signoff run signoff/ahvaz_sdm_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-ahvaz_sdm_eco
+
+# Sign-off of the ECO from the committed files: release 1.0 rebuilt with its
+# hand-off set, the tile's whole sign-off (which the top's sign-off reads),
+# the ECO's layout, views and proof, the ECO configuration's whole sign-off,
+# and the own checks and bench checks. Every part runs even when one before
+# it fails. ECO_SIGNOFF_FLAGS=--release applies the release bars.
+ECO_SIGNOFF_FLAGS ?=
+eco-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/corr_tile || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	signoff run signoff/ahvaz_sdm_eco.toml -j $(SIGNOFF_CORES) $(RECORD) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ahvaz_sdm_eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks $(ECO_BENCH_CHECKS) || status=1; \
+	for level in corr_tile ahvaz_sdm; do echo "release 1.0 $$level:"; sed 's/^/  /' $(BUILD)/handoff/$$level/MANIFEST; done; \
+	sha256sum $(BUILD)/corr_tile/final.def $(RELEASE_TOP)/final.def $(ECO_TOP)/final.def; \
+	if [ $$status -eq 0 ]; then echo "make eco-signoff: every part passed"; else echo "make eco-signoff: some part failed (see above)"; fi; \
+	exit $$status

@@ -10,8 +10,8 @@ set_thread_count $::env(THREADS)
 
 set mode $::env(FLAT_MODE)
 set view_corner $::env(FLAT_CORNER)
-set top_build build/ahvaz_sdm
-set tile_build build/corr_tile
+set top_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/ahvaz_sdm
+set tile_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/corr_tile
 
 # kit and SRAM views, not the tile's own
 read_kit_lefs $flavours

@@ -91,7 +91,7 @@ proc apply_eco_patch {cells registers connections endpoints} {
     # registers take the scan flop of their master
     set neighbours [dict create]
     foreach register $registers {
-        lassign $register name master sibling
+        lassign $register name master sibling clock_sibling
         if {[dict exists $::scan_flops $master]} {
             set master [dict get $::scan_flops $master]
         }
@@ -101,8 +101,9 @@ proc apply_eco_patch {cells registers connections endpoints} {
         if {$neighbour eq "NULL"} {
             error "eco: no released register $sibling beside $name"
         }
-        foreach pin {CLK SE} {
-            set net [[$neighbour findITerm $pin] getNet]
+        set clock_neighbour [$block findInst $clock_sibling]
+        foreach {pin source} [list CLK $clock_neighbour SE $neighbour] {
+            set net [[$source findITerm $pin] getNet]
             [$inst findITerm $pin] connect $net
             dict set ::eco_touched [$net getName] 1
         }
