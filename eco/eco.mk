@@ -121,3 +121,6 @@ eco-signoff:
 	sha256sum $(BUILD)/corr_tile/final.def $(RELEASE_TOP)/final.def $(ECO_TOP)/final.def; \
 	if [ $$status -eq 0 ]; then echo "make eco-signoff: every part passed"; else echo "make eco-signoff: some part failed (see above)"; fi; \
 	exit $$status
+
+# bench checks of the patched copy
+include eco/bench.mk
