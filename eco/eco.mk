@@ -124,3 +124,6 @@ eco-signoff:
 
 # bench checks of the patched copy
 include eco/bench.mk
+
+# CI: the ECO configuration's function checks and the engine bench on the patched copy
+ci: eco-function eco-engine-bench test-eco-engine-bench
