@@ -514,7 +514,6 @@ def main():
             else:
                 connections.append([cell_names[name], pin] + reference(net))
     registers = []
-    group_clocks = {}
     for key in added:
         name = registers_new[key]
         master, pins = changed.netlist.instances[name]
@@ -555,11 +554,7 @@ def main():
         if not siblings:
             raise SystemExit('eco_cones: no released register shares the clock of %s' % key)
         sibling = registers_old[min(siblings)[1]]
-        # Registers of one new module instance share one clock branch, the
-        # first one's, so that paths among them see no skew.
-        group = key.rsplit('.', 1)[0] if '.' in key else key
-        clock_sibling = group_clocks.setdefault(group, sibling)
-        registers.append([name, master, sibling, clock_sibling])
+        registers.append([name, master, sibling])
         for pin, net in sorted(pins.items()):
             if pin in info['clocks']:
                 continue

@@ -91,7 +91,7 @@ proc apply_eco_patch {cells registers connections endpoints} {
     # registers take the scan flop of their master
     set neighbours [dict create]
     foreach register $registers {
-        lassign $register name master sibling clock_sibling
+        lassign $register name master sibling
         if {[dict exists $::scan_flops $master]} {
             set master [dict get $::scan_flops $master]
         }
@@ -101,9 +101,8 @@ proc apply_eco_patch {cells registers connections endpoints} {
         if {$neighbour eq "NULL"} {
             error "eco: no released register $sibling beside $name"
         }
-        set clock_neighbour [$block findInst $clock_sibling]
-        foreach {pin source} [list CLK $clock_neighbour SE $neighbour] {
-            set net [[$source findITerm $pin] getNet]
+        foreach pin {CLK SE} {
+            set net [[$neighbour findITerm $pin] getNet]
             [$inst findITerm $pin] connect $net
             dict set ::eco_touched [$net getName] 1
         }
@@ -309,4 +308,67 @@ proc eco_places {} {
         dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
     return $places
+}
+
+# Holds what a repair after the change must leave alone: every released cell
+# is marked dont_touch and locked in place, and every net that no new cell
+# is on is marked dont_touch. Returns the marks, for release_held.
+proc hold_released {new_cells} {
+    set block [ord::get_db_block]
+    set new [dict create]
+    set open [dict create]
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        dict set new $name 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set open [$net getName] 1
+            }
+        }
+    }
+    set insts {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new [$inst getName]]} {
+            continue
+        }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend insts $inst
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[dict exists $open [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend nets $net
+    }
+    puts "eco: [llength $insts] released cells and [llength $nets] nets held"
+    return [list $insts $locked $nets]
+}
+
+# Lets the held nets go, so that placement and routing may reach them
+proc release_held_nets {held} {
+    foreach net [lindex $held 2] {
+        $net setDoNotTouch 0
+    }
+}
+
+# Clears every mark of hold_released
+proc release_held {held} {
+    lassign $held insts locked nets
+    foreach inst $insts {
+        $inst setDoNotTouch 0
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    release_held_nets $held
 }

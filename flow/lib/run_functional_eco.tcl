@@ -38,7 +38,6 @@ puts "eco: [llength $eco_new_insts] cells and registers added, [llength $removed
 
 # placement of the new cells
 place_eco_cells $eco_new_insts $eco_anchors
-set eco_new_insts_names [lmap inst $eco_new_insts {$inst getName}]
 global_connect
 check_placement -verbose
 
@@ -59,8 +58,14 @@ set places_after [eco_places]
 save_stage route
 
 # the new cells and the nets that changed, for the repair stage
+set new_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $places_before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_names [$inst getName]
+    }
+}
 set channel [open $build/functional_eco_nets.txt w]
-puts $channel [list $eco_new_insts_names [lsort [dict keys $eco_touched]]]
+puts $channel [list $new_names [lsort [dict keys $eco_touched]]]
 close $channel
 
 # change list, with the released cells that moved
