@@ -79,7 +79,7 @@ $(ECO_TOP)/final_equiv.v: $(ECO_TOP)/final.odb flow/lib/run_equivalence_netlist.
 $(ECO_TOP)/equiv.pass: $(ECO_TOP)/final_equiv.v
 	@rm -f $@
 	@echo "equivalence: ECO top > $(@D)/equiv.log"
-	@$(call equiv_cmd,ahvaz_sdm,$(@D)/final_equiv.v,$(@D)/stages,$(@D)/equiv,$(call design_includes,ahvaz_sdm),$(call block_liberty,ahvaz_sdm),$(call design_clocks,ahvaz_sdm),$(call design_resets,ahvaz_sdm),$(call design_files,ahvaz_sdm)) > $(@D)/equiv.log 2>&1 || { tail -40 $(@D)/equiv.log; false; }
+	@$(call equiv_cmd,ahvaz_sdm,$(@D)/final_equiv.v,$(@D)/stages,$(@D)/equiv,$(call design_includes,ahvaz_sdm),$(realpath $(eco_liberty)),$(call design_clocks,ahvaz_sdm),$(call design_resets,ahvaz_sdm),$(call design_files,ahvaz_sdm)) > $(@D)/equiv.log 2>&1 || { tail -40 $(@D)/equiv.log; false; }
 	@tail -3 $(@D)/equiv.log
 	@touch $@
 
