@@ -95,6 +95,10 @@ proc apply_eco_patch {cells registers connections endpoints} {
         if {[dict exists $::scan_flops $master]} {
             set master [dict get $::scan_flops $master]
         }
+        # The database keeps the brackets of a register's name escaped, as
+        # the released registers have them, or the DEF would read them as
+        # a bus bit and part the pins from their nets.
+        set name [string map {[ \\[ ] \\]} $name]
         set inst [odb::dbInst_create $block [$db findMaster $master] $name]
         lappend ::eco_new_insts $inst
         set neighbour [$block findInst $sibling]
