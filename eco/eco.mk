@@ -93,12 +93,36 @@ $(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.stamp
 .NOTINTERMEDIATE: $(ECO_TOP)/eco.stamp $(ECO_TOP)/eco.odb
 
 # the project's own checks on the ECO's final layout, with the release's tiles
-ECO_CHECKS := scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm flat-timing clock-figures check-pin-map
+ECO_CHECKS := scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm flat-timing clock-figures
 ECO_BENCH_CHECKS := eco-bench eco-engine-bench test-eco-engine-bench
 
 .PHONY: eco-checks eco-function eco-signoff
 eco-checks: eco-handoff
-	@$(eco_make) -k TOP_STAGE=final $(ECO_CHECKS)
+	@status=0; $(eco_make) -k TOP_STAGE=final $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-eco-pin-map test-check-eco-pin-map || status=1; exit $$status
+
+# The ECO keeps the release's pins, so the pin map of its DEFs must be the
+# committed one but for the lines that name each DEF and its hash.
+ECO_PIN_MAP := $(ECO_BUILD)/checks/pin-map
+eco_pin_map_cmd = python3 scripts/pin_map.py corr_tile=build/corr_tile/final.def ahvaz_sdm=$(ECO_TOP)/final.def
+eco_pin_map_compare = if diff <(grep -v '^read from ' $1) <(grep -v '^read from ' $(ECO_PIN_MAP)/pin_map.rst) \
+        > $(ECO_PIN_MAP)/diff.txt; then \
+    echo "check eco-pin-map: PASS the ECO's final DEFs give the pin map of $1"; \
+    else head -6 $(ECO_PIN_MAP)/diff.txt; echo "check eco-pin-map: FAIL the ECO's final DEFs give another pin map than $1"; false; fi
+
+.PHONY: check-eco-pin-map test-check-eco-pin-map
+check-eco-pin-map: SHELL := /bin/bash
+check-eco-pin-map:
+	@mkdir -p $(ECO_PIN_MAP)
+	@$(eco_pin_map_cmd) > $(ECO_PIN_MAP)/pin_map.rst
+	@$(call eco_pin_map_compare,doc/pin_map.rst)
+
+# The comparison must fail on a copy of the pin map with one group moved to
+# another edge.
+test-check-eco-pin-map: SHELL := /bin/bash
+test-check-eco-pin-map: check-eco-pin-map
+	@sed '0,/^north /s/^north /south /' doc/pin_map.rst > $(ECO_PIN_MAP)/edited.rst
+	$(call expect_failure,{ $(call eco_pin_map_compare,$(ECO_PIN_MAP)/edited.rst); },eco-pin-map,a pin map with one group moved to another edge)
 
 # CI: the ECO configuration's function checks on the patched copy
 eco-function: eco-sources
