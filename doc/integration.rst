@@ -373,6 +373,38 @@ an SRAM, and the top's worst setup and hold paths in the release sign-off (a
 tile's drain output into the drain buffer at SS, and a scan link between two
 drain buffer stages at FF) do not touch one.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's top with ``STATUS.saturated``, ``SAT_COUNT`` and
+ID revision ``8'h02``, made as a functional ECO on the released layout. The
+register map and the cycle at which a saturated record is flagged and counted
+are in *Ahvaz-SDM interface* as the release's patch changes it, section
+"Saturated records". Nothing that integration sees at the pins changes: the
+ports, pin shapes, pin order and outline are release 1.0's, and so is every
+released cell's place, the clock tree but for 20 new registers, and the mesh
+on M8 and M9 (the ECO sign-off's ``frozen`` part). The tiles and SRAMs are the
+same, so the tile's hand-off set is release 1.0's.
+
+``make eco-handoff`` writes the top's set under build/eco/handoff/ahvaz_sdm/,
+read back and hashed as for release 1.0. Against release 1.0's top set:
+
+===============================  ==========================================================
+File                             Against release 1.0
+===============================  ==========================================================
+``ahvaz_sdm.lef``                the same file
+``ahvaz_sdm.gds``                changed: the new and removed cells and their wires
+``ahvaz_sdm.v``                  changed: 1,351 cells added and 441 dead gates removed
+``ahvaz_sdm.spef``               changed, as the netlist
+``ahvaz_sdm_SS.lib``, ``_FF``    changed: the models are written again from the new layout
+``ahvaz_sdm.MODE.CORNER.sdc``    changed: the register nearest the mean clock arrival, and
+                                 that mean (675.1 against 666.3 ps at SS, 361.3 against
+                                 356.8 ps at FF in func)
+===============================  ==========================================================
+
+The files are written without a date, so a rebuild from the same commit gives
+the same MANIFEST. The figures of release 1.1 are in the run record *Release 1.1*.
+
 What the block does not do
 --------------------------
 

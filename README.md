@@ -56,12 +56,38 @@ clone, `make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
 `ahvaz_sdm` with every own check and failing-input test passing. Then
 `signoff run signoff/corr_tile.toml --release` and
 `signoff run signoff/ahvaz_sdm.toml --release` gave SIGNOFF PASS with
-nothing open.
-[signoff/pending](signoff/pending) is empty. The record, with the sign-off
+nothing open, and signoff/pending held no row for either level. The record, with the sign-off
 lines, the hand-off MANIFEST, what the release closes and the commits after
 it, is [Release 1.0](runs/release_1.0.rst).
 
-<!-- A later release goes here, under its own heading. -->
+### Release 1.1
+
+Release 1.1 adds `STATUS.saturated`, `SAT_COUNT` and ID revision 8'h02 to
+the released top as a functional ECO, with the tiles, the SRAMs and the
+crossing bus untouched. The RTL, model, bench and document changes are
+patches in [eco/](eco), which make applies to a copy under build/eco/src.
+The ECO stage copies the cones of the 20 added and 18 altered registers from
+the patched synthesis into the released database, and `make eco-signoff`
+runs the whole chain from a clean clone. Release 1.1 is not signed off: its
+sign-off is OPEN on one goal of its own, the ceiling of 1,100 added cells,
+which the ECO misses with 1,351 (see [signoff/pending](signoff/pending)).
+Every other check passed. Of the own checks, only the pin map's failed, because
+the committed map names the release's DEFs by their hashes; its ECO version,
+which leaves those lines out, passed on the same build. The run was
+`make eco-signoff RECORD=--record` on a clean clone of commit 8db600d, and its
+record is [Release 1.1](runs/release_1.1.rst), with the runs that shaped the
+ECO in [ECO runs](runs/eco_saturation.rst). The same run rebuilt release 1.0
+with its final DEFs and hand-off files unchanged, but for the SPEF files' date
+line, which is now written empty.
+
+| ECO target | Goal | Measured | Run |
+|---|---|---|---|
+| Saturation status and count | STATUS bit 4, SAT_COUNT at 0x0028, ID 8'h02, as specified | every bench run passes on the patched RTL and both ECO netlists; the engine bench holds SAT_COUNT at 0xFFFF | ECO sign-off (bench, gatesim); `make eco-engine-bench` |
+| Released cells moved | none | 0 | `frozen` part of the ECO sign-off |
+| Cells added | at most 1,100 | 1,351 (552 copied, 799 from repair), 441 dead gates removed | same |
+| `[frozen]` | ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged | 9 of 9 items passed, with the removed gates and new registers listed | same |
+| Setup and hold | slack >= 0 | +7.6 ps at SS, +11.8 ps at FF; flat +7.3 and +10.3 ps | ECO sign-off; own check `flat-timing` on the ECO |
+| Equivalence | ECO netlist equal to the patched RTL | proved | `make eco-handoff` (equivalence proof) |
 
 ## Open
 
@@ -80,6 +106,8 @@ full, and the integration notes give those that concern integration.
 - The OpenROAD fallbacks of the layout hooks have not been run, nor the ECO stage on a broken layout.
 - The hand-off read-back skips the SPEF and SDC files.
 - Shift timing needs the kit's clock gates read without their CLK to GCLK condition.
+- Release 1.1 adds 1,351 cells against its own ceiling of 1,100, so it is not signed off.
+- The ECO finds altered registers by simulation on biased random patterns; only the equivalence proof of its final netlist is exact.
 
 ## Building and checking
 
@@ -91,7 +119,7 @@ step. `build/` holds every result and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests, and the early sign-off of both levels |
+| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests, the early sign-off of both levels, and the ECO configuration's lock, design and bench checks with the patched engine bench and its failing-input test |
 | `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
 | `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
@@ -108,6 +136,10 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
 | `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
 | `make doc-images` | the layout pictures under doc/images/ |
+| `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly |
+| `make eco-layout`, `make eco-handoff` | the ECO on release 1.0's final top through its final database, then its GDS, views, hand-off set (build/eco/handoff/) and equivalence proof |
+| `make eco-signoff` | the ECO's whole chain from a clean checkout: release 1.0 with its hand-off set, the tile's sign-off, the ECO, its sign-off (`signoff/ahvaz_sdm_eco.toml`) and its own checks (`RECORD=--record` as for `make signoff`) |
+| `make eco-bench`, `make eco-engine-bench` | every top bench run, and the engine bench with SAT_COUNT saturated, on the patched copy (`make test-eco-engine-bench` is the latter's failing-input test) |
 
 ## Documents
 
