@@ -24,6 +24,12 @@ proc eco_reference_net {reference} {
                 set net [odb::dbNet_create $block "$::eco_prefix[regsub -all {\W} $first _]_$second"]
                 $iterm connect $net
             }
+            # A register that drives a buffer lends the new loads the
+            # strongest buffer's net, so that its own paths keep their load.
+            set buffered [eco_buffered_net $net]
+            if {$buffered ne "NULL"} {
+                set net $buffered
+            }
         }
         port {
             set bterm [$block findBTerm $first]
@@ -54,6 +60,27 @@ proc eco_reference_net {reference} {
     }
     dict set ::eco_touched [$net getName] 1
     return $net
+}
+
+# The output net of the strongest buffer on a net, or NULL
+proc eco_buffered_net {net} {
+    set best "NULL"
+    set best_size 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^BUFx(\d+)} [$master getName] -> size]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {$size > $best_size && [$output getNet] ne "NULL"} {
+            set best [$output getNet]
+            set best_size $size
+        }
+    }
+    return $best
 }
 
 # Connects one pin to a reference, noting the nets on both sides
