@@ -394,11 +394,11 @@ File                             Against release 1.0
 ===============================  ==========================================================
 ``ahvaz_sdm.lef``                the same file
 ``ahvaz_sdm.gds``                changed: the new and removed cells and their wires
-``ahvaz_sdm.v``                  changed: 1,351 cells added and 441 dead gates removed
+``ahvaz_sdm.v``                  changed: 584 cells added and 434 dead gates removed
 ``ahvaz_sdm.spef``               changed, as the netlist
 ``ahvaz_sdm_SS.lib``, ``_FF``    changed: the models are written again from the new layout
 ``ahvaz_sdm.MODE.CORNER.sdc``    changed: the register nearest the mean clock arrival, and
-                                 that mean (675.1 against 666.3 ps at SS, 361.3 against
+                                 that mean (670.3 against 666.3 ps at SS, 358.6 against
                                  356.8 ps at FF in func)
 ===============================  ==========================================================
 

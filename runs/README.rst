@@ -36,9 +36,10 @@ release make signoff, both       e84a395   sign-off       +19.4    0           +
 release make signoff, both       c568f13   sign-off       +53.2    0           +13.4 (FF)   0                   0                  port skew failed, see release_signoff.rst
 release 1.0, make signoff        1cb95be   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_1.0.rst
 release 1.0, --release runs      1cb95be   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_1.0.rst
-ahvaz_sdm ECO trials             various   ECO            +0.8     0           +11.9 (FF)   n/a                 0                  see eco_saturation.rst
+ahvaz_sdm ECO trials             various   ECO            +2.0     0           +11.9 (FF)   n/a                 0                  see eco_saturation.rst
 ahvaz_sdm_eco first sign-off     5753576   sign-off       +7.6     0           +11.8 (FF)   0                   0                  parasitics failed, see eco_saturation.rst
-release 1.1, make eco-signoff    8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
+release 1.1, first run          8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
+release 1.1, --release run       3b6f197   sign-off       +9.6     0           +11.8 (FF)   0                   0                  584 cells added, see release_1.1.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region

@@ -8,7 +8,7 @@ to 20,959 cells with 6,687 flops, against 21,044 and 6,667 in release 1.0.
 Synthesis maps the whole top anew, so almost every cone differs in structure
 from release 1.0 while only a few differ in function. These runs were made on
 the layouts of release 1.0 as this session's rebuild made them, with the
-ECO scripts as they stood between commits 29d6979 and 5753576 (most of the
+ECO scripts as they stood between commits 29d6979 and 3b6f197 (most of the
 trials ran on scripts that were changed again before a commit), and they
 decided how the ECO stage finds, places and repairs the change. Each row is
 a run of ``run_functional_eco.tcl`` and the repair stage after it, at 8
@@ -25,7 +25,8 @@ one written-out round                  -297.4 ps     -28.5 ps      1,423        
 one clock branch per new counter       -240.1 ps     -35.8 ps      1,433        own branch each
 released nets reused                   -393.4 ps     -113.6 ps     1,288        no reuse
 design repair of violators, one round  -297.4 ps     -11.6 ps      606          more rounds
-three rounds                           -297.4 ps     +0.8 ps       1,351        kept
+three rounds                           -297.4 ps     +0.8 ps       1,351        loads off the registers
+register's buffer takes new loads      -288.0 ps     +2.0 ps       584          kept
 =====================================  ============  ============  ===========  ==========================
 
 Setup is the worst func_SS slack of the stage's own extraction. The rows
@@ -90,11 +91,19 @@ setup margin of 0 after the first round the repair still inserted 652 buffers
 and ended at -0.2 ps, and with setup repair cut to a few cells at a time
 (8 threads) it ended at -6.0 ps with 18 slew misses.
 
-The kept version runs up to three rounds. The second round's setup repair
-inserts about 630 buffers to close the released ``beat_floor`` path, whose
-``prompt_floor`` nets now also feed the copied read multiplexer, and the
-third ends at +0.8 ps. That is over the ceiling of 1,100 added cells, twice
-the copied cones, which the ECO configuration set before its first run.
+Three rounds ended at +0.8 ps, but the second round's setup repair inserted
+about 630 buffers to close the released path from ``prompt_floor[3]`` to
+``beat_floor``, and the ECO added 1,351 cells, over the ceiling of 1,100 (twice
+the copied cones) that the ECO configuration set before its first run. That
+path had 48.5 ps of slack in release 1.0. In the ECO the copied read
+multiplexer hung a new load directly on the flop's QN, whose delay rose from
+85.1 to 114.4 ps, while release 1.0's own read multiplexer had taken the bit
+from the flop's ``BUFx5`` repair buffer. The cone's leaves now take a released
+register's strongest output buffer where it has one, as the released logic
+does, so the register's own paths keep their load. The change then misses
+setup by 288.0 ps on the new counter alone (TNS -3,080.8 against -8,975.0 ps),
+and the repair closes it in two rounds with 32 cells: +2.0 ps, 584 cells
+added in all, 434 dead gates removed.
 
 First sign-off of the ECO
 -------------------------

@@ -3,18 +3,19 @@ Release 1.1
 
 Release 1.1 is release 1.0's top with ``STATUS.saturated``, ``SAT_COUNT`` and
 ID revision ``8'h02``, made as a functional ECO on the released layout. The
-tiles, the SRAMs and the crossing bus are those of release 1.0. Its run is
-``make eco-signoff RECORD=--record`` on a clean clone of commit 8db600d with
-an empty build folder, which rebuilt release 1.0 with its hand-off set, ran
-the tile's whole sign-off beside the ECO's layout, views, hand-off set and
-equivalence proof, and then the ECO configuration's whole sign-off beside the
-own checks on the ECO layout. The ECO's design choices and the runs that
+tiles, the SRAMs and the crossing bus are those of release 1.0. Release 1.1
+is commit 3b6f197. Its run is ``make eco-signoff ECO_SIGNOFF_FLAGS=--release``
+on a clean clone of that commit with an empty build folder, which rebuilt
+release 1.0 with its hand-off set, ran the tile's whole sign-off beside the
+ECO's layout, views, hand-off set and equivalence proof, and then the ECO
+configuration's whole sign-off under the release bars beside the own checks
+on the ECO layout. It gave SIGNOFF PASS for ``corr_tile`` and for ``ahvaz_sdm_eco`` with nothing
+open, and every own check passed, in 60 minutes. The ECO's design choices and the runs that
 decided them are in *ECO runs: saturation status and SAT_COUNT*.
 
-Release 1.1 is not signed off. The ECO configuration's sign-off is OPEN on
-the one goal that signoff/pending lists, the ceiling of 1,100 added cells,
-and every other check passed. ``signoff run --release`` needs nothing open, so
-it was not run.
+An earlier run of the same target, on commit 8db600d, gave SIGNOFF OPEN on
+the cells-added goal (section "First release run"). The fix is that commit
+3b6f197 lets the copied cones take a released register's output buffer.
 
 The change
 ----------
@@ -46,8 +47,12 @@ run on build/eco through the exported ``BUILD``, which is the one change to
 release 1.0's scripts, with the hand-off SPEF's fixed date line. Release 1.0
 rebuilt unchanged with them (below).
 
-Results
--------
+First release run
+-----------------
+
+This section is the run of ``make eco-signoff RECORD=--record`` on a clean
+clone of commit 8db600d, whose figures runs/signoff.csv holds for the ECO.
+
 
 The run took 81 minutes. Its sign-off lines, in the order printed:
 
@@ -67,18 +72,18 @@ The run took 81 minutes. Its sign-off lines, in the order printed:
            fail cells_added: 1351 (at most 1100) [open: ...]
    SIGNOFF OPEN ahvaz_sdm_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
-=============================  ==================  ===============================
-Figure                         Release 1.0 top     Release 1.1 top
-=============================  ==================  ===============================
-Setup at SS                    +19.4 ps            +7.6 ps
-Hold at FF                     +11.8 ps            +11.8 ps
-Power at TT (estimate)         112.95 mW           113.01 mW
-Static drop, worst rail (est.)  0.76%               0.76%
-Cells added, removed, moved    n/a                 1,351, 441, 0
-Nets rerouted                  n/a                 4,542
-Synthesized cells              21,024              20,939
-Flat timing, setup and hold    +6.4 and +10.3 ps   +7.3 and +10.3 ps
-=============================  ==================  ===============================
+================================  ==================  ===============================
+Figure                            Release 1.0 top     Release 1.1 top
+================================  ==================  ===============================
+Setup at SS                       +19.4 ps            +7.6 ps
+Hold at FF                        +11.8 ps            +11.8 ps
+Power at TT (estimate)            112.95 mW           113.01 mW
+Static drop, worst rail (est.)    0.76%               0.76%
+Cells added, removed, moved       n/a                 1,351, 441, 0
+Nets rerouted                     n/a                 4,542
+Synthesized cells                 21,024              20,939
+Flat timing, setup and hold       +6.4 and +10.3 ps   +7.3 and +10.3 ps
+================================  ==================  ===============================
 
 The mutants part drew the same survivor as release 1.0 (21, the lost-drain
 counter), which the engine bench catches. Coverage, the bench's 13 runs and
@@ -156,10 +161,107 @@ The ECO's final DEF (SHA-256 ``9517affdb126c79e``) is the same file that an
 earlier build of the same scripts made on this machine, so a rerun with the
 same inputs gives the same layout.
 
-Release 1.0 in the same run
----------------------------
+Release run
+-----------
 
-The same run rebuilt release 1.0 from the frozen RTL and scripts. Its final
+The run of commit 3b6f197, ``make eco-signoff ECO_SIGNOFF_FLAGS=--release``
+on a clean clone with an empty build folder (60 minutes). Without
+``--record`` the record parts compared the figures with runs/signoff.csv,
+which holds those of the first run, and they lay within 2%.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  frozen       9 of 9 items passed, 150 s
+           note: placement: frozen.except allows 434 changes
+           note: clock_tree: frozen.except allows 20 changes
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 113 s
+   PASS  rtl          7 of 7 items passed, 336 s
+   PASS  gatesim      18 of 18 items passed, 543 s
+   PASS  mutants      2 of 2 items passed, 1299 s
+   PASS  drc          3 of 3 items passed, 1535 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ahvaz_sdm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   make eco-signoff: every part passed
+
+================================  ==================  ===============================
+Figure                            Release 1.0 top     Release 1.1 top
+================================  ==================  ===============================
+Setup at SS                       +19.4 ps            +9.6 ps
+Hold at FF                        +11.8 ps            +11.8 ps
+Port skew at SS                   34.2 ps             37.9 ps (44.45 ps allowed)
+Power at TT (estimate)            112.95 mW           113.00 mW
+Static drop, worst rail (est.)    0.76%               0.76%
+Cells added, removed, moved       n/a                 584, 434, 0
+Nets rerouted                     n/a                 3,918
+Flat timing, setup and hold       +6.4 and +10.3 ps   +8.1 and +10.3 ps
+SLVT share                        9.8%                9.7%
+================================  ==================  ===============================
+
+The ECO stage's change lists, with the stage's own extraction:
+
+.. code-block:: text
+
+   functional stage         setup_before  setup_after   tns_before    tns_after  hold_before   hold_after
+   func_SS                          16.3       -288.0          0.0      -3080.8         38.2         38.2
+   func_FF                         221.4        222.2          0.0          0.0         11.9         11.9
+   cells added: 552   cells removed: 434   released cells moved: 0
+
+   repair, two rounds       setup_before  setup_after   tns_before    tns_after  hold_before   hold_after
+   func_SS                        -287.7          2.0      -3049.8          0.0         38.2         38.2
+   func_FF                         223.0        222.8          0.0          0.0         11.9         11.9
+   slew violations 60 before, 0 after
+   protected: 2588 instances, 1057 clock nets, 0 of them changed
+   cells sized: 22   cells added: 32   cells removed: 0
+
+The own checks on the ECO layout, all passing:
+
+.. code-block:: text
+
+   check scan-shift-ahvaz_sdm: PASS lengths 9102/9097/9097/9096/9097/9111/9097/86, 63783 of 63783 scan flops
+   check four-state-ahvaz_sdm: PASS rtl 0 unknown in 1701 cycles, tile-netlist 0 unknown in 1701 cycles, netlist 0 unknown in 1701 cycles
+   check slvt-ahvaz_sdm: PASS 9.7% SLVT (3836 of 39493 cells, limit 28%)
+   check flat-timing func SS: PASS setup 8.1 ps hold 31.5 ps, 0 loaded nets without parasitics
+   check flat-timing func FF: PASS setup 219.7 ps hold 10.3 ps, 0 loaded nets without parasitics
+   check clock-figures ahvaz_sdm SS: PASS 748 port path ends, 7 of them macros
+   check handoff-views-ahvaz_sdm: PASS 757 ports in the LEF, 2 timing models and the GDS
+   check eco-pin-map: PASS the ECO's final DEFs give the pin map of doc/pin_map.rst
+   test eco-pin-map: PASS the check failed on a pin map with one group moved to another edge
+   9 passed, 0 failed   (every top bench run on the patched copy)
+   saturated records: SAT_COUNT read ffff after 65537 clipped records
+   test eco-engine-bench: PASS the engine bench failed on a SAT_COUNT that wraps
+
+The equivalence tool proved the ECO's final netlist equal to the patched RTL,
+with ``scan_en`` held at 0 and the 20 macros compared at their pins. The
+ECO's final DEF (SHA-256 ``f86989d1938db764``) is the same file that a build
+of the same scripts made beforehand on this machine.
+
+The hand-off set of release 1.1 (build/eco/handoff/ahvaz_sdm/MANIFEST). The
+LEF is release 1.0's file, and every other file changed (*Ahvaz-SDM
+integration notes*, section "Release 1.1"):
+
+.. code-block:: text
+
+   741b881f12a4d57301dc6858fbe0ce07c2bd4bd9191427184ab60926ee5d7766  ahvaz_sdm.func.FF.sdc
+   92b3546f57147aaa32c78b4670749b0075f21f36550ca600563c6d2773e31207  ahvaz_sdm.func.SS.sdc
+   700ce8d6eb5e613c7a2f290134a508a35443be4dcc5cd370e409c87002858187  ahvaz_sdm.func.TT.sdc
+   01d2b07e0b618e940c8e88eb0cbd26cbc28fa94122738470fb56be257791830f  ahvaz_sdm.gds
+   c22dc47962b5a6ed270b75a6b787668311a9bff198b70ac222e15879ce8fbce3  ahvaz_sdm.lef
+   58ca82bbe8ec8f11aabe66640c95f6c5a5b5ae7879b6c72f61c9030bf924e2fc  ahvaz_sdm.shift.FF.sdc
+   441e2c4a4a9a690f50e8c96a8bc320b65d3dfccbae6c7a7441befe1f0a5412d5  ahvaz_sdm.shift.SS.sdc
+   4f21f446604ad8a6b59636e5eab65cbe71ecf39d25f69abe670f97e3ffbc6be9  ahvaz_sdm.shift.TT.sdc
+   8120da6807edef57bde499db4f087961cc3f078e22a5bfed5d57943ca33f5a04  ahvaz_sdm.spef
+   c25910d3703edd84c7f948c5dff76f7a0e4477ffb679a9833af4955a89eeb0f8  ahvaz_sdm.v
+   285e31cbd43ced20e783983488e09e158cabe29d76204b019ffc2c34dad828fb  ahvaz_sdm_FF.lib
+   4426b2df3ce2b2713a40416794a7cce0fecb72856f872e209451c8ff2fa20f11  ahvaz_sdm_SS.lib
+
+Release 1.0 in the release run
+------------------------------
+
+Both runs rebuilt release 1.0 from the frozen RTL and scripts, with the same
+results. Its final
 DEFs are the release's files (``a0df3d535ef9dd90`` for the tile and
 ``9dcf11415ce1bd0f`` for the top), and every hand-off file hashes as in the
 MANIFEST of *Release 1.0* except the two SPEF files. Those held the time of
@@ -177,8 +279,6 @@ MANIFEST each time.
 Not run or open
 ---------------
 
-- ``signoff run signoff/ahvaz_sdm_eco.toml --release``, which needs nothing open.
-- The cells-added goal (above, and signoff/pending).
 - The ECO's own checks skip the release's failing-input tests on the top
   (scan links, four-state, SLVT, flat timing and clock figures), which ran on
   release 1.0's layouts; only the pin map's and the engine bench's ran on the

@@ -62,31 +62,31 @@ it, is [Release 1.0](runs/release_1.0.rst).
 
 ### Release 1.1
 
-Release 1.1 adds `STATUS.saturated`, `SAT_COUNT` and ID revision 8'h02 to
-the released top as a functional ECO, with the tiles, the SRAMs and the
-crossing bus untouched. The RTL, model, bench and document changes are
-patches in [eco/](eco), which make applies to a copy under build/eco/src.
-The ECO stage copies the cones of the 20 added and 18 altered registers from
-the patched synthesis into the released database, and `make eco-signoff`
-runs the whole chain from a clean clone. Release 1.1 is not signed off: its
-sign-off is OPEN on one goal of its own, the ceiling of 1,100 added cells,
-which the ECO misses with 1,351 (see [signoff/pending](signoff/pending)).
-Every other check passed. Of the own checks, only the pin map's failed, because
-the committed map names the release's DEFs by their hashes; its ECO version,
-which leaves those lines out, passed on the same build. The run was
-`make eco-signoff RECORD=--record` on a clean clone of commit 8db600d, and its
-record is [Release 1.1](runs/release_1.1.rst), with the runs that shaped the
-ECO in [ECO runs](runs/eco_saturation.rst). The same run rebuilt release 1.0
-with its final DEFs and hand-off files unchanged, but for the SPEF files' date
-line, which is now written empty.
+Release 1.1 is commit 3b6f197, and it is signed off. It adds
+`STATUS.saturated`, `SAT_COUNT` and ID revision 8'h02 to the released top as
+a functional ECO, with the tiles, the SRAMs and the crossing bus untouched.
+The RTL, model, bench and document changes are patches in [eco/](eco), which
+make applies to a copy under build/eco/src. The ECO stage copies the cones of
+the 20 added and 18 altered registers from the patched synthesis into the
+released database. On a clean clone with an empty build folder,
+`make eco-signoff ECO_SIGNOFF_FLAGS=--release` rebuilt release 1.0, gave
+SIGNOFF PASS for `corr_tile`, built the ECO with its hand-off set and
+equivalence proof, and gave SIGNOFF PASS for `ahvaz_sdm_eco` under the
+release bars with nothing open, and every own check on the ECO layout
+passed. The same run rebuilt release 1.0 with its final DEFs and hand-off
+files unchanged, but for the SPEF files' date line, which is now written
+empty. The record is [Release 1.1](runs/release_1.1.rst), with the runs
+that shaped the ECO in [ECO runs](runs/eco_saturation.rst). An earlier run,
+of commit 8db600d, was OPEN on the ECO's cells-added goal (1,351 against
+1,100), which commit 3b6f197 mends.
 
 | ECO target | Goal | Measured | Run |
 |---|---|---|---|
 | Saturation status and count | STATUS bit 4, SAT_COUNT at 0x0028, ID 8'h02, as specified | every bench run passes on the patched RTL and both ECO netlists; the engine bench holds SAT_COUNT at 0xFFFF | ECO sign-off (bench, gatesim); `make eco-engine-bench` |
 | Released cells moved | none | 0 | `frozen` part of the ECO sign-off |
-| Cells added | at most 1,100 | 1,351 (552 copied, 799 from repair), 441 dead gates removed | same |
-| `[frozen]` | ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged | 9 of 9 items passed, with the removed gates and new registers listed | same |
-| Setup and hold | slack >= 0 | +7.6 ps at SS, +11.8 ps at FF; flat +7.3 and +10.3 ps | ECO sign-off; own check `flat-timing` on the ECO |
+| Cells added | at most 1,100 | 584 (552 copied, 32 from repair), 434 dead gates removed | same |
+| `[frozen]` | ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged | 9 of 9 items passed, with the 434 removed gates and 20 new registers listed | same |
+| Setup and hold | slack >= 0 | +9.6 ps at SS, +11.8 ps at FF; flat +8.1 and +10.3 ps | ECO sign-off; own check `flat-timing` on the ECO |
 | Equivalence | ECO netlist equal to the patched RTL | proved | `make eco-handoff` (equivalence proof) |
 
 ## Open
@@ -106,7 +106,6 @@ full, and the integration notes give those that concern integration.
 - The OpenROAD fallbacks of the layout hooks have not been run, nor the ECO stage on a broken layout.
 - The hand-off read-back skips the SPEF and SDC files.
 - Shift timing needs the kit's clock gates read without their CLK to GCLK condition.
-- Release 1.1 adds 1,351 cells against its own ceiling of 1,100, so it is not signed off.
 - The ECO finds altered registers by simulation on biased random patterns; only the equivalence proof of its final netlist is exact.
 
 ## Building and checking
