@@ -107,6 +107,8 @@ full, and the integration notes give those that concern integration.
 - The hand-off read-back skips the SPEF and SDC files.
 - Shift timing needs the kit's clock gates read without their CLK to GCLK condition.
 - The ECO finds altered registers by simulation on biased random patterns; only the equivalence proof of its final netlist is exact.
+- Release 1.1's top has +9.6 ps of setup and 37.9 ps of port skew at SS (44.45 ps allowed).
+- On the ECO layout the hand-off timing check and the failing-input tests of scan, four-state, SLVT, flat timing and clock figures were not run.
 
 ## Building and checking
 
