@@ -373,14 +373,7 @@ proc hold_released {new_cells} {
             lappend locked $inst
         }
     }
-    set nets {}
-    foreach net [$block getNets] {
-        if {[dict exists $open [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-            continue
-        }
-        $net setDoNotTouch 1
-        lappend nets $net
-    }
+    set nets [hold_nets_but [dict keys $open]]
     puts "eco: [llength $insts] released cells and [llength $nets] nets held"
     return [list $insts $locked $nets]
 }

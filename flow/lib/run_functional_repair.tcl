@@ -24,7 +24,7 @@ report_scenes eco_before
 
 # released cells and untouched nets held
 set channel [open $build/functional_eco_nets.txt]
-lassign [read $channel] new_cells touched_nets
+set new_cells [lindex [read $channel] 0]
 close $channel
 set start_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -101,8 +101,6 @@ set timing_after [eco_timing]
 report_scenes eco
 set misses [write_eco_changes $build/eco_changes.rpt $before $after $timing_before $timing_after $protected]
 puts [exec head -20 $build/eco_changes.rpt]
-# Misses left are judged by the sign-off, so the database goes on to the
-# final stage with them.
 if {$misses > 0} {
-    puts "eco: $misses timing or limit misses left, or protected cells changed (see $build/eco_changes.rpt)"
+    error "eco: $misses timing or limit misses left, or protected cells changed (see $build/eco_changes.rpt)"
 }
