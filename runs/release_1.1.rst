@@ -288,3 +288,13 @@ Not run or open
   the equivalence proof of the final netlist is exact, and it passed.
 - The weaknesses of release 1.0 that the ECO does not touch stand as listed
   in *Release 1.0*, section "Open items".
+
+Changes after the release run
+-----------------------------
+
+Commit abb30b8 reuses one net-holding
+loop in the ECO's procedures, reads only the new cells from the functional
+stage's list, and makes the repair stage fail again on a timing or limit
+miss, as release 1.0's ECO stage does, where it had only printed one. Its
+ECO stages were run again from the functional stage on, and the final DEF
+came out byte-identical to the release run's (``f86989d1938db764``).

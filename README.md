@@ -15,7 +15,9 @@ between its two columns of four SRAMs in the east. M6 and M7 are hidden so
 that the tiles show. Drawn by `make doc-images`, which runs
 flow/lib/picture.tcl with those layers off and scales the picture down, from
 the build of commit e84a395. The release 1.0 build of commit 1cb95be has
-byte-identical final DEFs, so the picture is also that of release 1.0.*
+byte-identical final DEFs, so the picture is also that of release 1.0.
+Release 1.1 adds 584 cells in the engine and keeps every released cell, pin
+and macro in place, so the picture is not drawn again for it.*
 
 ## Targets and results
 
