@@ -80,7 +80,9 @@ files unchanged, but for the SPEF files' date line, which is now written
 empty. The record is [Release 1.1](runs/release_1.1.rst), with the runs
 that shaped the ECO in [ECO runs](runs/eco_saturation.rst). An earlier run,
 of commit 8db600d, was OPEN on the ECO's cells-added goal (1,351 against
-1,100), which commit 3b6f197 mends.
+1,100), which commit 3b6f197 mends. The commits after 3b6f197 change the
+documents and, in abb30b8, the ECO's repair scripts, whose rebuilt final DEF
+is byte-identical to the release run's.
 
 | ECO target | Goal | Measured | Run |
 |---|---|---|---|
