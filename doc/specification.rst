@@ -194,9 +194,11 @@ Beats enter a 16-beat output FIFO, 15 in a store and one in the register that
 drives the east-edge stream. A record is admitted only when the FIFO has room for
 all of it when its first beat is ready, otherwise it is dropped whole and
 counted. A drain is never dropped or stalled, so back-pressure on
-``metric_ready`` costs records and never correlation results. A ``clk_corr``
-reset empties the FIFO. The beat layout and the quotient rules are given in
-*Ahvaz-SDM interface*, section "Metric stream".
+``metric_ready`` costs records and never correlation results. A record with
+``sat`` set in any beat is flagged and counted as saturated before admission,
+so the count includes dropped records. A ``clk_corr`` reset empties the FIFO.
+The beat layout and the quotient rules are given in *Ahvaz-SDM interface*,
+section "Metric stream".
 
 A record has one beat for each spacing, nine at ``TAPS`` = 20, so the FIFO holds
 one record, and the next one is admitted only once at least two beats of the

@@ -1,5 +1,6 @@
-# ECO on release 1.0: the change as patches to a copy of the sources, and the
-# rules that build and check the patched copy
+# Functional ECO on the released top: the change as patches in eco/ to a copy of
+# the sources, and the rules that build and check the patched copy. No change is
+# pending, so eco/ holds no patch and eco-sources stops with a message.
 
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -13,6 +14,7 @@ $(ECO_BUILD)/sources.stamp: FORCE
 	$(call stamp,$@,eco sources $(ECO_COPIED),$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort))
 
 $(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.stamp
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no change to apply (eco/*.patch)"; false; }
 	@rm -rf $(ECO_SOURCES)
 	@mkdir -p $(ECO_SOURCES)
 	@cp -r $(ECO_COPIED) $(ECO_SOURCES)/
@@ -123,36 +125,3 @@ test-check-eco-pin-map: SHELL := /bin/bash
 test-check-eco-pin-map: check-eco-pin-map
 	@sed '0,/^north /s/^north /south /' doc/pin_map.rst > $(ECO_PIN_MAP)/edited.rst
 	$(call expect_failure,{ $(call eco_pin_map_compare,$(ECO_PIN_MAP)/edited.rst); },eco-pin-map,a pin map with one group moved to another edge)
-
-# CI: the ECO configuration's function checks on the patched copy
-eco-function: eco-sources
-	signoff run signoff/ahvaz_sdm_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-ahvaz_sdm_eco
-
-# Sign-off of the ECO from the committed files: release 1.0 rebuilt with its
-# hand-off set; the tile's whole sign-off, which the top's sign-off reads,
-# beside the ECO's layout, views and proof; then the ECO configuration's whole
-# sign-off beside the own checks and bench checks. Every part runs even when
-# one before it fails. ECO_SIGNOFF_FLAGS=--release applies the release bars.
-ECO_SIGNOFF_FLAGS ?=
-ECO_LOGS := $(ECO_BUILD)/logs
-eco-signoff:
-	@status=0; mkdir -p $(ECO_LOGS); \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/corr_tile \
-	    > $(ECO_LOGS)/signoff_corr_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	wait $$tile || status=1; tail -3 $(ECO_LOGS)/signoff_corr_tile.log; \
-	$(MAKE) --no-print-directory -k eco-checks $(ECO_BENCH_CHECKS) > $(ECO_LOGS)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/ahvaz_sdm_eco.toml -j $(SIGNOFF_CORES) $(RECORD) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ahvaz_sdm_eco || status=1; \
-	wait $$checks || status=1; grep -E '^(check|test) |BENCH (PASS|FAIL)|passed, [0-9]+ failed' $(ECO_LOGS)/checks.log; \
-	for level in corr_tile ahvaz_sdm; do echo "release 1.0 $$level:"; sed 's/^/  /' $(BUILD)/handoff/$$level/MANIFEST; done; \
-	echo "release 1.1 ahvaz_sdm:"; sed 's/^/  /' $(ECO_BUILD)/handoff/ahvaz_sdm/MANIFEST; \
-	sha256sum $(BUILD)/corr_tile/final.def $(RELEASE_TOP)/final.def $(ECO_TOP)/final.def; \
-	if [ $$status -eq 0 ]; then echo "make eco-signoff: every part passed"; else echo "make eco-signoff: some part failed (see above and $(ECO_LOGS))"; fi; \
-	exit $$status
-
-# bench checks of the patched copy
-include eco/bench.mk
-
-# CI: the ECO configuration's function checks and the engine bench on the patched copy
-ci: eco-function eco-engine-bench test-eco-engine-bench

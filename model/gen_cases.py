@@ -442,9 +442,10 @@ def workload(taps):
     case.run(1280)
     case.read(sdm.STATUS, 0xA, CONCURRENT)
     case.run(1280)
-    case.read(sdm.STATUS, 0xF)
+    case.read(sdm.STATUS, 0x1F)
     case.read(sdm.LOST_COUNT)
     case.read(sdm.COLL_COUNT)
+    case.read(sdm.SAT_COUNT)
     case.read(sdm.EARLY_COUNT)
     case.read(sdm.SAMPLE_INDEX)
     case.check_drops()
@@ -743,6 +744,7 @@ def backpressure(taps):
     case.ready(READY_HIGH)
     case.run(20)
     case.check_drops(zero=False)
+    case.read(sdm.SAT_COUNT)
 
     # a record queued in the FIFO when rst_corr_n falls
     case.ready(READY_LOW)
@@ -756,6 +758,7 @@ def backpressure(taps):
     case.run(620)
     case.ready(READY_HIGH)
     case.check_drops(zero=False)
+    case.read(sdm.SAT_COUNT)
     case.finish()
     return case
 
@@ -797,11 +800,12 @@ def floor_sat(taps):
 
     case.ready(READY_HIGH)
     case.run(40 + 512 * 12)
+    case.read(sdm.SAT_COUNT)
     case.write(sdm.PROMPT_FLOOR, 0)
     case.run(512 * 16 + 20)
     case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
     case.check_drops()
-    case.finish()
 
     model = case.model
     saturated = [record for record in model.records
@@ -815,6 +819,36 @@ def floor_sat(taps):
     for g in clipping:
         records = [record for record in model.records if ((record[0] >> 32) & 0x3F) == g]
         assert records and all(record[0] >> 43 & 1 for record in records), "g %d clip" % g
+
+    # The clipping signals' next records come in one burst. With metric_ready held low
+    # through it the FIFO keeps the first and drops the rest, and every one of them
+    # counts in SAT_COUNT.
+    case.write(sdm.STATUS, sdm.STATUS_SATURATED)
+    case.write(sdm.SAT_COUNT, 0)
+    last = {}
+    for number, g, _, record in model.drains:
+        if record is not None and g in clipping:
+            last[g] = number
+    burst = [number + 8 * sdm.PERIOD for number in last.values()]
+    case.run_to(min(burst) - 5)
+    case.ready(READY_LOW)
+    formed = len(model.records)
+    case.run_to((min(burst) + max(burst)) // 2)
+
+    # a clear while records are still forming, which the records after it set again
+    case.write(sdm.STATUS, sdm.STATUS_SATURATED, CONCURRENT)
+    case.run_to(max(burst) + 5)
+    case.ready(READY_HIGH)
+    case.run(30)
+    case.check_drops(zero=False)
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.finish()
+    held = [record for record in model.records[formed:] if (record[0] >> 32) & 0x3F in clipping]
+    assert len(held) == len(clipping) and all(record[-1] >> 43 & 1 for record in held), \
+        "the burst under metric_ready low"
+    saturated = [record for record in model.records[formed:] if any(beat >> 43 & 1 for beat in record)]
+    assert model.sat_count == len(saturated) < len(model.records) - formed, "SAT_COUNT of the burst"
     return case
 
 
@@ -823,7 +857,7 @@ def registers(taps):
     rng = case.rng
     model = case.model
     top = [sdm.ID, sdm.STATUS, sdm.EARLY_COUNT, sdm.DROP_COUNT, sdm.LOST_COUNT,
-           sdm.COLL_COUNT, sdm.PROMPT_FLOOR, sdm.SAMPLE_INDEX]
+           sdm.COLL_COUNT, sdm.PROMPT_FLOOR, sdm.SAMPLE_INDEX, sdm.SAT_COUNT]
 
     # reset values
     for address in top:
@@ -870,7 +904,7 @@ def registers(taps):
         case.read(address)
 
     # unmapped addresses read 0 and ignore writes; bits 1:0 of the address are ignored
-    unmapped = [0x0004, 0x000C, 0x0028, 0x00FC, 0x0100 + 4 * sdm.SIGNALS, 0x0FFC,
+    unmapped = [0x0004, 0x000C, 0x0028, 0x002C, 0x00FC, 0x0100 + 4 * sdm.SIGNALS, 0x0FFC,
                 0x101C, 0x107C, tap_address(0, taps), 0x10FC,
                 sdm.TILE_BASE + 0x100 * sdm.TILES, 0x1F00, 0x2000, 0x8000 + 0x100, 0xFFFC]
     for address in unmapped:
@@ -934,6 +968,40 @@ def registers(taps):
     for g in range(sdm.SIGNALS):
         for register in slot_registers + (sdm.CONTROL,):
             case.read(slot_address(g, register))
+
+    # STATUS.saturated and SAT_COUNT from clipped records. After the reset every slot
+    # register is 0, so an enabled slot sums the constant lower band to 4608 a period in I,
+    # and eight periods clip. g 4 and 5 clip first, g 6 one period later.
+    case.corr_reset(0, flags=0)
+    case.ready(READY_HIGH)
+    case.lower.constant = sdm.encode_sample(3, 3)
+    for g, coh in ((4, 8), (5, 8), (6, 9)):
+        case.write(sdm.SIG_CFG + 4 * g, sig_cfg(coh, 1, 0))
+        case.write(slot_address(g, sdm.CONTROL), 0x1)
+    case.run_to(sdm.period_start(5) + 8 * sdm.PERIOD + 40)
+    assert model.sat_count == 2 and model.read(sdm.STATUS) == sdm.STATUS_SATURATED
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.read(sdm.SAT_COUNT)
+    case.write(sdm.STATUS, 0xF)
+    case.write(sdm.DROP_COUNT, 0)
+    case.write(sdm.EARLY_COUNT, 0)
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.write(sdm.STATUS, sdm.STATUS_SATURATED)
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.write(sdm.SAT_COUNT | 2, 0x12345678)
+    case.read(sdm.SAT_COUNT)
+    case.read(sdm.STATUS)
+    case.run_to(sdm.period_start(6) + 9 * sdm.PERIOD + 40)
+    assert model.sat_count == 1
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.corr_reset(0, flags=0)
+    case.read(sdm.STATUS)
+    case.read(sdm.SAT_COUNT)
+    case.read(sdm.ID)
     case.finish()
     return case
 

@@ -20,6 +20,7 @@ LOST_COUNT = 0x0018
 COLL_COUNT = 0x001C
 PROMPT_FLOOR = 0x0020
 SAMPLE_INDEX = 0x0024
+SAT_COUNT = 0x0028
 SIG_CFG = 0x0100
 TILE_BASE = 0x1000
 
@@ -37,6 +38,10 @@ STATUS_EARLY = 1 << 0
 STATUS_COLLISION = 1 << 1
 STATUS_DROPPED = 1 << 2
 STATUS_LOST = 1 << 3
+STATUS_SATURATED = 1 << 4
+
+REVISION = 0x02
+SAT_BIT = 43
 
 
 def groups(taps):
@@ -241,6 +246,7 @@ class SdmModel:
         self.prompt_floor = 0
         self.status = 0
         self.early_count = 0
+        self.sat_count = 0
         self.accepted = 0
         self.last_index = 0
 
@@ -264,13 +270,15 @@ class SdmModel:
     def read(self, address):
         address &= 0xFFFC
         if address == ID:
-            return (0xAD5D << 16) | (self.taps << 8) | 0x01
+            return (0xAD5D << 16) | (self.taps << 8) | REVISION
         if address == STATUS:
             return self.status
         if address == EARLY_COUNT:
             return self.early_count
         if address in (DROP_COUNT, LOST_COUNT, COLL_COUNT):
             return 0
+        if address == SAT_COUNT:
+            return self.sat_count
         if address == PROMPT_FLOOR:
             return self.prompt_floor
         if address == SAMPLE_INDEX:
@@ -303,6 +311,9 @@ class SdmModel:
             return
         if address == EARLY_COUNT:
             self.early_count = 0
+            return
+        if address == SAT_COUNT:
+            self.sat_count = 0
             return
         if address == PROMPT_FLOOR:
             self.prompt_floor = data
@@ -428,8 +439,16 @@ class SdmModel:
         signal.nc_count = 0
         powers = [self.power_sram[bank][bank_address(g, tap, self.taps)[1]]
                   for tap in range(self.taps)]
-        self.records.append(self.record(g, powers, signal.clip, assign))
+        beats = self.record(g, powers, signal.clip, assign)
+        self.records.append(beats)
+        self.saturated_record(beats)
         return len(self.records) - 1
+
+    def saturated_record(self, beats):
+        """STATUS.saturated and SAT_COUNT for a record formed, whether the FIFO admits it or not."""
+        if any(beat >> SAT_BIT & 1 for beat in beats):
+            self.status |= STATUS_SATURATED
+            self.sat_count = min(0xFFFF, self.sat_count + 1)
 
     def record(self, g, powers, clip, assign):
         """The beats of one metric record, spacings 1 upwards."""
@@ -448,7 +467,7 @@ class SdmModel:
             beat |= g << 32
             beat |= k << 38
             beat |= int(floor) << 42
-            beat |= int(sat) << 43
+            beat |= int(sat) << SAT_BIT
             beat |= (assign & 0xF) << 44
             beat |= int(k == self.spacings) << 48
             beats.append(beat)

@@ -172,5 +172,71 @@ class Drains(unittest.TestCase):
         self.assertTrue(all(beat >> 43 & 1 for beat in beats))
 
 
+class SaturatedRecords(unittest.TestCase):
+
+    def clipped_record(self, model, g=5):
+        model.write(sdm.SIG_CFG + 4 * g, 4)
+        sums = [(8191, 0)] * model.taps
+        for _ in range(5):
+            formed = model.engine(g, sums, False, 0)
+        return model.records[formed]
+
+    def test_revision(self):
+        self.assertEqual(sdm.SdmModel(taps=20).read(sdm.ID), 0xAD5D1402)
+
+    def test_clipped_record_sets_flag_and_count(self):
+        model = sdm.SdmModel()
+        record = self.clipped_record(model)
+        self.assertTrue(all(beat >> 43 & 1 for beat in record))
+        self.assertEqual(model.read(sdm.STATUS), sdm.STATUS_SATURATED)
+        self.assertEqual(model.read(sdm.SAT_COUNT), 1)
+
+    def test_any_beat_counts_once(self):
+        model = sdm.SdmModel()
+        model.saturated_record(model.record(3, [100] * 16, False, 0))
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)), (0, 0))
+        powers = [100] * 16
+        powers[2] = sdm.POWER_MAX
+        beats = model.record(3, powers, False, 0)
+        self.assertEqual([beat >> 43 & 1 for beat in beats], [1, 0, 0, 0, 0, 0, 0])
+        model.saturated_record(beats)
+        powers = [100] * 16
+        powers[14] = sdm.POWER_MAX
+        beats = model.record(3, powers, False, 0)
+        self.assertEqual([beat >> 43 & 1 for beat in beats], [0, 0, 0, 0, 0, 0, 1])
+        model.saturated_record(beats)
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)),
+                         (sdm.STATUS_SATURATED, 2))
+
+    def test_clears(self):
+        model = sdm.SdmModel()
+        self.clipped_record(model)
+        model.write(sdm.STATUS, 0xF)
+        model.write(sdm.DROP_COUNT, 0)
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)),
+                         (sdm.STATUS_SATURATED, 1))
+        model.write(sdm.STATUS, sdm.STATUS_SATURATED)
+        model.write(sdm.SAT_COUNT | 1, 0x5)
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)), (0, 0))
+        self.clipped_record(model)
+        model.reset()
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)), (0, 0))
+
+    def test_count_holds_at_ffff(self):
+        model = sdm.SdmModel()
+        beats = model.record(3, [sdm.POWER_MAX] * 16, False, 0)
+        for _ in range(0x10001):
+            model.saturated_record(beats)
+        self.assertEqual(model.read(sdm.SAT_COUNT), 0xFFFF)
+
+    def test_partial_drain_forms_no_record(self):
+        model = sdm.SdmModel()
+        model.write(sdm.SIG_CFG + 4 * 5, 4)
+        for _ in range(4):
+            model.engine(5, [(8191, 0)] * 16, False, 0)
+        model.engine(5, [(8191, 0)] * 16, True, 0)
+        self.assertEqual((model.read(sdm.STATUS), model.read(sdm.SAT_COUNT)), (0, 0))
+
+
 if __name__ == "__main__":
     unittest.main()

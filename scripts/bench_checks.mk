@@ -8,10 +8,12 @@ tile_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv $(wildcard rtl/tile/*.
 engine_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_bit.sv $(wildcard rtl/engine/*.sv)
 
 .PHONY: bench-checks test-bench-checks register-file-reads test-register-file-reads \
-    formal-schedule-reads test-formal-schedule-reads test-straddle-landing engine-bench test-engine-bench
+    formal-schedule-reads test-formal-schedule-reads test-straddle-landing engine-bench test-engine-bench \
+    test-engine-bench-sat-count
 
 bench-checks: register-file-reads formal-schedule-reads engine-bench
-test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing test-engine-bench
+test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing test-engine-bench \
+    test-engine-bench-sat-count
 
 OWN_CHECKS += bench-checks test-bench-checks
 ci: bench-checks test-bench-checks
@@ -81,7 +83,7 @@ engine_build = mkdir -p $2 && $(bench_tool) --top-module sdm_engine_tb -Mdir $2/
     $(filter-out rtl/engine/sdm_engine.sv,$(engine_rtl)) $1 tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram*.v \
     tb/sdm_engine_tb.sv > $2/build.log 2>&1 || { tail -20 $2/build.log; false; }
 engine_run = $1/obj/Vsdm_engine_tb +seed=1 +period_ns=0.889 > $1/run.log 2>&1; \
-    grep -E '^(ERROR|BENCH|one|drains|back)' $1/run.log; test "$$(grep -v '^- ' $1/run.log | tail -1)" = "BENCH PASS"
+    grep -E '^(ERROR|BENCH|one|drains|back|a read|clear|write to|saturated)' $1/run.log; test "$$(grep -v '^- ' $1/run.log | tail -1)" = "BENCH PASS"
 
 engine-bench:
 	@$(call engine_build,rtl/engine/sdm_engine.sv,$(BENCH_CHECKS_BUILD)/engine)
@@ -96,3 +98,30 @@ test-engine-bench:
 	@! cmp -s rtl/engine/sdm_engine.sv $(BENCH_CHECKS_BUILD)/engine_lost/sdm_engine.sv
 	@$(call engine_build,$(BENCH_CHECKS_BUILD)/engine_lost/sdm_engine.sv,$(BENCH_CHECKS_BUILD)/engine_lost)
 	$(call expect_failure,{ $(call engine_run,$(BENCH_CHECKS_BUILD)/engine_lost); },engine-bench,an engine whose lost-drain event never fires)
+
+# The bad input is an engine whose SAT_COUNT wraps at 0xFFFF: its counter instance takes
+# a copy of the event counter without the saturation test, so the other counts stay as
+# they are. The run must fail at the read after 65536 clipped records.
+ENGINE_WRAP = $(BENCH_CHECKS_BUILD)/engine_wrap
+
+test-engine-bench-sat-count:
+	@rm -rf $(ENGINE_WRAP) && mkdir -p $(ENGINE_WRAP)/rtl
+	@cp rtl/engine/*.sv $(ENGINE_WRAP)/rtl/
+	@sed -e 's/^module sdm_event_counter /module sdm_wrapping_counter /' -e 's/event_pulse && count != 16'"'"'hFFFF/event_pulse/' \
+	    rtl/engine/sdm_event_counter.sv > $(ENGINE_WRAP)/rtl/sdm_wrapping_counter.sv
+	@sed 's/sdm_event_counter u_saturated/sdm_wrapping_counter u_saturated/' \
+	    rtl/engine/sdm_engine_regs.sv > $(ENGINE_WRAP)/rtl/sdm_engine_regs.sv
+	@! grep -q "16'hFFFF" $(ENGINE_WRAP)/rtl/sdm_wrapping_counter.sv
+	@test "$$(grep -c 'sdm_wrapping_counter u_' $(ENGINE_WRAP)/rtl/sdm_engine_regs.sv)" = 1
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module sdm_engine_tb -Mdir $(ENGINE_WRAP)/obj rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv \
+	    rtl/common/sync_bit.sv $(ENGINE_WRAP)/rtl/*.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram*.v \
+	    tb/sdm_engine_tb.sv > $(ENGINE_WRAP)/build.log 2>&1 || { tail -20 $(ENGINE_WRAP)/build.log; false; }
+	@$(ENGINE_WRAP)/obj/Vsdm_engine_tb +seed=1 +period_ns=0.889 > $(ENGINE_WRAP)/run.log 2>&1; \
+	    grep -E '^(ERROR|BENCH)' $(ENGINE_WRAP)/run.log
+	@if tail -5 $(ENGINE_WRAP)/run.log | grep -q '^BENCH PASS' \
+	    || ! grep -q '65536 clipped records: read of 028 gave 00000000, expected 0000ffff' $(ENGINE_WRAP)/run.log; then \
+	    echo "test engine-bench-sat-count: FAIL the engine bench did not fail on a SAT_COUNT that wraps"; false; \
+	else \
+	    echo "test engine-bench-sat-count: PASS the engine bench failed on a SAT_COUNT that wraps"; \
+	fi

@@ -3,7 +3,7 @@
 functional ECO stage's reports: the gates that the change left dead and the
 stage removed, and the registers that it added to the clock tree.
 
-    python3 scripts/frozen_except.py CHANGES_RPT PATCH_RPT signoff/ahvaz_sdm_eco.toml
+    python3 scripts/frozen_except.py CHANGES_RPT PATCH_RPT CONFIG
 """
 
 import re

@@ -109,6 +109,10 @@ module sdm_engine
   logic        metric_beat_sat;
   logic [48:0] metric_beat;
 
+  // saturated records
+  logic        record_sat_seen;
+  logic        saturated_event;
+
   // drain merge and buffer
   sdm_drain_merge u_merge (
     .clk               (clk),
@@ -371,6 +375,27 @@ module sdm_engine
     .metric_ready (metric_ready)
   );
 
+  // saturated records
+  // A record is saturated when any of its beats would leave with sat set, and
+  // for the last beat that includes the clip flag, which the FIFO ORs in. We
+  // judge it here, ahead of admission, so that dropped records count too, and
+  // register the pulse before it travels to the registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_sat_seen <= 1'b0;
+    end else if (metric_beat_valid) begin
+      record_sat_seen <= ~metric_beat_last & (metric_beat_sat | (~metric_beat_first & record_sat_seen));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated_event <= 1'b0;
+    end else begin
+      saturated_event <= metric_beat_valid & metric_beat_last & (metric_beat_sat | record_sat_seen | clip);
+    end
+  end
+
   // registers
   assign lost_event = beat_valid & beat_first & ~beat_partial & ~beat_accepted;
 
@@ -391,7 +416,8 @@ module sdm_engine
     .noncoherent_length (noncoherent_length),
     .shift              (start_shift),
     .prompt_floor       (prompt_floor),
-    .config_clear       (config_clear)
+    .config_clear       (config_clear),
+    .saturated_event    (saturated_event)
   );
 
 endmodule

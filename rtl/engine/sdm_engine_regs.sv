@@ -23,7 +23,8 @@ module sdm_engine_regs
   output logic [7:0]         noncoherent_length,
   output logic [4:0]         shift,
   output logic [31:0]        prompt_floor,
-  output logic [SIGNALS-1:0] config_clear
+  output logic [SIGNALS-1:0] config_clear,
+  input  logic               saturated_event
 );
 
   localparam logic [9:0] STATUS_WORD = 10'h002;
@@ -31,6 +32,7 @@ module sdm_engine_regs
   localparam logic [9:0] LOST_WORD = 10'h006;
   localparam logic [9:0] COLLISION_WORD = 10'h007;
   localparam logic [9:0] FLOOR_WORD = 10'h008;
+  localparam logic [9:0] SATURATED_WORD = 10'h00A;
   localparam logic [3:0] CONFIG_PAGE = 4'h1;
 
   logic [9:0]         word;
@@ -43,6 +45,7 @@ module sdm_engine_regs
   logic               lost_hit;
   logic               collision_hit;
   logic               floor_hit;
+  logic               saturated_hit;
   logic [SIGNALS-1:0] config_hit;
   logic [20:0]        signal_config [SIGNALS];
   logic [20:0]        selected_config;
@@ -50,9 +53,11 @@ module sdm_engine_regs
   logic               collision_flag;
   logic               dropped_flag;
   logic               lost_flag;
+  logic               saturated_flag;
   logic [15:0]        collision_count;
   logic [15:0]        drop_count;
   logic [15:0]        lost_count;
+  logic [15:0]        saturated_count;
   logic               status_write;
   logic [31:0]        read_value;
 
@@ -77,6 +82,7 @@ module sdm_engine_regs
     lost_hit <= word == LOST_WORD;
     collision_hit <= word == COLLISION_WORD;
     floor_hit <= word == FLOOR_WORD;
+    saturated_hit <= word == SATURATED_WORD;
     for (int g = 0; g < SIGNALS; g++) begin
       config_hit[g] <= word == {CONFIG_PAGE, 6'(g)};
     end
@@ -114,6 +120,16 @@ module sdm_engine_regs
     .clear_count (write & lost_hit),
     .flag        (lost_flag),
     .count       (lost_count)
+  );
+
+  sdm_event_counter u_saturated (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (saturated_event),
+    .clear_flag  (status_write & wdata[4]),
+    .clear_count (write & saturated_hit),
+    .flag        (saturated_flag),
+    .count       (saturated_count)
   );
 
   // prompt floor and signal configuration
@@ -165,11 +181,12 @@ module sdm_engine_regs
   // read data
   // The selects are one-hot, so the words are simply ORed.
   assign read_value = {11'd0, addressed_config}
-                    | (status_hit ? {28'd0, lost_flag, dropped_flag, collision_flag, 1'b0} : 32'd0)
+                    | (status_hit ? {27'd0, saturated_flag, lost_flag, dropped_flag, collision_flag, 1'b0} : 32'd0)
                     | (drop_hit ? {16'd0, drop_count} : 32'd0)
                     | (lost_hit ? {16'd0, lost_count} : 32'd0)
                     | (collision_hit ? {16'd0, collision_count} : 32'd0)
-                    | (floor_hit ? prompt_floor : 32'd0);
+                    | (floor_hit ? prompt_floor : 32'd0)
+                    | (saturated_hit ? {16'd0, saturated_count} : 32'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,7 +23,7 @@ module top_regs
   localparam logic [11:0] ADDR_EARLY_COUNT  = 12'h010;
   localparam logic [11:0] ADDR_SAMPLE_INDEX = 12'h024;
 
-  localparam logic [31:0] ID_VALUE = {16'hAD5D, 8'(TAPS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'hAD5D, 8'(TAPS), 8'h02};
 
   logic write_status;
   logic write_early_count;

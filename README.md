@@ -67,8 +67,9 @@ it, is [Release 1.0](runs/release_1.0.rst).
 Release 1.1 is commit 3b6f197, and it is signed off. It adds
 `STATUS.saturated`, `SAT_COUNT` and ID revision 8'h02 to the released top as
 a functional ECO, with the tiles, the SRAMs and the crossing bus untouched.
-The RTL, model, bench and document changes are patches in [eco/](eco), which
-make applies to a copy under build/eco/src. The ECO stage copies the cones of
+At that commit the RTL, model, bench and document changes were patches in
+eco/, which make applied to a copy under build/eco/src. The main sources now
+hold them, and eco/ holds no patch. The ECO stage copies the cones of
 the 20 added and 18 altered registers from the patched synthesis into the
 released database. On a clean clone with an empty build folder,
 `make eco-signoff ECO_SIGNOFF_FLAGS=--release` rebuilt release 1.0, gave
@@ -124,7 +125,7 @@ step. `build/` holds every result and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests, the early sign-off of both levels, and the ECO configuration's lock, design and bench checks with the patched engine bench and its failing-input test |
+| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests (the engine bench with SAT_COUNT saturated among them), and the early sign-off of both levels |
 | `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
 | `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
@@ -141,10 +142,8 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
 | `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
 | `make doc-images` | the layout pictures under doc/images/ |
-| `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly |
-| `make eco-layout`, `make eco-handoff` | the ECO on release 1.0's final top through its final database, then its GDS, views, hand-off set (build/eco/handoff/) and equivalence proof |
-| `make eco-signoff` | the ECO's whole chain from a clean checkout: release 1.0 with its hand-off set, the tile's sign-off, the ECO, its sign-off (`signoff/ahvaz_sdm_eco.toml`) and its own checks (`RECORD=--record` as for `make signoff`) |
-| `make eco-bench`, `make eco-engine-bench` | every top bench run, and the engine bench with SAT_COUNT saturated, on the patched copy (`make test-eco-engine-bench` is the latter's failing-input test) |
+| `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly (it stops while eco/ holds no patch) |
+| `make eco-layout`, `make eco-handoff` | a functional ECO from eco/ on the released top's final database, through its final database, then its GDS, views, hand-off set (build/eco/handoff/) and equivalence proof |
 
 ## Documents
 
