@@ -3,12 +3,15 @@
 // Decodes the configuration bus for this tile, holds the slot registers and
 // the tap map, and returns read data one cycle after a read. Each write also
 // reports the slots that it disturbs. A restart request stays pending until
-// the slot's context is next loaded, which is at the next sample.
+// the slot's context is next loaded, which is at the next sample. The
+// registers are written rarely, so each slot word and the tap map sit behind
+// a clock gate that opens on a write to them or in reset.
 module corr_slot_config
   import sdm_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [3:0]                  tile_id,
 
   input  logic                        cfg_valid,
@@ -80,51 +83,58 @@ module corr_slot_config
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                  slot_write;
     logic [SLOT_WORDS-1:0] word_write;
+    logic [CONTROL-1:0]    word_clk;
 
     assign slot_write = write && !map_space && slot_select == 2'(s);
     for (genvar w = 0; w < SLOT_WORDS; w++) begin : g_word
       assign word_write[w] = slot_write && word_select == 3'(w);
     end
 
+    // A gated word loads on its write and clears in reset, so its
+    // flops need no hold path.
+    for (genvar w = 0; w < CONTROL; w++) begin : g_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (word_write[w] || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk[w])
+      );
+    end
+
+    always_ff @(posedge word_clk[CARRIER_RATE]) begin
+      carrier_rate[s] <= rst_n ? cfg_wdata : '0;
+    end
+
+    always_ff @(posedge word_clk[CODE_RATE]) begin
+      code_rate[s] <= rst_n ? cfg_wdata : '0;
+    end
+
+    always_ff @(posedge word_clk[LFSR_A]) begin
+      lfsr_a_init[s] <= rst_n ? cfg_wdata[13:0] : '0;
+      lfsr_a_taps[s] <= rst_n ? cfg_wdata[29:16] : '0;
+    end
+
+    always_ff @(posedge word_clk[LFSR_B]) begin
+      lfsr_b_init[s] <= rst_n ? cfg_wdata[13:0] : '0;
+      lfsr_b_taps[s] <= rst_n ? cfg_wdata[29:16] : '0;
+    end
+
+    always_ff @(posedge word_clk[A_END]) begin
+      a_end_state[s] <= rst_n ? cfg_wdata[13:0] : '0;
+      a_end_enable[s] <= rst_n && cfg_wdata[16];
+    end
+
+    always_ff @(posedge word_clk[CODE_LEN]) begin
+      code_length[s] <= rst_n ? cfg_wdata[13:0] : '0;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        carrier_rate[s] <= '0;
-        code_rate[s] <= '0;
-        lfsr_a_init[s] <= '0;
-        lfsr_a_taps[s] <= '0;
-        lfsr_b_init[s] <= '0;
-        lfsr_b_taps[s] <= '0;
-        a_end_state[s] <= '0;
-        a_end_enable[s] <= 1'b0;
-        code_length[s] <= '0;
         enable[s] <= 1'b0;
         band[s] <= 1'b0;
-      end else begin
-        if (word_write[CARRIER_RATE]) begin
-          carrier_rate[s] <= cfg_wdata;
-        end
-        if (word_write[CODE_RATE]) begin
-          code_rate[s] <= cfg_wdata;
-        end
-        if (word_write[LFSR_A]) begin
-          lfsr_a_init[s] <= cfg_wdata[13:0];
-          lfsr_a_taps[s] <= cfg_wdata[29:16];
-        end
-        if (word_write[LFSR_B]) begin
-          lfsr_b_init[s] <= cfg_wdata[13:0];
-          lfsr_b_taps[s] <= cfg_wdata[29:16];
-        end
-        if (word_write[A_END]) begin
-          a_end_state[s] <= cfg_wdata[13:0];
-          a_end_enable[s] <= cfg_wdata[16];
-        end
-        if (word_write[CODE_LEN]) begin
-          code_length[s] <= cfg_wdata[13:0];
-        end
-        if (word_write[CONTROL]) begin
-          enable[s] <= cfg_wdata[0];
-          band[s] <= cfg_wdata[1];
-        end
+      end else if (word_write[CONTROL]) begin
+        enable[s] <= cfg_wdata[0];
+        band[s] <= cfg_wdata[1];
       end
     end
 
@@ -156,9 +166,18 @@ module corr_slot_config
   end
 
   // tap map
+  logic map_clk;
+
+  clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (map_clk)
+  );
+
   for (genvar n = 0; n < MAP_WORDS; n++) begin : g_map
     if (n < TAPS) begin : g_tap
-      always_ff @(posedge clk) begin
+      always_ff @(posedge map_clk) begin
         if (!rst_n) begin
           tap_map[n] <= '0;
         end else if (map_write && map_select == 5'(n)) begin

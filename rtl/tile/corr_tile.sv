@@ -126,6 +126,7 @@ module corr_tile
   corr_slot_config u_slot_config (
     .clk             (clk_corr),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tile_id         (tile_id),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
