@@ -310,3 +310,6 @@ include scripts/bench_checks.mk
 
 # ECO on release 1.0 (eco/)
 include eco/eco.mk
+
+# rebuilds of the old releases from their commits
+include scripts/releases.mk
