@@ -1,8 +1,60 @@
 # Rebuilds of the old releases from their own commits, held to their records
 
+RELEASES := $(BUILD)/releases
+RELEASE_COMMIT_1.0 := 1cb95be189ba2f3477d8f6f2234a9a5d97aa0307
+RELEASE_COMMIT_1.1 := 3b6f1977eda8c80a66a3933fecd65848146eef73
+
+# what each release's make builds and what is compared
+# Release 1.1's eco-handoff builds the tile's views but not its hand-off set,
+# which is release 1.0's, so handoff-corr_tile is made there as well.
+# Release 1.0's SPEF writer put the time of writing in the *DATE line, and
+# its record's SPEF hashes are those of the line written empty.
+RELEASE_GOALS_1.0 := handoff
+RELEASE_GOALS_1.1 := handoff-corr_tile eco-handoff
+RELEASE_COMPARE_1.0 := --empty-spef-date --manifest handoff/corr_tile/MANIFEST --manifest handoff/ahvaz_sdm/MANIFEST
+RELEASE_COMPARE_1.1 := --manifest handoff/corr_tile/MANIFEST --manifest eco/handoff/ahvaz_sdm/MANIFEST \
+    --require eco/ahvaz_sdm/equiv.pass
+
 compare_release = python3 scripts/compare_release.py
 
-.PHONY: test-compare-release
+.PHONY: releases release-1.0 release-1.1 test-compare-release
+
+# A worktree of the release's commit under build/releases, reused when it is
+# already there at that commit, with a build folder of its own. Its make
+# gets none of this make's flags or variables, so it runs on the commit's
+# own settings (THREADS among them) and serially, as the release run did.
+release-1.0 release-1.1: release-%:
+	@source=$(RELEASES)/$*/src; commit=$(RELEASE_COMMIT_$*); \
+	if ! git rev-parse --quiet --verify "$$commit^{commit}" > /dev/null; then \
+	    echo "release $*: commit $$commit is not in this repository"; exit 1; \
+	fi; \
+	if [ -e $$source ]; then \
+	    top=$$(git -C $$source rev-parse --show-toplevel 2>/dev/null); \
+	    head=$$(git -C $$source rev-parse HEAD 2>/dev/null); \
+	    if [ "$$top" != "$$(cd $$source && pwd -P)" ]; then \
+	        echo "release $*: $$source exists and is not a worktree: remove it"; exit 1; \
+	    elif [ "$$head" != "$$commit" ]; then \
+	        echo "release $*: $$source is at commit $$head, not $$commit: remove it with git worktree remove"; exit 1; \
+	    elif [ -n "$$(git -C $$source status --porcelain)" ]; then \
+	        echo "release $*: $$source has changes against $$commit:"; git -C $$source status --short; exit 1; \
+	    fi; \
+	    echo "release $*: reusing the worktree $$source at $$commit"; \
+	else \
+	    mkdir -p $(RELEASES)/$*; \
+	    git worktree add --detach $$source $$commit || exit 1; \
+	fi; \
+	if [ -L $$source/build ]; then echo "release $*: $$source/build must be a folder, not a link"; exit 1; fi; \
+	mkdir -p $$source/build
+	@echo "release $*: make $(RELEASE_GOALS_$*) at $(RELEASE_COMMIT_$*)"
+	@env -u MAKEFLAGS -u BUILD -u DESIGNS $(MAKE) --no-print-directory -C $(RELEASES)/$*/src $(RELEASE_GOALS_$*)
+	@$(compare_release) --name "release $*" --build $(RELEASES)/$*/src/build --expected runs/release_$*.sha256 $(RELEASE_COMPARE_$*)
+
+# one rebuild after the other, since each runs the layout on every thread it has
+releases:
+	@status=0; \
+	$(MAKE) --no-print-directory release-1.0 || status=1; \
+	$(MAKE) --no-print-directory release-1.1 || status=1; \
+	exit $$status
 
 # The comparison must pass on a set that matches its list, and fail on a
 # list with one hash altered, one naming a file that is missing, one with a
