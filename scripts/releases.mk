@@ -49,7 +49,8 @@ release-1.0 release-1.1: release-%:
 	@env -u MAKEFLAGS -u BUILD -u DESIGNS $(MAKE) --no-print-directory -C $(RELEASES)/$*/src $(RELEASE_GOALS_$*)
 	@$(compare_release) --name "release $*" --build $(RELEASES)/$*/src/build --expected runs/release_$*.sha256 $(RELEASE_COMPARE_$*)
 
-# one rebuild after the other, since each runs the layout on every thread it has
+# One rebuild after the other, even under make -j, because each runs its
+# layout on 8 threads.
 releases:
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0 || status=1; \
