@@ -5,13 +5,15 @@
 
 # Setup and hold repair on extracted wires after detailed routing. Each
 # round extracts, repairs, routes again and undoes a round that made things
-# worse. Design repair (slew and load) runs in the same rounds where a limit
-# is broken; a block may ask for a margin under the limits (slew_margin, in
-# percent), because the first whole sign-off of the top found 75 pins over
-# the slew limit that the estimates had passed.
-proc layout_routed_repair {setup_margin hold_margin {slew_margin 0}} {
-    set options [list -setup_margin $setup_margin -hold_margin $hold_margin]
-    if {$slew_margin > 0} {
+# worse. Design repair (slew and load) runs in the same rounds unless the
+# caller found no limit broken (design 0), with a margin under the limits
+# where a block asks for one (slew_margin, in percent). Hold repair pads only
+# the ends that miss the hold margin.
+proc layout_routed_repair {setup_margin hold_margin {slew_margin 0} {design 1}} {
+    set options [list -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}]
+    if {!$design} {
+        lappend options -skip_design
+    } elseif {$slew_margin > 0} {
         lappend options -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
     }
     repair_routed_timing {*}$options
