@@ -5,14 +5,15 @@ set eco_modes {func shift}
 set eco_corners {SS FF}
 
 # margins
-# Repair aims 15% under the slew and load limits: the first whole sign-off
-# found 75 pins over the slew limit at SS, on long nets from single-strength
-# flops, which the estimates had passed. Setup aims at 15 ps, because the
-# slew and hold repairs of the same rounds cost setup: aiming at 5 ps, the
-# ECO took the routed top from 12.7 to 5.6 ps, and at 15 ps to 16.5 ps.
+# Slew and load margins are taken before routing (setup.tcl), so the ECO
+# mends only what is left over the limits. Its extracted timing matched
+# sign-off's to 0.1 ps in release 1.0, so hold aims at 1 ps. Setup aims at
+# 15 ps, because the slew and hold repairs of the same rounds cost setup:
+# aiming at 5 ps, the ECO took the routed top from 12.7 to 5.6 ps, and at
+# 15 ps to 16.5 ps.
 set eco_setup_margin 15
-set eco_hold_margin 10
-set eco_slew_margin 15
+set eco_hold_margin 1
+set eco_slew_margin 0
 
 # cells
 set eco_dont_use $dont_use

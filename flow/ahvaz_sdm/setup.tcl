@@ -75,12 +75,22 @@ set place_density 0.55
 set place_timing_driven 0
 
 # timing from the clock tree on
-# Hold is repaired to 10 ps, as in the tile, and the SRAM pins need their own
-# 50 ps of hold at every corner, which the Liberty view carries.
+# Slew and load are repaired behind the tree 15% under their limits: the
+# first whole sign-off of release 1.0 found 75 pins over the slew limit at
+# SS, on long nets from single-strength flops, that estimates had passed, and
+# a 15% margin on the extracted wires cured them. Hold is repaired once, on
+# the global routes, to 4 ps, since the worst hold slack fell 2.6 ps from the
+# global routes to the extracted wires in release 1.0. The SRAM pins need
+# their own 50 ps of hold at every corner, which the Liberty view carries.
+# Hold takes the smallest delay cell alone: the larger ones are 3.7 times
+# slower at SS than at FF, and with them the hold strings on the crossing
+# bus's inputs missed setup at SS by 7.7 ps in a trial.
 set modes {func shift}
 set corners {SS FF}
 set setup_margin 5
-set hold_margin 10
+set slew_margin 15
+set hold_margin 4
+set hold_cells {HB1xp67_ASAP7_75t_*}
 
 # routing
 # Design repair on the global routes did not finish in 15 minutes at the

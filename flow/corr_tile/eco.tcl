@@ -6,7 +6,7 @@ set eco_corners {SS FF}
 
 # margins
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 6
 set eco_slew_margin 0
 
 # cells

@@ -70,13 +70,19 @@ set scan_flops {
 set place_density 0.62
 
 # timing from the clock tree on
-# Both modes are repaired at the slow and the fast corner. Hold is repaired
-# to 10 ps, because the top's flat timing reads hold inside the tile 4 to
-# 6 ps worse than the tile alone does.
+# Both modes are repaired at the slow and the fast corner. Slew and load
+# are repaired behind the tree with no margin, since extraction found no
+# slew or load miss that the estimates had passed. Hold is repaired once, on
+# the global routes, to 8 ps: the top's flat timing reads hold inside the
+# tile 4 to 6 ps worse than the tile alone does, and the worst hold slack
+# fell 1.6 ps from the global routes to the extracted wires in release 1.0.
+# The tree stage only mends real misses.
 set modes {func shift}
 set corners {SS FF}
 set setup_margin 5
-set hold_margin 10
+set slew_margin 0
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set layer_adjustment 0.25

@@ -23,7 +23,11 @@ report_scenes eco_before
 set protected [protect_eco_cells $eco_port_skip $eco_untouched]
 puts "eco: [llength [lindex $protected 0]] instances and [llength [lindex $protected 1]] clock nets protected"
 set before [eco_snapshot]
-layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin
+
+# Design repair runs only where the extracted wires break a limit. Left on,
+# the rounds buffered about 1,750 nets of the routed top that broke none.
+set limits_broken [expr {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0}]
+layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin $limits_broken
 release_eco_cells $protected
 detailed_route -check_only
 layout_check_wiring

@@ -23,6 +23,19 @@ proc load_stage_scenes {stage} {
     set_dont_use $::dont_use
 }
 
+# Hold repair to the given margin. The kit's delay cells (hold_cells) give a
+# hold string about a quarter of the buffers' cells and area, so they are
+# allowed here alone: in other repairs their weak drive would cost slew.
+proc repair_hold {margin} {
+    if {[info exists ::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists ::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+}
+
 # Reads the constraints of every mode, each into its own mode
 proc read_mode_constraints {} {
     foreach mode $::modes {
