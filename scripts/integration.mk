@@ -29,7 +29,30 @@ $(BUILD)/ahvaz_sdm/clock_figures_%.txt: $(BUILD)/ahvaz_sdm/final.odb $(BUILD)/co
     scripts/clock_figures.tcl
 	$(call clock_figures,ahvaz_sdm,$*)
 
-.PHONY: clock-figures test-clock-figures pin-map
+# Hold cells and repair buffers of each level, and the buffers between each
+# crossing-bus third-stage flop and its port, from database $2 into report $3,
+# logged to $4
+buffer_counts_cmd = BUFFER_DB=$2 BUFFER_REPORT=$3 $(call pnr_cmd,$1,scripts/buffer_counts.tcl,$4)
+
+$(BUILD)/%/buffer_counts.txt: private THREADS = $(INTEGRATION_THREADS)
+$(BUILD)/%/buffer_counts.txt: $(BUILD)/%/final.odb scripts/buffer_counts.tcl
+	@rm -f $@
+	@$(call buffer_counts_cmd,$*,$<,$@,$(@D)/buffer_counts.log) || { tail -20 $(@D)/buffer_counts.log; false; }
+	@grep '^check buffer-counts' $(@D)/buffer_counts.log
+	@cat $@
+
+buffer-counts: $(foreach level,$(integration_levels),$(BUILD)/$(level)/buffer_counts.txt)
+
+# The counts must fail on a top whose third-stage crossing flop for bit 5
+# drives nothing.
+test-buffer-counts: private THREADS = $(INTEGRATION_THREADS)
+test-buffer-counts: $(BUILD)/ahvaz_sdm/buffer_counts.txt
+	@mkdir -p $(BUILD)/ahvaz_sdm/tests
+	$(call layout,ahvaz_sdm,tests/checks/crossing_cut.tcl,$(BUILD)/ahvaz_sdm/tests/crossing_cut.log)
+	$(call expect_failure,$(call buffer_counts_cmd,ahvaz_sdm,$(BUILD)/ahvaz_sdm/tests/crossing_cut.odb,$(BUILD)/ahvaz_sdm/tests/buffer_counts_cut.txt,$(BUILD)/ahvaz_sdm/tests/buffer_counts_cut.log),buffer-counts,a top with a third-stage crossing flop cut from its port)
+	@grep '^check buffer-counts' $(BUILD)/ahvaz_sdm/tests/buffer_counts_cut.log
+
+.PHONY: clock-figures test-clock-figures pin-map buffer-counts test-buffer-counts
 clock-figures: $(foreach level,$(integration_levels),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/$(level)/clock_figures_$(corner).txt))
 
 # The figures must fail on a tile whose leaf clock net has lost its driver,
