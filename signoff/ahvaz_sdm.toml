@@ -7,6 +7,23 @@ synth = "build/ahvaz_sdm/synth.v"
 def = "build/ahvaz_sdm/final.def"
 gds = "build/ahvaz_sdm/final.gds"
 
+# Release 1.2 recovers power and area at release 1.1's outline and pins, so
+# the top fits the chip's floorplan as it stands. The start is release
+# 1.1's final DEF as make release-1.1 rebuilds it.
+[frozen]
+start = "build/releases/1.1/src/build/eco/ahvaz_sdm/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is placed and routed anew inside release 1.1's outline, ports and pins"
+
+# power and area of release 1.2 against release 1.1 (113.0 mW, 5,820.9 um2)
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5400
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ahvaz_sdm.func.sdc"]

@@ -7,6 +7,23 @@ synth = "build/corr_tile/synth.v"
 def = "build/corr_tile/final.def"
 gds = "build/corr_tile/final.gds"
 
+# Release 1.2 recovers power and area at release 1.0's outline and pins, so
+# the tile fits the chip's floorplan as it stands. The start is release
+# 1.0's final DEF as make release-1.0 rebuilds it.
+[frozen]
+start = "build/releases/1.0/src/build/corr_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is placed and routed anew inside release 1.0's outline, ports and pins"
+
+# power and area of release 1.2 against release 1.0 (5.11 mW, 2,903.14 um2)
+[[goal]]
+figure = "power_mw"
+max = 4.60
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2903.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile.func.sdc"]
