@@ -280,20 +280,23 @@ handoff-%: $(BUILD)/handoff/%/MANIFEST ;
 .PHONY: handoff signoff
 handoff: handoff-corr_tile handoff-ahvaz_sdm
 
-# Sign-off of every level from the committed files: each level built to GDS
-# and its views, the sign-off command on each, whole, then the project's own
-# checks on the final layouts and their tests on bad inputs. Every part runs
-# even when one before it fails, and the target fails if any did.
+# Sign-off of every level from the committed files: releases 1.0 and 1.1
+# rebuilt from their own commits and held to their records (their final
+# DEFs are the frozen tables' starts), each level built to GDS and its views,
+# the sign-off command on each, whole, then the project's own checks on the
+# final layouts and their tests on bad inputs. Every part runs even when one
+# before it fails, and the target fails if any did.
 # RECORD=--record writes the figures of the sign-off runs to runs/signoff.csv.
 SIGNOFF_LEVELS := corr_tile ahvaz_sdm
 RECORD ?=
 OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
     check-floorplan-corr_tile test-check-floorplan-corr_tile \
     clock-figures test-clock-figures check-pin-map test-check-pin-map \
-    handoff-timing test-handoff-timing test-handoff-views
+    handoff-timing test-handoff-timing test-handoff-views buffer-counts test-buffer-counts
 
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory releases || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$$level || status=1; \
