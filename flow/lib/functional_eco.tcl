@@ -396,37 +396,3 @@ proc release_held {held} {
     }
     release_held_nets $held
 }
-
-# Names of the nets whose pins break a slew, capacitance or fanout limit
-proc limit_violator_nets {} {
-    set names {}
-    foreach check {-max_slew -max_capacitance -max_fanout} {
-        with_output_to_variable text {report_check_types $check -violators}
-        foreach line [split $text \n] {
-            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-                set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-                if {$net ne ""} {
-                    lappend names [get_full_name $net]
-                }
-            }
-        }
-    }
-    return [lsort -unique $names]
-}
-
-# Holds every net but the named ones as well, for a repair of those alone
-proc hold_nets_but {names} {
-    set keep [dict create]
-    foreach name $names {
-        dict set keep $name 1
-    }
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[dict exists $keep [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-            continue
-        }
-        $net setDoNotTouch 1
-        lappend nets $net
-    }
-    return $nets
-}

@@ -24,10 +24,28 @@ set protected [protect_eco_cells $eco_port_skip $eco_untouched]
 puts "eco: [llength [lindex $protected 0]] instances and [llength [lindex $protected 1]] clock nets protected"
 set before [eco_snapshot]
 
-# Design repair runs only where the extracted wires break a limit. Left on,
-# the rounds buffered about 1,750 nets of the routed top that broke none.
-set limits_broken [expr {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0}]
-layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin $limits_broken
+# Limits first, on the nets that break one alone, in a round written out
+# here: once one pin broke a limit, the tool's routed repair buffered about
+# 2,000 nets of the routed top that broke none. Timing follows, without
+# design repair.
+if {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    set violators [limit_violator_nets]
+    puts "eco: [llength $violators] nets over a limit: [lrange $violators 0 9]"
+    set held [hold_nets_but $violators]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    layout_extract
+    read_mode_constraints
+    propagate_clocks
+}
+layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin 0
 release_eco_cells $protected
 detailed_route -check_only
 layout_check_wiring
