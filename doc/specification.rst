@@ -121,6 +121,14 @@ The context file has four entries of 138 bits, with a read and a write port for
 each unit. Each entry of both files has its own clock gate, enabled by its
 write, so an entry only toggles in the cycle it is written.
 
+The slot configuration is written only by the host, so its registers are
+gated as well. Each of the six data words of a slot (rates, both LFSRs, the
+A end state and the code length) and the tap map as a whole have a clock
+gate that opens on a write to them or while the tile is in reset, which
+clears them. The control word (enable and band) stays on the free clock,
+because its two bits would not pay for a gate. Ungated, these 740 flops drew
+about a fifth of the tile's power on the workload.
+
 Drains and the partial rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -73,3 +73,12 @@ Netlist                         Chain lengths                                   
 release sign-off, final         2,289/2,290/2,290/86/14,196/14,208/14,196/14,208     14,208
 this change, global placement   9,096/9,097/9,097/9,096/9,097/9,097/9,097/86         9,097
 ==============================  ===================================================  =======
+
+Release 1.1's change came into the main sources at commit 0ca14a0, with the
+bench as the lock now holds it, so that no patch step is left. For release
+1.2 the tile's slot configuration registers and tap map were put behind clock
+gates (commit 88e096e), because the sign-off's power report of release 1.0
+gave those 740 flops 0.98 of the tile's 5.11 mW while the host writes them
+only at configuration. Every tile bench run, coverage and the mutants passed
+on it, and the equivalence tool proved a placed netlist of it equal to the
+RTL.

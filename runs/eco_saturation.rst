@@ -132,3 +132,26 @@ equivalence, the RTL check, gatesim, mutants, DRC and LVS passed in that run.
 The record part failed only because runs/signoff.csv had no row for the ECO
 yet. The cells-added goal was listed as open in signoff/pending, with its
 figure, before the run of release 1.1.
+
+What limits the rerouting
+-------------------------
+
+Release 1.1's ECO rerouted 3,918 nets for 584 added cells. The functional
+stage (552 cells, 434 removed) touched about 1,400 nets itself, the new
+cells' nets, the released nets whose loads changed and six leaf clock nets,
+and rerouted 3,045. The repair stage added 32 cells and resized 22, and
+rerouted 1,792 nets over its three rounds. We read these counts from the two
+change lists of the release run (functional_eco_changes.rpt and
+eco_changes.rpt).
+
+Two things set the count. The detailed router, run on the whole database
+after the changed nets' wires are taken out, moves neighbouring wires to fit
+the new ones, and in the engine's rows between the SRAM columns nearly every
+track is taken, so each new net costs one or two neighbours. Each repair
+round then routes again, and a net counts as rerouted when its length, its
+number of wire pieces or its bounding box changed, so a neighbour moved by
+one track counts too. For the next change, the stage can hold every net
+that the change does not touch: the nets are made special with their
+shapes, in a scratch session from the DEF, the changed nets are routed
+around them, and their wiring is spliced back into the database. Fewer,
+larger repair rounds help as well. Neither was tried here.
