@@ -99,3 +99,9 @@ test-compare-release:
 	$(call expect_compare_failure,empty,a list with no hashes,lists no hashes)
 
 ci: test-compare-release
+
+# The tile's signal pins as release 1.0 placed them, for the floorplan
+.PHONY: tile-pins
+tile-pins: release-1.0
+	python3 scripts/tile_pins.py $(RELEASES)/1.0/src/build/corr_tile/final.def --release 1.0 > flow/corr_tile/pins.tcl.new
+	mv flow/corr_tile/pins.tcl.new flow/corr_tile/pins.tcl

@@ -11,19 +11,28 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # pins
 # Every pin is on the north edge, which faces the spine in both rows of
-# tiles. The broadcast and the configuration bus come from the bridge in the
-# west, so their pins take the west part of the edge. The drain port and the
-# read data go east to the merge and the engine. The clock and the scan ports
-# stand in the middle.
-set west [list 0 [expr {0.42 * $die_width}]]
-set middle [list [expr {0.44 * $die_width}] [expr {0.56 * $die_width}]]
-set east [list [expr {0.58 * $die_width}] $die_width]
-
-set_io_pin_constraint -region top:[join $west -] \
-    -pin_names [get_ports {rst_n tile_id* sample_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
-set_io_pin_constraint -region top:[join $middle -] \
-    -pin_names [get_ports {clk_corr scan_en scan_in* scan_out*}]
-set_io_pin_constraint -region top:[join $east -] \
-    -pin_names [get_ports {cfg_rdata* drain_*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude left:* -exclude right:* -exclude bottom:*
+# tiles. The pins stand where release 1.0 placed them (pins.tcl), so that
+# the top and the chip keep their floorplan: the pin placer put them by the
+# netlist, and moved them when the netlist changed.
+proc place_tile_pin {name layer x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        error "floorplan: pins.tcl is in 1000 units a micron, the block in [$block getDbUnitsPerMicron]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: no port $name for its released pin"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+}
+source flow/corr_tile/pins.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no released pin"
+    }
+}
