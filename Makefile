@@ -294,15 +294,24 @@ OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
     clock-figures test-clock-figures check-pin-map test-check-pin-map \
     handoff-timing test-handoff-timing test-handoff-views buffer-counts test-buffer-counts
 
+# The rebuilds of the releases run beside the build, and the own checks
+# beside the top's sign-off; hand-off timing reads both sign-off reports, so
+# it comes last. The top's sign-off reads the tile's power from the tile's.
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+OWN_CHECKS_LAST := handoff-timing test-handoff-timing
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory releases || status=1; \
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory releases > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above)"; fi; \
+	wait $$releases || status=1; grep -E '^release .*(items|FAIL|not)' $(SIGNOFF_LOGS)/releases.log; \
+	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/corr_tile || status=1; \
+	$(MAKE) --no-print-directory -k TOP_STAGE=final $(filter-out $(OWN_CHECKS_LAST),$(OWN_CHECKS)) \
+	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/ahvaz_sdm.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/ahvaz_sdm || status=1; \
+	wait $$checks || status=1; grep -E '^(check|test) |BENCH (PASS|FAIL)|passed, [0-9]+ failed' $(SIGNOFF_LOGS)/own_checks.log; \
+	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS_LAST) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above and $(SIGNOFF_LOGS))"; fi; \
 	exit $$status
 
 # figures of the final layouts for the integration notes
