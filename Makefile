@@ -56,8 +56,11 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
 # synthesis
+# A block that synthesizes against a hardened block's views also hashes the
+# files that its include lists in synth_inputs_BLOCK, so that new views
+# redo every stage of the level above.
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$@,$(SYNTH_VERSION) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)),$(DESIGNS)/$*.json $(call design_files,$*) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc /opt/signoff/sdc.tcl)
+	$(call stamp,$@,$(SYNTH_VERSION) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)),$(DESIGNS)/$*.json $(call design_files,$*) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc /opt/signoff/sdc.tcl $(synth_inputs_$*))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis: $* > $(@D)/synth.log"

@@ -12,7 +12,11 @@ $(TILE_VIEWS): $(BUILD)/corr_tile/views.sha256 ;
 VIEW_CORNERS_ahvaz_sdm := FF SS
 
 # A new tile abstract redoes the top from synthesis on, since the tile's
-# outline sets the floorplan and its view the synthesized timing.
+# outline and pins set the floorplan and its view the synthesized timing.
+# Its hashes go into the synthesis stamp: a later stage's stamp hashes only
+# the stamp before it, so new views that redid the floorplan alone had left
+# the top routed to the old pins.
+synth_inputs_ahvaz_sdm := $(BUILD)/corr_tile/views.sha256
 $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.odb: $(TILE_VIEWS)
 
 # The top's chains run through the tiles' and are balanced on their lengths,
