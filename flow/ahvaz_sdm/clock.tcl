@@ -87,3 +87,47 @@ foreach item $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts "clock: [[$pin getInst] getName] on $name, from [$leaf_input getName] beside [$leaf_driver getName]"
 }
+
+# crossing bus's last stage
+# Its flops stand along the south edge, where the tree reaches them first.
+# In the first build of release 1.2 they were clocked up to 48.6 ps before
+# the registers' mean at SS, past the port skew limit of 44.45 ps, and their
+# outputs to mem_wr_out took hold strings of up to eight cells. Each leaf net
+# that reaches them drives them through a buffer of their own, which clocks
+# them about one leaf stage later, as the SRAMs' buffers above do.
+set crossing_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set crossing_loads [dict create]
+foreach inst [$top getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[string match {u_crossing.u_stage3_bit*} [$inst getName]] && $pin ne "NULL"} {
+        if {[$pin getNet] eq "NULL"} {
+            error "clock: [$inst getName] has no clock net"
+        }
+        dict lappend crossing_loads [[$pin getNet] getName] $pin
+    }
+}
+if {[dict size $crossing_loads] == 0} {
+    error "clock: no third-stage crossing flop on the tree"
+}
+set crossing_index 0
+dict for {leaf pins} $crossing_loads {
+    set name clkbuf_crossing_$crossing_index
+    incr crossing_index
+    set buffer [odb::dbInst_create $top $crossing_buffer $name]
+    set net [odb::dbNet_create $top ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$top findNet $leaf]
+    [$buffer findITerm Y] connect $net
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+        lassign [inst_centre [$pin getInst]] cx cy
+        set xs [expr {$xs + $cx}]
+        set ys [expr {$ys + $cy}]
+    }
+    $buffer setLocation [expr {round($xs / [llength $pins])}] [expr {round($ys / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+}
+puts "clock: [dict size $crossing_loads] leaf nets drive the third crossing stage through buffers of their own"
