@@ -405,6 +405,39 @@ File                             Against release 1.0
 The files are written without a date, so a rebuild from the same commit gives
 the same MANIFEST. The figures of release 1.1 are in the run record *Release 1.1*.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function and recovers power and area. The
+tile's slot configuration registers are clock-gated, and both levels were
+placed and routed again inside their released outlines, with every port and
+pin where release 1.1 has it (the sign-off's ``frozen`` part holds ports,
+pins, pin order and outline to the rebuilt release DEFs). Both LEFs are
+byte-identical to release 1.1's, so the chip's floorplan does not change.
+Against release 1.1's hand-off sets (the tile's is release 1.0's):
+
+===============================  ==========================================================
+File                             Against release 1.1
+===============================  ==========================================================
+``corr_tile.lef``,               the same files
+``ahvaz_sdm.lef``
+``LEVEL.gds``, ``LEVEL.v``,      changed: new layouts of both levels
+``LEVEL.spef``
+``LEVEL_CORNER.lib``             changed: the models are written again from the new layouts
+``LEVEL.MODE.CORNER.sdc``        changed: the register nearest the mean clock arrival, and
+                                 that mean (func at SS: tile 226.4 against 260.6 ps, top
+                                 691.2 against 670.3 ps)
+===============================  ==========================================================
+
+Each release stays rebuildable from its own commit: ``make release-1.0`` and
+``make release-1.1`` check the commit out as a worktree under
+build/releases/, build its hand-off set there and hold every file to the
+hashes of its record (``make releases`` runs both). A sign-off run of either
+old commit now fails its ``lock`` part, because the locked bench is release
+1.1's and the command compares the project with the lock as it stands. The
+rebuilds compare hashes instead, so they serve as the record of those
+releases.
+
 What the block does not do
 --------------------------
 

@@ -69,6 +69,38 @@ commands, and leaves the router's repair to timing (commit 5d96eca). On the
 same routed top it added two cells and rerouted three nets, and setup and
 hold stayed at +42.0 and +5.4 ps.
 
+Tile pins and the top's stamps
+------------------------------
+
+The tile's pin placer puts the pins by the netlist, and the clock-gated
+tile had moved 188 of its 235 pins from release 1.0's places. The tile's
+floorplan now places every signal pin where release 1.0's final DEF has it
+(flow/corr_tile/pins.tcl, written by scripts/tile_pins.py), and the tile's
+LEF came out byte-identical to release 1.0's. The top trials above ran
+against the tile with the moved pins.
+
+A first sign-off of the top with the tile's released pins found 1,882 open
+nets and 1,072 shorts at the tile pins. The new tile views had redone the
+top's floorplan alone, because each stage's stamp hashes only the stamp
+before it, and the top kept its routes to the old pins. The top's
+synthesis stamp now hashes the tile's views (commit a3416f0). Rebuilt so,
+the top's final DEF equalled that of a build from a clean clone.
+
+Crossing bus clock
+------------------
+
+That top, routed to the released pins, came out at +31.8 ps of setup and
++2.4 ps of hold in the flow, 5,357.7 um2 of cells and four ECO cells, but
+its sign-off failed the port skew of ``clocks``: the crossing bus's third
+stage, along the south edge, was clocked up to 48.6 ps before the
+registers' mean at SS (limit 44.45 ps), and its outputs still had hold
+strings of up to eight cells on 94 bits. Each of the 24 leaf nets that
+reach the third stage now drives those flops through a BUFx4 of their own
+(commit 76cf68a). In trial t7 the port registers came within 36.7 ps of
+the mean (the first stage is now the earliest), the strings fell to one to
+three cells a bit with the output buffer, the cell area to 5,322.6 um2,
+and the ECO stage added 56 cells.
+
 Clock tree trials
 -----------------
 
