@@ -17,6 +17,7 @@ VIEW_CORNERS_ahvaz_sdm := FF SS
 # the stamp before it, so new views that redid the floorplan alone had left
 # the top routed to the old pins.
 synth_inputs_ahvaz_sdm := $(BUILD)/corr_tile/views.sha256
+$(TOP_BUILD)/synth.stamp: $(BUILD)/corr_tile/views.sha256
 $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.odb: $(TILE_VIEWS)
 
 # The top's chains run through the tiles' and are balanced on their lengths,
