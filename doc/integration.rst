@@ -11,7 +11,8 @@ design and floorplan in *Ahvaz-SDM specification*. *Ahvaz-SDM pin map* gives
 every pin group of both levels by edge, with its layer, span and pitch.
 
 The layouts described here are those of release 1.0, commit 1cb95be, built
-from a clean clone by its release run. Their final DEFs are byte-identical
+from a clean clone by its release run, unless a section names a later
+release; section "Release 1.2" gives the clock figures of the current one. Their final DEFs are byte-identical
 to those of commit e84a395. Figures name the run that made them.
 
 Clocks and resets
@@ -426,8 +427,29 @@ File                             Against release 1.1
 ``LEVEL_CORNER.lib``             changed: the models are written again from the new layouts
 ``LEVEL.MODE.CORNER.sdc``        changed: the register nearest the mean clock arrival, and
                                  that mean (func at SS: tile 226.4 against 260.6 ps, top
-                                 691.2 against 670.3 ps)
+                                 652.8 against 670.3 ps)
 ===============================  ==========================================================
+
+The clock figures of release 1.2's final layouts (``make clock-figures``,
+nominal, in ps from the block's clock port) replace those of the tables
+above for this release:
+
+=======================  ======  =====  =====  =====  =====
+Pins                     Corner  Min    Mean   Max    Skew
+=======================  ======  =====  =====  =====  =====
+Top ``clk_corr`` port    SS      629.9  656.0  693.3  63.4
+registers
+Top, every own register  SS      629.9  666.6  694.4  64.5
+Tile clock pins          SS      405.2  423.0  436.2  31.0
+Tile flops, all tiles    SS      634.0         682.6  48.6
+Top ``clk_corr`` port    FF      333.8  348.3  369.7  35.9
+registers
+Tile flops, all tiles    FF      335.7         376.6  40.9
+Tile's own registers     SS      228.8  237.5  246.4  17.6
+=======================  ======  =====  =====  =====  =====
+
+The crossing bus's first stage is the earliest port register and its third
+stage, which has clock buffers of its own, the latest.
 
 Each release stays rebuildable from its own commit: ``make release-1.0`` and
 ``make release-1.1`` check the commit out as a worktree under

@@ -40,6 +40,9 @@ ahvaz_sdm ECO trials             various   ECO            +2.0     0           +
 ahvaz_sdm_eco first sign-off     5753576   sign-off       +7.6     0           +11.8 (FF)   0                   0                  parasitics failed, see eco_saturation.rst
 release 1.1, first run          8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
 release 1.1, --release run       3b6f197   sign-off       +9.6     0           +11.8 (FF)   0                   0                  584 cells added, see release_1.1.rst
+release 1.2 layout trials        various   final          +19.9    0           +1.2 (FF)    n/a                 n/a                see release_1.2_trials.rst
+corr_tile, release 1.2 run       76cf68a   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6
+ahvaz_sdm, release 1.2 run       76cf68a   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region

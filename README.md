@@ -9,111 +9,120 @@ correlator tile, `corr_tile`, and eight SRAM macros.
 
 <img src="doc/images/ahvaz_sdm_routed.png" alt="Routed top" width="640">
 
-*The routed top, 471.3 x 229.0 um: twelve tiles in two rows about the spine,
-the west strip, the crossing-bus strips north and south, and the engine
-between its two columns of four SRAMs in the east. M6 and M7 are hidden so
-that the tiles show. Drawn by `make doc-images`, which runs
-flow/lib/picture.tcl with those layers off and scales the picture down, from
-the build of commit e84a395. The release 1.0 build of commit 1cb95be has
-byte-identical final DEFs, so the picture is also that of release 1.0.
-Release 1.1 adds 584 cells in the engine and keeps every released cell, pin
-and macro in place, so the picture is not drawn again for it.*
+*The routed top of release 1.2, 471.3 x 229.0 um: twelve tiles in two rows
+about the spine, the west strip, the crossing-bus strips north and south,
+and the engine between its two columns of four SRAMs in the east. M6 and M7
+are hidden so that the tiles show. Drawn by `make doc-images`, which runs
+flow/lib/picture.tcl with those layers off and scales the picture down,
+from release 1.2's run of commit 76cf68a.*
 
 ## Targets and results
 
 Every figure names the run it comes from, and the runs are listed in
 [runs/README.rst](runs/README.rst). "Tile" is `corr_tile` signed off alone,
 "top" is `ahvaz_sdm` with the tiles' views, "flat" is the top timed with
-each tile's own netlist and parasitics. Unless a row says otherwise, the
-figures come from the release 1.0 run of commit 1cb95be
-(runs/release_1.0.rst), which built both levels from a clean clone. The
-top's power and drop, and its timing through the SRAMs, rest on the SRAMs'
-typical-only views and are estimates.
+each tile's own netlist and parasitics. The figures come from release 1.2's
+run of commit 76cf68a (`make signoff RECORD=--record` on a clean clone,
+[Release 1.2](runs/release_1.2.rst)). The top's power and drop, and its
+timing through the SRAMs, rest on the SRAMs' typical-only views and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload` on the RTL, and gatesim on both netlists in the top's sign-off |
-| Setup at SS, 889 ps | slack >= 0 | tile +26.9 ps; top +19.4 ps; flat +6.4 ps | tile and top whole sign-off; own check `flat-timing` |
-| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +10.3 ps; top +11.8 ps; flat +10.3 ps (all at FF) | same runs |
-| Tile utilization | 54% | 53.3% | own check `utilization-channels` on the routed tile |
+| Sustained workload | 48 signals, a sample per 10 cycles, no lost drain | 10 cycles a sample, 0 lost drains, 48 signals tracked | bench `workload` on the RTL, and gatesim on both netlists in each sign-off |
+| Setup at SS, 889 ps | slack >= 0 | tile +46.2 ps; top +20.9 ps; flat +32.5 ps | tile and top whole sign-off; own check `flat-timing` |
+| Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +5.6 ps; top +1.9 ps; flat +0.1 ps (all at FF) | same runs |
+| Tile utilization | 54% | 50.6% | own check `utilization-channels` on the routed tile |
 | Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | same check, on the top's placement |
-| SLVT share | at most 28% at each level | tile 3.4%, top 9.8% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.15%; top 0.59% VDD, 0.76% VSS with the tiles' 5.11 mW each (estimate) | whole sign-off of each level |
-| Power | none given | top 113.0 mW at TT on the workload run, tiles included (tile 5.11 mW; top an estimate) | whole sign-off of each level |
+| SLVT share | at most 28% at each level | tile 5.4%, top 7.1% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.26%; top 0.59% (worst rail) with the tiles' 4.01 mW each (estimate) | whole sign-off of each level |
+| Power | none given (release 1.2 goals: tile 4.60 mW, top 105.0 mW) | tile 4.01 mW; top 98.44 mW at TT on the workload run, tiles included (estimate) | whole sign-off of each level |
 | Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback` on both synthesized netlists |
 | Broadcast latency | equal, at most 4 cycles | 4 cycles to all twelve tiles | same check |
 | Crossing bus | exactly three stages | three, every bit toggled both ways | same check; crossing checker in every bench run |
-| One-cycle read ports | no exception, one cycle | worst slack +87.4 ps (accumulator unit 1), no exception on them | own check `read-ports` on the routed tile |
-| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 15,926 placed (13,125 synthesized); top 39,343 placed (21,024 synthesized); about 230,000 in all | tile and top whole sign-off, final layouts |
-| Outline | goal: at most 5,900 um2 tile, 108,500 um2 top | tile 5,839.3 um2 (60.75 x 96.12 um); top 107,911.6 um2 (471.3 x 229.0 um) | `goals` part of each whole sign-off |
-| Scan chains | every clk_corr chain within 10% of their mean | 9,096 to 9,097 flops on chains 0 to 6 (mean 9,096.7), 86 on the pclk chain | own check `scan-shift-ahvaz_sdm` on the final top |
-| Clock insertion at SS | none given | top `clk_corr` port registers 642.7 to 679.8 ps (37.1 ps skew), tile port registers 264.8 to 272.8 ps, tile flops across the block 653.7 to 686.9 ps | own check `clock-figures` on the final layouts |
+| One-cycle read ports | no exception, one cycle | worst slack +91.2 ps (accumulator unit 1), no exception on them | own check `read-ports` on the routed tile |
+| Cells | about 27,000 a tile, 16,000 top, 340,000 in all | tile 13,984 placed (12,035 synthesized); top 34,590 placed (20,910 synthesized); about 200,000 in all | tile and top whole sign-off, final layouts |
+| Outline | goal: at most 5,900 um2 tile, 108,500 um2 top | tile 5,839.3 um2 (60.75 x 96.12 um); top 107,911.6 um2 (471.3 x 229.0 um), both as released | `goals` and `frozen` parts of each whole sign-off |
+| Scan chains | every clk_corr chain within 10% of their mean | 9,099 to 9,100 flops on chains 0 to 6, 86 on the pclk chain | own check `scan-shift-ahvaz_sdm` on the final top |
+| Clock insertion at SS | none given (release 1.2 aim: tile flops at most 620 ps, port skew at most 34.2 ps) | top `clk_corr` port registers 629.9 to 693.3 ps against a mean of 666.6 ps, tile flops 634.0 to 682.6 ps, tile's own registers 228.8 to 246.4 ps | own check `clock-figures` on the final layouts |
 
 ## Release
 
-### Release 1.0
+Each older release is rebuilt from its own commit by `make releases` and
+held to its record. The integration notes say which hand-off files changed.
 
-Release 1.0 is commit 1cb95be, and it is signed off. Built from a clean
-clone, `make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
-`ahvaz_sdm` with every own check and failing-input test passing. Then
-`signoff run signoff/corr_tile.toml --release` and
-`signoff run signoff/ahvaz_sdm.toml --release` gave SIGNOFF PASS with
-nothing open, and signoff/pending held no row for either level. The record, with the sign-off
-lines, the hand-off MANIFEST, what the release closes and the commits after
-it, is [Release 1.0](runs/release_1.0.rst).
-
-### Release 1.1
-
-Release 1.1 is commit 3b6f197, and it is signed off. It adds
-`STATUS.saturated`, `SAT_COUNT` and ID revision 8'h02 to the released top as
-a functional ECO, with the tiles, the SRAMs and the crossing bus untouched.
-At that commit the RTL, model, bench and document changes were patches in
-eco/, which make applied to a copy under build/eco/src. The main sources now
-hold them, and eco/ holds no patch. The ECO stage copies the cones of
-the 20 added and 18 altered registers from the patched synthesis into the
-released database. On a clean clone with an empty build folder,
-`make eco-signoff ECO_SIGNOFF_FLAGS=--release` rebuilt release 1.0, gave
-SIGNOFF PASS for `corr_tile`, built the ECO with its hand-off set and
-equivalence proof, and gave SIGNOFF PASS for `ahvaz_sdm_eco` under the
-release bars with nothing open, and every own check on the ECO layout
-passed. The same run rebuilt release 1.0 with its final DEFs and hand-off
-files unchanged, but for the SPEF files' date line, which is now written
-empty. The record is [Release 1.1](runs/release_1.1.rst), with the runs
-that shaped the ECO in [ECO runs](runs/eco_saturation.rst). An earlier run,
-of commit 8db600d, was OPEN on the ECO's cells-added goal (1,351 against
-1,100), which commit 3b6f197 mends. The commits after 3b6f197 change the
-documents and, in abb30b8, the ECO's repair scripts, whose rebuilt final DEF
-is byte-identical to the release run's.
-
-| ECO target | Goal | Measured | Run |
+| Level and figure | Release 1.0 (1cb95be) | Release 1.1 (3b6f197) | Release 1.2 (76cf68a) |
 |---|---|---|---|
-| Saturation status and count | STATUS bit 4, SAT_COUNT at 0x0028, ID 8'h02, as specified | every bench run passes on the patched RTL and both ECO netlists; the engine bench holds SAT_COUNT at 0xFFFF | ECO sign-off (bench, gatesim); `make eco-engine-bench` |
-| Released cells moved | none | 0 | `frozen` part of the ECO sign-off |
-| Cells added | at most 1,100 | 584 (552 copied, 32 from repair), 434 dead gates removed | same |
-| `[frozen]` | ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged | 9 of 9 items passed, with the 434 removed gates and 20 new registers listed | same |
-| Setup and hold | slack >= 0 | +9.6 ps at SS, +11.8 ps at FF; flat +8.1 and +10.3 ps | ECO sign-off; own check `flat-timing` on the ECO |
-| Equivalence | ECO netlist equal to the patched RTL | proved | `make eco-handoff` (equivalence proof) |
+| `corr_tile` power at TT, workload run | 5.11 mW | 5.11 mW (1.0's tile) | 4.01 mW |
+| `corr_tile` cell area | 2,903.1 um2 | 2,903.1 um2 | 2,752.6 um2 |
+| `ahvaz_sdm` power, tiles included (estimate) | 112.95 mW | 113.00 mW | 98.44 mW |
+| `ahvaz_sdm` cell area | 5,804.2 um2 | 5,820.9 um2 | 5,322.6 um2 |
+
+Each figure is from that release's own sign-off run, on its own commit.
+
+### Release 1.2
+
+Release 1.2 is commit 76cf68a, and it is signed off. On a clean clone,
+`make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
+`ahvaz_sdm`, and both `--release` runs then passed with nothing open. Every
+own check passed, and one failing-input test stays as a listed miss (see
+"Open"). It keeps release 1.1's
+function, outlines, ports and pins (both LEFs are byte-identical to release
+1.1's) and recovers power and area. The tile's slot configuration registers
+are clock-gated, and repair moved ahead of detailed routing with margins
+measured against the extracted wires: hold once on the global routes with
+the kit's delay cells, and the ECO stage only where the routed wires miss.
+The crossing bus's third stage gets a clock buffer of its own, which took
+its outputs' hold strings from up to nine cells a bit to at most three.
+The run and its figures are in [Release 1.2](runs/release_1.2.rst), and the
+trials that shaped the flow in [Release 1.2 trials](runs/release_1.2_trials.rst).
+
+| Release 1.2 target | Goal | Measured |
+|---|---|---|
+| ECO stage after routing | top at most 300 cells added and 300 resized, 1,500 nets rerouted; tile at most 100 added | top 56 added, 0 resized, 112 nets; tile none |
+| Hold cells | fewer than release 1.0's | tile 842 (1,250 in 1.0), top 6,559 (9,280) |
+| Crossing bus, buffers from each third-stage flop to its port | the string of seven fixed at its cause | 1 to 3 with the output buffer (3 to 9 in 1.0) |
+| Tile flops' clock insertion at SS | at most 620 ps | 634.0 to 682.6 ps, missed (653.7 to 686.9 in 1.0) |
+| Top port skew at SS | at most 34.2 ps | 36.2 ps, missed (37.9 in 1.1; limit 44.45 ps) |
+
+### Releases 1.1 and 1.0
+
+Release 1.1 (commit 3b6f197) added `STATUS.saturated`, `SAT_COUNT` and ID
+revision 8'h02 as a functional ECO on release 1.0's top, and release 1.0
+(commit 1cb95be) is the first hardened block. Both are signed off, each by
+its run on a clean clone with SIGNOFF PASS and the release bars passed with
+nothing open ([Release 1.1](runs/release_1.1.rst),
+[ECO runs](runs/eco_saturation.rst), [Release 1.0](runs/release_1.0.rst)).
+Release 1.1's change now stands in the main sources, with no patch step.
 
 ## Open
 
-[Release 1.0](runs/release_1.0.rst), section "Open items", gives each item in
-full, and the integration notes give those that concern integration.
-
-- The top's timing through the SRAMs, its power and its drop are estimates.
-- Flat timing runs at SS and FF only, and the top has no TT timing model.
-- More setup margin on the drain paths (+19.4 ps) needs a register stage in the spine.
-- The top's port skew at SS is 34.2 ps against 44.45 ps allowed.
-- DRC ran on a sample of windows, and LVS traced metal without extracting devices.
-- Equivalence holds `scan_en` at 0 and takes out-of-range register-file reads as free.
-- Top mutant 21 is killed only by the engine bench, outside the sign-off.
-- The specification gives no configuration write latency.
-- No clock-pin slew check of our own is written.
-- The OpenROAD fallbacks of the layout hooks have not been run, nor the ECO stage on a broken layout.
-- The hand-off read-back skips the SPEF and SDC files.
-- Shift timing needs the kit's clock gates read without their CLK to GCLK condition.
-- The ECO finds altered registers by simulation on biased random patterns; only the equivalence proof of its final netlist is exact.
-- Release 1.1's top has +9.6 ps of setup and 37.9 ps of port skew at SS (44.45 ps allowed).
-- On the ECO layout the hand-off timing check and the failing-input tests of scan, four-state, SLVT, flat timing and clock figures were not run.
+- The hand-off timing check's failing-input test did not fail the check in
+  release 1.2's run: the tile's SDC without the configuration bus's maximum
+  input delay no longer moves the tile's worst setup slack, since the worst
+  path left that bus. The check compares worst slacks alone, so a constraint
+  lost away from the worst path goes unseen. The test stays in as a miss.
+- The tile flops' clock insertion at SS (634.0 to 682.6 ps) misses the aim
+  of 620 ps. Stronger clock trees came 60 to 180 ps earlier on placement
+  estimates but missed setup by 12 to 115 ps after repair on the global
+  routes, also when evened out there, so the top keeps release 1.0's tree.
+- The top's port skew (36.2 ps at SS) misses the aim of 34.2 ps, though it
+  meets the 44.45 ps limit. The crossing bus's first stage is the earliest.
+- Hold at FF has little to spare: +5.6 ps in the tile, +1.9 ps at the top
+  and +0.1 ps in flat timing. The repair margins rest on the worst slack of
+  each stage against the extracted wires, not on an endpoint-by-endpoint
+  comparison.
+- From release 1.0 ([Release 1.0](runs/release_1.0.rst), "Open items"): the
+  SRAM-based figures are estimates; flat timing runs at SS and FF only; DRC
+  is sampled and LVS traces metal without devices; equivalence holds
+  `scan_en` at 0; top mutant 21 is killed only by the engine bench; the
+  specification gives no configuration write latency; no own clock-pin slew
+  check; the hook fallbacks are not run; the hand-off read-back skips SPEF
+  and SDC; shift timing needs the clock gates read without their CLK to GCLK
+  condition.
+- The functional ECO scripts, kept for the next change, find altered
+  registers by simulation; only the equivalence proof of a final netlist is
+  exact.
 
 ## Building and checking
 
@@ -129,7 +138,7 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
 | `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, whole, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
+| `make signoff` | the release rebuilds, every level from a clean checkout to GDS, the sign-off command on each, whole, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
 | `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
 | `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
@@ -142,6 +151,9 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
 | `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
 | `make doc-images` | the layout pictures under doc/images/ |
+| `make releases` | releases 1.0 and 1.1 rebuilt from their own commits under build/releases/ and held to their records (`make release-1.0`, `make release-1.1` for one; `make test-compare-release` is the comparison's failing-input test) |
+| `make tile-pins` | flow/corr_tile/pins.tcl, the tile's pins as release 1.0 has them, from its rebuilt final DEF |
+| `make buffer-counts` | hold cells and repair buffers of both final layouts, and the buffers from each crossing-bus third-stage flop to its port (`make test-buffer-counts` is its failing-input test) |
 | `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly (it stops while eco/ holds no patch) |
 | `make eco-layout`, `make eco-handoff` | a functional ECO from eco/ on the released top's final database, through its final database, then its GDS, views, hand-off set (build/eco/handoff/) and equivalence proof |
 
