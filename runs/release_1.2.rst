@@ -1,11 +1,12 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 76cf68a, and it is signed off. It has release 1.1's function, outlines,
-ports and pins, and recovers power and area: the tile's slot configuration
+Release 1.2 is commit 76cf68a, and it is signed off. It has release 1.1's
+function, outlines, ports and pins, and recovers power and area: the tile's slot configuration
 registers are clock-gated, and both levels are placed and routed again with
 repair moved ahead of detailed routing. Its run was ``make signoff
-RECORD=--record`` on a clean clone with an empty build folder, followed by
+RECORD=--record`` on a clean clone with an empty build folder (about 90
+minutes, the release rebuilds included), followed by
 ``signoff run signoff/corr_tile.toml --release`` and ``signoff run
 signoff/ahvaz_sdm.toml --release``. The trials that shaped it are in
 *Release 1.2 layout trials*.
@@ -34,6 +35,9 @@ The one that did not, ``test-handoff-timing``, stays in as a miss (section
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS ahvaz_sdm: 30 passed; not applicable: antenna, rebuilt, faults, record
    test handoff-timing: FAIL the check passed an SDC without the configuration bus's maximum input delay
+
+   corr_tile --release:  SIGNOFF PASS corr_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   ahvaz_sdm --release:  SIGNOFF PASS ahvaz_sdm: 31 passed; not applicable: antenna, rebuilt, faults
 
 The record part wrote the run's figures to runs/signoff.csv, which now holds
 release 1.2's rows alone (the rows of release 1.1's first ECO run, whose
