@@ -4,8 +4,9 @@
 
 # The skew bound keeps the registers on port paths within sign-off's 30 ps
 # of the mean arrival, which the builder would otherwise spend on timing.
-# With BUFx12 and BUFx16f in the list and clusters of up to 30 sinks, the
-# tree took 403 buffers in place of 441 and came 13 ps earlier at SS.
+# With BUFx12 and BUFx16f in the list and clusters of up to 30 sinks, a
+# trial on one placement took 403 tree buffers in place of 441 and reached
+# the registers 13 ps earlier at SS.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \

@@ -35,8 +35,6 @@ set tap_distance 25
 
 # pins and layers
 set pin_edge top
-set pin_layer_horizontal M4
-set pin_layer_vertical M3
 set signal_layers M2-M5
 set clock_layers M4-M5
 set supply_layer M5

@@ -264,6 +264,18 @@ proc limit_violator_nets {} {
     return [lsort -unique $names]
 }
 
+# Design repair of the nets that break a limit alone, every other net held;
+# returns their names
+proc repair_limit_violators {margin} {
+    set violators [limit_violator_nets]
+    set held [hold_nets_but $violators]
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    return $violators
+}
+
 # Holds every net but the named ones as well, for a repair of those alone
 proc hold_nets_but {names} {
     set keep [dict create]

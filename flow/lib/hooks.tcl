@@ -4,13 +4,11 @@
 # such file is named. They are not the ones that made the recorded runs.
 
 # Setup and hold repair after detailed routing, on extracted wires: an
-# incremental round of placement repair and routing.
-proc layout_routed_repair {setup_margin hold_margin {slew_margin 0} {design 1}} {
+# incremental round of placement repair and routing. Limits are the
+# caller's to repair first.
+proc layout_routed_repair {setup_margin hold_margin} {
     layout_extract
     global_route -start_incremental
-    if {$design} {
-        repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-    }
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -31,13 +31,8 @@ set before [eco_snapshot]
 if {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     global_route -start_incremental
-    set violators [limit_violator_nets]
+    set violators [repair_limit_violators $eco_slew_margin]
     puts "eco: [llength $violators] nets over a limit: [lrange $violators 0 9]"
-    set held [hold_nets_but $violators]
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -45,7 +40,7 @@ if {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0} {
     read_mode_constraints
     propagate_clocks
 }
-layout_routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin 0
+layout_routed_repair $eco_setup_margin $eco_hold_margin
 release_eco_cells $protected
 detailed_route -check_only
 layout_check_wiring

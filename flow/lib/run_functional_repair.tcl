@@ -44,12 +44,7 @@ set before [eco_snapshot]
 # routing, so that the router may reach the moved pins of new cells.
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    set violators [limit_violator_nets]
-    set limit_held [hold_nets_but $violators]
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    foreach net $limit_held {
-        $net setDoNotTouch 0
-    }
+    set violators [repair_limit_violators $eco_slew_margin]
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
     release_held_nets $held
