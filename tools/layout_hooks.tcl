@@ -5,18 +5,12 @@
 
 # Setup and hold repair on extracted wires after detailed routing. Each
 # round extracts, repairs, routes again and undoes a round that made things
-# worse. Design repair (slew and load) runs in the same rounds unless the
-# caller found no limit broken (design 0), with a margin under the limits
-# where a block asks for one (slew_margin, in percent). Hold repair pads only
-# the ends that miss the hold margin.
-proc layout_routed_repair {setup_margin hold_margin {slew_margin 0} {design 1}} {
-    set options [list -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}]
-    if {!$design} {
-        lappend options -skip_design
-    } elseif {$slew_margin > 0} {
-        lappend options -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
-    }
-    repair_routed_timing {*}$options
+# worse. Its design repair stays off, because the caller repairs limits on
+# their own nets first, and hold repair pads only the ends that miss the
+# hold margin.
+proc layout_routed_repair {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args {-hold_missed_only} -skip_design
 }
 
 # Opens, dead ends and loops in the routed wiring, by metal alone; fails on any
