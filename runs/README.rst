@@ -40,7 +40,14 @@ ahvaz_sdm ECO trials             various   ECO            +2.0     0           +
 ahvaz_sdm_eco first sign-off     5753576   sign-off       +7.6     0           +11.8 (FF)   0                   0                  parasitics failed, see eco_saturation.rst
 release 1.1, first run          8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
 release 1.1, --release run       3b6f197   sign-off       +9.6     0           +11.8 (FF)   0                   0                  584 cells added, see release_1.1.rst
-release 1.2 layout trials        various   final          +19.9    0           +1.2 (FF)    n/a                 n/a                see release_1.2_trials.rst
+ahvaz_sdm trial t1               scratch   ECO            -1.6     -1.6        +5.7 (FF)    n/a                 n/a                ECO failed, 2,003 cells added, see release_1.2_trials.rst
+ahvaz_sdm trial t2               scratch   global route   -99.2    n/a         +6.1 (FF)    n/a                 n/a                stopped, see release_1.2_trials.rst
+ahvaz_sdm trial t3               scratch   route          +18.1    0           +3.1 (FF)    n/a                 n/a                chosen flow, see release_1.2_trials.rst
+ahvaz_sdm trial t4               scratch   global route   -114.8   n/a         +6.2 (FF)    n/a                 n/a                stopped, see release_1.2_trials.rst
+ahvaz_sdm trial t5               scratch   route          -12.3    -123.3      -4.6 (FF)    n/a                 n/a                rejected, see release_1.2_trials.rst
+ahvaz_sdm, tile pins moved back  2a14f79   sign-off       n/a      n/a         n/a          n/a                 n/a                1,882 open nets, see release_1.2_trials.rst
+ahvaz_sdm, routed to new pins    a3416f0   sign-off       +31.8    0           +2.4 (FF)    0                   0                  port skew 48.6 ps failed, 5,357.7
+ahvaz_sdm trial t7               scratch   final          +19.9    0           +1.2 (FF)    0                   n/a                5,322.6, see release_1.2_trials.rst
 corr_tile, release 1.2 run       76cf68a   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6
 ahvaz_sdm, release 1.2 run       76cf68a   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
@@ -49,7 +56,11 @@ Each row names the commit whose files built the layout. The drain region
 trials ran with the region added to that commit's floorplan script. The
 timing runs checked only slack, electrical limits and clocks. The layouts
 of b1406b3 and 534b6fe are the same, stage report for stage report, because the
-commits between them only moved tool-specific steps into hooks.
+commits between them only moved tool-specific steps into hooks. Release
+1.2's trials (scratch) ran from copies of the sources with that trial's
+changes, on 2 to 8 threads, and their figures are the flow's own reports.
+The sign-off of a3416f0 was stopped after its clocks part failed, before
+its DRC and mutants parts ended.
 
 RTL freeze
 ----------
