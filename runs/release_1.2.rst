@@ -180,7 +180,11 @@ LEFs are byte-identical to release 1.1's, which are release 1.0's.
 The final DEFs hash to ``f50806b9a245f4da`` (tile) and
 ``04795780d069fdad`` (top). Trial t7, built from the same flow files in a
 scratch copy, gave the same top DEF. The commits after the release change
-documents, records and one make dependency that changes no stage's inputs.
+documents, records, one make dependency, and the ECO scripts' structure
+(a shared round of limit repair, a routed repair hook with only its
+margins) without changing a command that they run. Both levels rebuilt
+from commit faf36ee through their final databases gave the release's final
+DEFs byte for byte, and the same ECO change lists.
 
 Not run or open
 ---------------
