@@ -76,6 +76,9 @@ The crossing bus's third stage gets a clock buffer of its own, which took
 its outputs' hold strings from up to nine cells a bit to at most three.
 The run and its figures are in [Release 1.2](runs/release_1.2.rst), and the
 trials that shaped the flow in [Release 1.2 trials](runs/release_1.2_trials.rst).
+The commits after 76cf68a change documents and the ECO scripts' structure,
+not their commands; both levels rebuilt from faf36ee gave the release's
+final DEFs byte for byte.
 
 | Release 1.2 target | Goal | Measured |
 |---|---|---|
