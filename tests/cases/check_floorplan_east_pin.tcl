@@ -9,7 +9,8 @@ read_kit_lefs $flavours
 read_def build/$block/global_place.def
 set design [ord::get_db_block]
 set die [$design getDieArea]
-set layer [[[ord::get_db] getTech] findLayer $pin_layer_horizontal]
+# M4 runs east-west, as a pin on that edge needs
+set layer [[[ord::get_db] getTech] findLayer M4]
 
 set bterm [$design findBTerm drain_valid]
 foreach bpin [$bterm getBPins] {
