@@ -318,9 +318,12 @@ File                                      Level  Corner or mode   Made by       
 ``LEVEL.MODE.CORNER.sdc``                 both   func, shift;     ``make handoff-sdc``, which        hand-off timing (``make
                                                  SS, TT, FF       writes ``constraints/LEVEL.MODE``  handoff-timing``), in which the
                                                                   ``.sdc`` with the final tree's     hand-off netlist, SPEF and Liberty
-                                                                  reference register written out     must give the sign-off's WNS within
-                                                                                                     1 ps in each mode at SS and FF, and
-                                                                                                     the constraints themselves by the
+                                                                  reference register written out     must give the sign-off's WNS, and
+                                                                                                     each port the worst setup and hold
+                                                                                                     slack of the level's own
+                                                                                                     constraints, within 1 ps in each
+                                                                                                     mode at SS and FF, and the
+                                                                                                     constraints themselves by the
                                                                                                      sign-off's ``sdc``, ``constrained``
                                                                                                      and ``exceptions``
 ``MANIFEST``                              both                    ``make handoff``                   the SHA-256 of every file above
@@ -357,6 +360,16 @@ registers on the falling edge alone, and the tile's shift setup then reads
 3.6 ns high. The hand-off timing check reads copies
 of the kit's SEQ libraries with that condition taken out, and the sign-off's
 timing does the same.
+
+The hand-off timing check holds two things in each mode at SS and FF. The
+worst setup and hold slack with the hand-off SDC alone must be the
+sign-off's within 1 ps. A worst slack moves only when the worst path
+changes, so the check also times the level's own constraints in a session
+of their own, against the built tree as the sign-off reads them, and holds
+each port's worst setup and hold slack with the hand-off SDC to theirs
+within 1 ps; a port timed in one and not in the other fails. Its
+failing-input test takes the configuration bus's maximum input delay out of
+the tile's SS file, and the check must fail and name a configuration port.
 
 The files that the views are taken from, the final DEF and GDS of each
 level, passed these parts of the sign-off command in the release 1.0 run:

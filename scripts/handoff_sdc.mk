@@ -50,28 +50,39 @@ $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -gt 0 || { echo "liberty: no clock gate condition in $<"; false; }
 	@mv $@.new $@
 
-# setup and hold WNS with the hand-off SDC alone, against the sign-off's
+# setup and hold WNS with the hand-off SDC alone, against the sign-off's, and
+# each port's slacks against those of the level's own constraints, which
+# handoff_ports_cmd writes to a file ($4) first
 handoff_timing_cmd = LEVEL=$1 MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
     $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1
+handoff_ports_cmd = { $(call handoff_timing_cmd,$1,$2,$3,PORT_SLACKS_OUT=$4,$5) && grep '^check handoff-timing .*: reference port slacks' $5; } \
+    || { echo "check handoff-timing $1 $2 $3: FAIL no reference port slacks, see $5"; false; }
 
 handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256 $(gate_liberty)
 	@mkdir -p $(CHECKS_BUILD)/handoff-timing
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    log=$(CHECKS_BUILD)/handoff-timing/$*.$$mode.$$corner.log; \
-	    $(call handoff_timing_cmd,$*,$$mode,$$corner,,$$log) || status=1; \
+	    ports=$(CHECKS_BUILD)/handoff-timing/$*.$$mode.$$corner.ports; \
+	    $(call handoff_ports_cmd,$*,$$mode,$$corner,$$ports,$$log.own) || { status=1; continue; }; \
+	    $(call handoff_timing_cmd,$*,$$mode,$$corner,PORT_SLACKS=$$ports,$$log) || status=1; \
 	    grep '^check handoff-timing' $$log || { echo "check handoff-timing $* $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
 
 handoff-timing: handoff-timing-corr_tile handoff-timing-ahvaz_sdm
 
 # The check must fail on a copy of the tile's SS constraints without the
-# configuration bus's maximum input delay.
+# configuration bus's maximum input delay, and name a configuration port.
+# The worst slacks alone do not move, since the tile's worst path is not on
+# that bus; the ports' slacks do.
 handoff_timing_test_folder = $(CHECKS_BUILD)/test-handoff-timing
 test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256 $(gate_liberty)
 	@mkdir -p $(handoff_timing_test_folder)
 	@sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.sdc; \
 	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_timing_test_folder)/no_cfg_delay.sdc; \
 	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $(handoff_timing_test_folder)/no_cfg_delay.sdc) )) -eq 1
-	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,HANDOFF_SDC=$(handoff_timing_test_folder)/no_cfg_delay.sdc,$(handoff_timing_test_folder)/check.log); status=$$?; grep '^check' $(handoff_timing_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
+	@$(call handoff_ports_cmd,corr_tile,func,SS,$(handoff_timing_test_folder)/own.ports,$(handoff_timing_test_folder)/own.log)
+	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,PORT_SLACKS=$(handoff_timing_test_folder)/own.ports HANDOFF_SDC=$(handoff_timing_test_folder)/no_cfg_delay.sdc,$(handoff_timing_test_folder)/check.log); status=$$?; grep '^check' $(handoff_timing_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
+	@grep -q '^check handoff-timing corr_tile func SS: port cfg_.* setup no timed path, own constraints' $(handoff_timing_test_folder)/check.log \
+	    || { echo "test handoff-timing: FAIL the check did not name a configuration port's setup"; false; }
 
 .NOTINTERMEDIATE: $(BUILD)/%/handoff_sdc.stamp $(BUILD)/%/handoff_sdc/sdc.sha256

@@ -2,6 +2,15 @@
 # SDC alone, in one mode and corner (LEVEL, MODE, CORNER), and holds setup
 # and hold WNS to the sign-off's figures in SIGNOFF_REPORT within 1 ps.
 # HANDOFF_SDC names another SDC to time with.
+#
+# A worst slack moves only when the worst path changes, so the check also
+# holds each port's worst setup and hold slack to those of the level's own
+# constraints, within the same 1 ps. With PORT_SLACKS_OUT set, the session
+# times the level's own constraints (constraints/LEVEL.MODE.sdc, against
+# the built tree, as the sign-off reads them) and writes each port's slacks
+# to that file. With PORT_SLACKS set, it times the hand-off SDC and compares
+# with that file: a port timed in one and not in the other fails, and so
+# does a port that is missing from either.
 
 package require json
 
@@ -16,9 +25,14 @@ proc fail {message} {
     exit 1
 }
 
+set reference [info exists ::env(PORT_SLACKS_OUT)]
+if {!$reference && ![info exists ::env(PORT_SLACKS)]} {
+    fail "neither PORT_SLACKS_OUT nor PORT_SLACKS is set"
+}
+
 # sign-off figures
 set figures {}
-if {[catch {
+if {!$reference && [catch {
     set channel [open $::env(SIGNOFF_REPORT)]
     set report [json::json2dict [read $channel]]
     close $channel
@@ -37,13 +51,16 @@ if {![file exists $sdc]} {
 if {[info exists ::env(HANDOFF_SDC)]} {
     set sdc $::env(HANDOFF_SDC)
 }
+if {$reference} {
+    set sdc constraints/$level.$mode.sdc
+}
 if {![file exists $sdc]} {
     fail "no hand-off SDC in $folder"
 }
 set channel [open $sdc]
 set text [read $channel]
 close $channel
-if {[regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built).*$} $text line]} {
+if {!$reference && [regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built).*$} $text line]} {
     fail "$sdc does not stand alone: $line"
 }
 
@@ -67,6 +84,12 @@ if {[catch {
     link_design $level
     read_spef build/$level/final.spef
 
+    # The level's own constraints ask for the tree's arrivals while they
+    # are read, so their session has the tree built and the parasitics
+    # read before and after them, as the hand-off SDC's writer has.
+    if {$reference} {
+        set clock_tree_built 1
+    }
     source $sdc
     set_propagated_clock [all_clocks]
     read_spef build/$level/final.spef
@@ -78,8 +101,97 @@ if {[catch {
 
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+    # Each port's worst setup and hold slack in ps, over the paths that start
+    # at an input or end at an output, or "none" where no timed path does.
+    # A path end's slack is given in the session's time unit, which the
+    # kit's Liberty makes 1 ps.
+    set unit [sta::unit_scale time]
+    if {abs($unit - 1e-12) > 1e-15} {
+        error "the session's time unit is $unit s, not 1 ps"
+    }
+    set slacks {}
+    foreach object [get_ports *] {
+        set port [get_full_name $object]
+        switch [get_property $object direction] {
+            input {set side -from}
+            output {set side -to}
+            default {error "port $port: direction [get_property $object direction]"}
+        }
+        set pair {}
+        foreach delay {max min} {
+            set worst none
+            foreach end [find_timing_paths $side $object -path_delay $delay -group_path_count 1] {
+                set value [get_property $end slack]
+                if {![string is double -strict $value]} {
+                    error "port $port: slack '$value'"
+                }
+                if {$worst eq "none" || $value < $worst} {
+                    set worst $value
+                }
+            }
+            lappend pair [expr {$worst eq "none" ? "none" : [format %.3f $worst]}]
+        }
+        dict set slacks $port $pair
+    }
 } message]} {
     fail "the timing session stopped: $message"
+}
+if {![dict size $slacks]} {
+    fail "no ports found"
+}
+
+if {$reference} {
+    set channel [open $::env(PORT_SLACKS_OUT) w]
+    dict for {port pair} $slacks {
+        puts $channel [list $port {*}$pair]
+    }
+    close $channel
+    puts "$name: reference port slacks of [dict size $slacks] ports from [file tail $sdc] written"
+    exit 0
+}
+
+# the level's own constraints' port slacks
+set wanted {}
+if {[catch {
+    set channel [open $::env(PORT_SLACKS)]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} continue
+        if {[llength $line] != 3} {
+            error "unparsed line '$line'"
+        }
+        dict set wanted [lindex $line 0] [lrange $line 1 2]
+    }
+    close $channel
+} message]} {
+    fail "no reference port slacks: $message"
+}
+if {![dict size $wanted]} {
+    fail "no reference port slacks in $::env(PORT_SLACKS)"
+}
+proc with_unit {value} {
+    expr {$value eq "none" ? "no timed path" : "$value ps"}
+}
+set port_misses {}
+set worst_apart 0.0
+foreach port [lsort -unique [concat [dict keys $wanted] [dict keys $slacks]]] {
+    if {![dict exists $wanted $port] || ![dict exists $slacks $port]} {
+        lappend port_misses "$port is missing from one session"
+        continue
+    }
+    foreach side {setup hold} own [dict get $wanted $port] got [dict get $slacks $port] {
+        if {$own eq "none" || $got eq "none"} {
+            if {$own ne $got} {
+                lappend port_misses "$port $side [with_unit $got], own constraints [with_unit $own]"
+            }
+            continue
+        }
+        set apart [expr {$got - $own}]
+        set worst_apart [expr {max($worst_apart, abs($apart))}]
+        if {abs($apart) > $tolerance_ps} {
+            lappend port_misses [format "%s %s %.3f ps, own constraints %.3f ps" $port $side $got $own]
+        }
+    }
 }
 
 set verdict PASS
@@ -92,5 +204,12 @@ foreach {side slack} [list setup $setup hold $hold] {
         set verdict FAIL
     }
 }
-puts "$name: $verdict [join $lines {; }] ([file tail $sdc])"
+set port_note [format "ports %d, %d apart, at most %.3f ps" [dict size $slacks] [llength $port_misses] $worst_apart]
+if {[llength $port_misses]} {
+    set verdict FAIL
+    foreach miss [lrange $port_misses 0 19] {
+        puts "$name: port $miss"
+    }
+}
+puts "$name: $verdict [join $lines {; }]; $port_note ([file tail $sdc])"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -145,7 +145,7 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
 | `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
 | `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
-| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json) |
+| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json) |
 | `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
 | `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt |
 | `make pin-map` | the pin map by edge, doc/pin_map.rst, from the final DEFs (`make check-pin-map` compares the committed one) |
