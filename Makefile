@@ -259,6 +259,7 @@ doc-images: $(BUILD)/corr_tile/final.png $(BUILD)/ahvaz_sdm/final.odb
 include scripts/checks.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_views.mk
+include scripts/correlation.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
