@@ -6,13 +6,10 @@ sta_label := (final in OpenSTA)
 
 # A session of stage $2 at corner $3 for check $4 on block $1, listing to $5
 # and logging to $6, in the layout tool or in OpenSTA (the final stage only)
-endpoint_settings = ENDPOINT_STAGE=$2 ENDPOINT_CORNER=$3 ENDPOINT_CHECK=$4 ENDPOINT_LIST=$5 \
-    ENDPOINT_GUIDES=$(CORRELATION_BUILD)/$1/global_route.guide
+endpoint_settings = ENDPOINT_STAGE=$2 ENDPOINT_CORNER=$3 ENDPOINT_CHECK=$4 ENDPOINT_LIST=$5
 endpoint_slacks = $(endpoint_settings) $(call pnr_cmd,$1,scripts/endpoint_slacks.tcl,$6)
 endpoint_slacks_sta = $(endpoint_settings) BLOCK=$1 \
     $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/endpoint_slacks.tcl > $6 2>&1
-endpoint_routes = ENDPOINT_GUIDES=$(CORRELATION_BUILD)/$1/global_route.guide \
-    $(call pnr_cmd,$1,scripts/endpoint_routes.tcl,$(CORRELATION_BUILD)/$1/routes.log)
 endpoint_correlation = python3 scripts/endpoint_correlation.py --name "$1 $2 $3$4" \
     --estimate $(CORRELATION_BUILD)/$1/global_route.$2.$3.txt --final $(CORRELATION_BUILD)/$1/final$5.$2.$3.txt \
     --margin $(call block_setting,$1,$2_margin)
@@ -48,8 +45,6 @@ endpoint-correlation: endpoint-correlation-corr_tile .WAIT endpoint-correlation-
 
 endpoint-correlation-%:
 	@mkdir -p $(CORRELATION_BUILD)/$*
-	@echo "layout: $* endpoint_routes.tcl > $(CORRELATION_BUILD)/$*/routes.log"
-	@$(call endpoint_routes,$*) || { tail -20 $(CORRELATION_BUILD)/$*/routes.log; false; }
 	$(call endpoint_check,$*,setup,SS)
 	$(call endpoint_check,$*,hold,FF)
 

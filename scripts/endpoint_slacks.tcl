@@ -1,9 +1,8 @@
 # Worst slack of every timing endpoint of one stage, in the functional mode
 # at one corner (ENDPOINT_STAGE, ENDPOINT_CORNER, ENDPOINT_CHECK setup or
 # hold), written to ENDPOINT_LIST as one line an endpoint: its name and its
-# slack in ps. The global route stage is timed on its routes' estimate, read
-# from the guides that endpoint_routes.tcl writes (ENDPOINT_GUIDES), and the
-# final stage on the hand-off parasitics.
+# slack in ps. The global route stage is timed on the estimate of its own
+# routes and the final stage on the hand-off parasitics.
 
 set name "endpoint-slacks"
 
@@ -50,10 +49,7 @@ switch $stage {
         if {!$layout_tool} {
             give_up "the plain timer cannot read the global routes"
         }
-        if {![info exists ::env(ENDPOINT_GUIDES)]} {
-            give_up "ENDPOINT_GUIDES is not set"
-        }
-        set inputs [list $build/global_route.odb $::env(ENDPOINT_GUIDES)]
+        set inputs [list $build/global_route.odb]
     }
     final {
         set inputs [list [expr {$layout_tool ? "$build/final.odb" : "$build/final.v"}] $build/final.spef]
@@ -75,16 +71,30 @@ if {[catch {
     read_block_liberty $view_corner $flavours
 
     if {$stage eq "global_route"} {
+        # The database keeps the guides of the stage's last, incremental
+        # route, which the detailed router starts from, and the estimate is
+        # made on them. A new route of the repaired top came out otherwise,
+        # since the router weighs nets by their slack, and put the worst
+        # setup slack at SS at -9.6 ps where the stage had +15.6 ps.
+        read_db $build/global_route.odb
+        set guided 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[llength [$net getGuides]] > 0} {
+                incr guided
+            }
+        }
+        if {$guided == 0} {
+            error "no routing guides in $build/global_route.odb"
+        }
+
         # The constraints come first, as the stage loads them, since the
         # estimate prices the clock nets by the clock layers. They are read
         # again on the estimate, because they ask for clock arrivals while
         # they are read.
-        read_db $build/global_route.odb
         set clock_tree_built 1
         read_constraints $sdc
         set_propagated_clock [all_clocks]
         set_block_rc
-        read_guides $::env(ENDPOINT_GUIDES)
         estimate_parasitics -global_routing
         read_constraints $sdc
         set_propagated_clock [all_clocks]
