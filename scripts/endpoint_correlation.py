@@ -38,6 +38,15 @@ def read_list(name, path):
     return slacks
 
 
+# Ports have no pin name. Other pins than D, SI and ENA are those of macros
+# at these levels.
+def group(endpoint):
+    if "/" not in endpoint:
+        return "ports"
+    pin = endpoint.rsplit("/", 1)[1]
+    return pin if pin in ("D", "SI", "ENA") else "other pins"
+
+
 # Linear between the two nearest ranks, as numpy's default
 def quantile(ordered, share):
     position = share * (len(ordered) - 1)
@@ -90,6 +99,14 @@ def main():
           f"5% {quantile(ordered, 0.05):+.2f} ps")
     print(f"  worst fall            {differences[worst_endpoint]:+.2f} ps at {worst_endpoint} "
           f"({estimate[worst_endpoint]:.1f} to {final[worst_endpoint]:.1f} ps)")
+    groups = {}
+    for endpoint in matched:
+        groups.setdefault(group(endpoint), []).append(endpoint)
+    for label in sorted(groups):
+        members = groups[label]
+        lowest = min(members, key=lambda endpoint: (differences[endpoint], endpoint))
+        print(f"  {label:<21} {len(members)}, mean {statistics.fmean(differences[e] for e in members):+.2f} ps, "
+              f"worst {differences[lowest]:+.2f} ps at {lowest}")
     if near:
         worst_near = near_falls[0]
         smallest = min(final[endpoint] for endpoint in near)
