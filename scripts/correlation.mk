@@ -1,5 +1,4 @@
-# Endpoint by endpoint, the global routes' estimate against the extracted
-# wires, setup at SS and hold at FF in the functional mode
+# Endpoint correlation of the global routes' estimate with the extracted wires
 
 CORRELATION_BUILD = $(BUILD)/correlation
 sta_label := (final in OpenSTA)

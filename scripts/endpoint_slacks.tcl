@@ -1,8 +1,4 @@
-# Worst slack of every timing endpoint of one stage, in the functional mode
-# at one corner (ENDPOINT_STAGE, ENDPOINT_CORNER, ENDPOINT_CHECK setup or
-# hold), written to ENDPOINT_LIST as one line an endpoint: its name and its
-# slack in ps. The global route stage is timed on the estimate of its own
-# routes and the final stage on the hand-off parasitics.
+# Worst slack of every endpoint of a stage at one corner, one line an endpoint
 
 set name "endpoint-slacks"
 
@@ -66,8 +62,8 @@ foreach file [concat $inputs [macro_liberty $view_corner]] {
 set sdc constraints/$block.$mode.sdc
 
 if {[catch {
-    # One corner's Liberty alone: with several corners in one session the
-    # timer mixes their clock latencies.
+    # One corner's Liberty alone, because the timer mixes the clock
+    # latencies of several corners in one session.
     read_block_liberty $view_corner $flavours
 
     if {$stage eq "global_route"} {
