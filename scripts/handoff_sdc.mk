@@ -52,10 +52,13 @@ $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 # setup and hold WNS with the hand-off SDC alone, against the sign-off's, and
 # each port's slacks against those of the level's own constraints, which
-# handoff_ports_cmd writes to a file ($4) first
+# handoff_ports_cmd writes to a file ($4) first, in OpenROAD as the
+# hand-off SDC's reference registers are found
 handoff_timing_cmd = LEVEL=$1 MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
     $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1
-handoff_ports_cmd = { $(call handoff_timing_cmd,$1,$2,$3,PORT_SLACKS_OUT=$4,$5) && grep '^check handoff-timing .*: reference port slacks' $5; } \
+handoff_ports_cmd = { LEVEL=$1 MODE=$2 CORNER=$3 PORT_SLACKS_OUT=$4 \
+    $(OPENROAD) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1 \
+    && grep '^check handoff-timing .*: reference port slacks' $5; } \
     || { echo "check handoff-timing $1 $2 $3: FAIL no reference port slacks, see $5"; false; }
 
 handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256 $(gate_liberty)

@@ -6,9 +6,9 @@
 # A worst slack moves only when the worst path changes, so the check also
 # holds each port's worst setup and hold slack to those of the level's own
 # constraints, within the same 1 ps. With PORT_SLACKS_OUT set, the session
-# times the level's own constraints (constraints/LEVEL.MODE.sdc, against
-# the built tree, as the sign-off reads them) and writes each port's slacks
-# to that file. With PORT_SLACKS set, it times the hand-off SDC and compares
+# (in OpenROAD) times the level's own constraints (constraints/LEVEL.MODE.sdc,
+# against the built tree, as the sign-off reads them) and writes each port's
+# slacks to that file. With PORT_SLACKS set, it times the hand-off SDC and compares
 # with that file: a port timed in one and not in the other fails, and so
 # does a port that is missing from either.
 
@@ -80,8 +80,17 @@ if {[catch {
         }
         read_liberty $lib
     }
-    read_verilog build/$level/final.v
-    link_design $level
+    # The own constraints' reference register leaves out the macros, which
+    # the sign-off's SDC helper knows only from a database, so that session
+    # runs in OpenROAD on the final DEF. In plain OpenSTA the tiles and SRAMs
+    # counted as registers and moved the top's reference by 1.6 ps at SS.
+    if {$reference} {
+        read_block_lefs $flavours
+        read_def build/$level/final.def
+    } else {
+        read_verilog build/$level/final.v
+        link_design $level
+    }
     read_spef build/$level/final.spef
 
     # The level's own constraints ask for the tree's arrivals while they
@@ -113,9 +122,11 @@ if {[catch {
     set slacks {}
     foreach object [get_ports *] {
         set port [get_full_name $object]
+        # The DEF's supply ports, which the netlist lacks, carry no timing.
         switch [get_property $object direction] {
             input {set side -from}
             output {set side -to}
+            power - ground continue
             default {error "port $port: direction [get_property $object direction]"}
         }
         set pair {}
