@@ -50,6 +50,10 @@ ahvaz_sdm, routed to new pins    a3416f0   sign-off       +31.8    0           +
 ahvaz_sdm trial t7               scratch   final          +19.9    0           +1.2 (FF)    0                   n/a                5,322.6, see release_1.2_trials.rst
 corr_tile, release 1.2 run       76cf68a   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6
 ahvaz_sdm, release 1.2 run       76cf68a   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6
+corr_tile, rebuild                7af1aba   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6, see release_1.2.rst
+ahvaz_sdm, rebuild                7af1aba   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6, hand-off timing failed
+both, hand-off timing check       0d5b1fc   timing only    +20.9    0           +1.9 (FF)    n/a                 n/a                passed on 7af1aba's build
+both, endpoint correlation        1c15b6c   analysis       n/a      n/a         n/a          n/a                 n/a                see endpoint_correlation.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region
@@ -60,7 +64,9 @@ commits between them only moved tool-specific steps into hooks. Release
 1.2's trials (scratch) ran from copies of the sources with that trial's
 changes, on 2 to 8 threads, and their figures are the flow's own reports.
 The sign-off of a3416f0 was stopped after its clocks part failed, before
-its DRC and mutants parts ended.
+its DRC and mutants parts ended. The rebuild of 7af1aba ran ``make signoff`` on a clean clone and
+gave release 1.2's final DEFs; the hand-off timing check and the endpoint
+correlation then ran on its build folder.
 
 RTL freeze
 ----------

@@ -186,14 +186,59 @@ margins) without changing a command that they run. Both levels rebuilt
 from commit faf36ee through their final databases gave the release's final
 DEFs byte for byte, and the same ECO change lists.
 
+Rebuild of commit 7af1aba
+-------------------------
+
+Commit 7af1aba is release 1.2 with the commits after it and a stronger
+hand-off timing check. On a clean clone with an empty build folder, on 8
+threads, ``make signoff`` (without ``--record``) ran for 111 minutes. Both
+levels came out with release 1.2's final DEFs (``f50806b9a245f4da`` and
+``04795780d069fdad``) and its sign-off figures, and every own check passed
+but the new hand-off timing check at the top's SS corner:
+
+.. code-block:: text
+
+   release 1.0: PASS 29 of 29 items as in the record
+   release 1.1: PASS 31 of 31 items as in the record
+   SIGNOFF PASS corr_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ahvaz_sdm: 31 passed; not applicable: antenna, rebuilt, faults
+   check handoff-timing ahvaz_sdm func SS: FAIL setup 20.873 ps, sign-off 20.873 ps, apart -0.000 ps;
+       hold 12.929 ps, sign-off 12.929 ps, apart -0.000 ps; ports 757, 1300 apart, at most 2.215 ps
+   test handoff-timing: PASS the check failed on an SDC without the configuration bus's maximum input delay
+
+The check now also holds every port's worst setup and hold slack with the
+hand-off SDC to those of the level's own constraints. Its reference session
+ran in plain OpenSTA, where the sign-off's SDC helper cannot tell the macros
+from registers. At the top the tiles and SRAMs then counted in the mean
+clock arrival, the reference register moved, and 1,300 port slacks at SS
+came out 1.6 to 2.2 ps from the hand-off SDC's, which gives the sign-off's
+figures. Commit 0d5b1fc times the own constraints in OpenROAD on the final
+DEF, as the hand-off SDC's registers are found. On the same build, ``make
+-k TOP_STAGE=final handoff-timing test-handoff-timing`` at 0d5b1fc then
+passed in both modes at SS and FF at both levels, with every port 0.000 ps
+apart:
+
+.. code-block:: text
+
+   check handoff-timing ahvaz_sdm func SS: PASS setup 20.873 ps, sign-off 20.873 ps, apart -0.000 ps;
+       hold 12.929 ps, sign-off 12.929 ps, apart -0.000 ps; ports 757, 0 apart, at most 0.000 ps
+   check handoff-timing ahvaz_sdm func FF: PASS setup 222.983 ps, sign-off 222.983 ps, apart -0.000 ps;
+       hold 1.911 ps, sign-off 1.911 ps, apart +0.000 ps; ports 757, 0 apart, at most 0.000 ps
+   check handoff-timing corr_tile func SS: FAIL ... ports 235, 44 apart, at most 0.000 ps (no_cfg_delay.sdc)
+   test handoff-timing: PASS the check failed on an SDC without the configuration bus's maximum input delay
+
+The failing-input test that release 1.2's run missed now fails the check as
+it must, and names 44 configuration ports that lost their setup timing.
+
 Not run or open
 ---------------
 
-- ``test-handoff-timing`` failed: its bad input, the tile's SDC without the
-  configuration bus's maximum input delay, no longer moves the tile's worst
-  setup slack, because the worst path left the configuration bus. The check
-  compares the worst slacks alone, so a constraint lost away from the worst
-  path goes unseen by it. The test stays in, and the weakness stands.
+- ``test-handoff-timing`` failed in the release run: its bad input, the
+  tile's SDC without the configuration bus's maximum input delay, no longer
+  moved the tile's worst setup slack, because the worst path left the
+  configuration bus, and the check compared the worst slacks alone. The
+  check now compares every port's slacks as well (section "Rebuild of
+  commit 7af1aba"), and its test passes there.
 - The tile flops' clock insertion at SS misses the aim of 620 ps, and the
   top's port skew (36.2 ps) the aim of 34.2 ps, after the trials of *Release
   1.2 layout trials*. Both meet the specification's limits.
@@ -203,7 +248,8 @@ Not run or open
   extracted wires. An endpoint-by-endpoint comparison was not finished.
 - The open items of *Release 1.0* that this release does not touch stand.
 
-The three misses stand in signoff/pending as rows of the project's own
+The three misses stood in signoff/pending as rows of the project's own
 (``test-handoff-timing``, ``clock-insertion`` and ``port-skew``). They were
 written there after the two ``--release`` runs, which ran with the list
-empty, and no sign-off check reads them.
+empty, and no sign-off check reads them. The first row was taken out once
+the check's test passed at commit 0d5b1fc.

@@ -150,6 +150,9 @@ Top, tile   ECO stage hold          extracted timing within 0.1 ps of      1 ps 
                                     sign-off in release 1.0                tile
 ==========  ======================  =====================================  ==========================
 
-Not measured: an endpoint-by-endpoint comparison of the global routes'
-estimate with the extracted wires. One was started on t3 and did not finish
-in the session, so the margins rest on the worst slacks above.
+These margins were chosen from the worst slacks above. An
+endpoint-by-endpoint comparison on release 1.2's own layouts came later
+(*Endpoint correlation of the global-route estimate*): the tile's 8 ps of
+hold and both setup margins are borne out there, and the top's 4 ps of hold
+is not, since two endpoints near it fell by 4.5 and 7.4 ps without missing
+sign-off.

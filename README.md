@@ -65,8 +65,8 @@ Each figure is from that release's own sign-off run, on its own commit.
 Release 1.2 is commit 76cf68a, and it is signed off. On a clean clone,
 `make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
 `ahvaz_sdm`, and both `--release` runs then passed with nothing open. Every
-own check passed, and one failing-input test stays as a listed miss (see
-"Open"). It keeps release 1.1's
+own check passed there, and the hand-off timing check's failing-input test
+missed, which a stronger check has since mended (below). It keeps release 1.1's
 function, outlines, ports and pins (both LEFs are byte-identical to release
 1.1's) and recovers power and area. The tile's slot configuration registers
 are clock-gated, and repair moved ahead of detailed routing with margins
@@ -76,9 +76,17 @@ The crossing bus's third stage gets a clock buffer of its own, which took
 its outputs' hold strings from up to nine cells a bit to at most three.
 The run and its figures are in [Release 1.2](runs/release_1.2.rst), and the
 trials that shaped the flow in [Release 1.2 trials](runs/release_1.2_trials.rst).
-The commits after 76cf68a change documents and the ECO scripts' structure,
-not their commands; both levels rebuilt from faf36ee gave the release's
-final DEFs byte for byte.
+The commits after 76cf68a change documents, the ECO scripts' structure
+(not their commands) and own checks. On a clean clone of commit 7af1aba,
+`make signoff` gave the release's final DEFs byte for byte, SIGNOFF PASS at
+both levels with the release's figures, the release rebuilds as recorded,
+and every own check but the new hand-off timing check at the top. That
+check now holds each port's slacks to those of the level's own constraints,
+and from commit 0d5b1fc it passes on that build at both levels, with its
+failing-input test failing it as it must ([Release 1.2](runs/release_1.2.rst),
+"Rebuild of commit 7af1aba"). Every endpoint's slack on the global routes'
+estimate was set against the extracted wires on the same build
+([Endpoint correlation](runs/endpoint_correlation.rst)).
 
 | Release 1.2 target | Goal | Measured |
 |---|---|---|
@@ -100,11 +108,14 @@ Release 1.1's change now stands in the main sources, with no patch step.
 
 ## Open
 
-- The hand-off timing check's failing-input test did not fail the check in
-  release 1.2's run: the tile's SDC without the configuration bus's maximum
-  input delay no longer moves the tile's worst setup slack, since the worst
-  path left that bus. The check compares worst slacks alone, so a constraint
-  lost away from the worst path goes unseen. The test stays in as a miss.
+- The top's 4 ps hold margin on the global routes is not borne out endpoint
+  by endpoint: two endpoints near it fell 4.5 and 7.4 ps to the extracted
+  wires, without missing sign-off. The tile's 8 ps and both setup margins
+  are borne out ([Endpoint correlation](runs/endpoint_correlation.rst)).
+- The layout tool's timer reads port paths otherwise than OpenSTA and the
+  sign-off (another reference register for the port budgets, and other
+  derates). The top's ECO stage put all its 56 hold buffers on crossing-bus
+  outputs that OpenSTA reads at about +36 ps.
 - The tile flops' clock insertion at SS (634.0 to 682.6 ps) misses the aim
   of 620 ps. Stronger clock trees came 60 to 180 ps earlier on placement
   estimates but missed setup by 12 to 115 ps after repair on the global
@@ -112,9 +123,7 @@ Release 1.1's change now stands in the main sources, with no patch step.
 - The top's port skew (36.2 ps at SS) misses the aim of 34.2 ps, though it
   meets the 44.45 ps limit. The crossing bus's first stage is the earliest.
 - Hold at FF has little to spare: +5.6 ps in the tile, +1.9 ps at the top
-  and +0.1 ps in flat timing. The repair margins rest on the worst slack of
-  each stage against the extracted wires, not on an endpoint-by-endpoint
-  comparison.
+  and +0.1 ps in flat timing.
 - From release 1.0 ([Release 1.0](runs/release_1.0.rst), "Open items"): the
   SRAM-based figures are estimates; flat timing runs at SS and FF only; DRC
   is sampled and LVS traces metal without devices; equivalence holds
@@ -145,7 +154,8 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
 | `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
 | `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
-| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json) |
+| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json; `make test-handoff-timing` is its failing-input test) |
+| `make endpoint-correlation` | each endpoint's setup slack at SS and hold slack at FF on the global routes' estimate against the final layout's extracted wires, at both levels, against the repair margins (`make test-endpoint-correlation` is its failing-input test) |
 | `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
 | `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt |
 | `make pin-map` | the pin map by edge, doc/pin_map.rst, from the final DEFs (`make check-pin-map` compares the committed one) |
