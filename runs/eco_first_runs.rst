@@ -42,12 +42,12 @@ repair that keeps the top 15% under the slew and load limits, and the hold
 repair, ran in the same rounds and took setup from 12.7 to 5.6 ps. Aiming
 at 15 ps (commit 5048711) left 16.5 ps, at about the same cost in cells.
 
-=================  ============  ===========  ===========  ==========  =======  ======
-Run                Setup before  Setup after  Hold before  Hold after  Sized    Added
-=================  ============  ===========  ===========  ==========  =======  ======
-aim 5 ps, a1bce62  +12.7         +5.6         +7.4 (FF)    +11.7 (FF)  1,372    3,349
-aim 15 ps, 5048711 +12.7         +16.5        +7.4 (FF)    +11.9 (FF)  1,399    3,377
-=================  ============  ===========  ===========  ==========  =======  ======
+==================  ============  ===========  ===========  ==========  =======  ======
+Run                 Setup before  Setup after  Hold before  Hold after  Sized    Added
+==================  ============  ===========  ===========  ==========  =======  ======
+aim 5 ps, a1bce62   +12.7         +5.6         +7.4 (FF)    +11.7 (FF)  1,372    3,349
+aim 15 ps, 5048711  +12.7         +16.5        +7.4 (FF)    +11.9 (FF)  1,399    3,377
+==================  ============  ===========  ===========  ==========  =======  ======
 
 ::
 

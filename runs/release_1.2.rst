@@ -57,20 +57,20 @@ What the run did
 Figures
 -------
 
-==============================  ===========  ===========  ===========
-Figure                          Release 1.0  Release 1.1  Release 1.2
-==============================  ===========  ===========  ===========
-Tile power at TT (mW)           5.11         5.11         4.01
-Tile cell area (um2)            2,903.1      2,903.1      2,752.6
-Tile setup at SS, hold at FF    +26.9, +10.3 same         +46.2, +5.6
-Top power at TT (mW, est.)      112.95       113.00       98.44
-Top cell area (um2)             5,804.2      5,820.9      5,322.6
-Top setup at SS, hold at FF     +19.4, +11.8 +9.6, +11.8  +20.9, +1.9
-Flat setup, hold                +6.4, +10.3  +8.1, +10.3  +32.5, +0.1
-Top port skew at SS (ps)        34.2         37.9         36.2
-Top placed cells                39,343       39,493       34,590
-Top static drop, worst rail     0.76%        0.76%        0.59%
-==============================  ===========  ===========  ===========
+==============================  ============  ============  ============
+Figure                          Release 1.0   Release 1.1   Release 1.2
+==============================  ============  ============  ============
+Tile power at TT (mW)           5.11          5.11          4.01
+Tile cell area (um2)            2,903.1       2,903.1       2,752.6
+Tile setup at SS, hold at FF    +26.9, +10.3  same          +46.2, +5.6
+Top power at TT (mW, est.)      112.95        113.00        98.44
+Top cell area (um2)             5,804.2       5,820.9       5,322.6
+Top setup at SS, hold at FF     +19.4, +11.8  +9.6, +11.8   +20.9, +1.9
+Flat setup, hold                +6.4, +10.3   +8.1, +10.3   +32.5, +0.1
+Top port skew at SS (ps)        34.2          37.9          36.2
+Top placed cells                39,343        39,493        34,590
+Top static drop, worst rail     0.76%         0.76%         0.59%
+==============================  ============  ============  ============
 
 The goals of both sign-off configurations passed: tile power 4.01 mW (at
 most 4.60) and cell area 2,752.6 um2 (at most 2,903.2), top power 98.44 mW
