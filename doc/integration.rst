@@ -369,8 +369,8 @@ of their own, against the built tree as the sign-off reads them, and holds
 each port's worst setup and hold slack with the hand-off SDC to theirs
 within 1 ps, and a port timed in one and not in the other fails. The own
 constraints are timed in OpenROAD on the final DEF, because the sign-off's
-SDC helper leaves the macros out of the mean clock arrival only where a
-database tells it which cells are macros. The failing-input test takes the
+``at_mean_arrival`` leaves the macros out of the mean clock arrival only
+where a database tells it which cells are macros. The failing-input test takes the
 configuration bus's maximum input delay out of the tile's SS file, and the
 check must fail and name a configuration port. On the rebuild of commit
 7af1aba, the check of commit 0d5b1fc found every port of both levels

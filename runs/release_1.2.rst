@@ -208,7 +208,7 @@ but the new hand-off timing check at the top's SS corner:
 
 The check now also holds every port's worst setup and hold slack with the
 hand-off SDC to those of the level's own constraints. Its reference session
-ran in plain OpenSTA, where the sign-off's SDC helper cannot tell the macros
+ran in plain OpenSTA, where the sign-off's SDC procedures cannot tell the macros
 from registers. At the top the tiles and SRAMs then counted in the mean
 clock arrival, the reference register moved, and 1,300 port slacks at SS
 came out 1.6 to 2.2 ps from the hand-off SDC's, which gives the sign-off's

@@ -81,7 +81,7 @@ if {[catch {
         read_liberty $lib
     }
     # The own constraints' reference register leaves out the macros, which
-    # the sign-off's SDC helper knows only from a database, so that session
+    # the sign-off's at_mean_arrival knows only from a database, so that session
     # runs in OpenROAD on the final DEF. In plain OpenSTA the tiles and SRAMs
     # counted as registers and moved the top's reference by 1.6 ps at SS.
     if {$reference} {
