@@ -40,11 +40,18 @@ define stamp
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
+# The flow closes clk_corr at the 1.25 GHz grade's period, and both grades
+# are signed off on its layouts. Synthesis and every layout session get the
+# period in CLK_CORR_PERIOD, which the constraints read (889 ps without it);
+# the own checks set it for the grade that they judge.
+FLOW_CLK_CORR_PERIOD := 800
+flow_env := CLK_CORR_PERIOD=$(FLOW_CLK_CORR_PERIOD)
+
 # Runs layout script $2 on block $1, logging to $3, and shows the log's end on failure
 define layout
 	@rm -f $@
 	@echo "layout: $1 $(notdir $2) > $3"
-	@$(call pnr_cmd,$1,$2,$3) || { tail -40 $3; false; }
+	@$(flow_env) $(call pnr_cmd,$1,$2,$3) || { tail -40 $3; false; }
 endef
 
 lib_tcl = flow/lib/start.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/views.tcl \
@@ -60,12 +67,12 @@ OPENROAD ?= openroad
 # files that its include lists in synth_inputs_BLOCK, so that new views
 # redo every stage of the level above.
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$@,$(SYNTH_VERSION) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)),$(DESIGNS)/$*.json $(call design_files,$*) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc /opt/signoff/sdc.tcl $(synth_inputs_$*))
+	$(call stamp,$@,$(SYNTH_VERSION) $(flow_env) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)),$(DESIGNS)/$*.json $(call design_files,$*) tools/synth.tcl tools/tools.mk flow/lib/kit.tcl flow/$*/setup.tcl constraints/$*.func.sdc /opt/signoff/sdc.tcl $(synth_inputs_$*))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis: $* > $(@D)/synth.log"
 	@rm -rf $@ $(@D)/stages
-	@$(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; false; }
+	@$(flow_env) $(call synth_cmd,$*,$(@D),$(call design_includes,$*),$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; false; }
 	@cat $(@D)/synth_summary.txt
 
 # floorplan, power grid and scan swap
@@ -165,7 +172,7 @@ $(BUILD)/%/views.sha256: $(BUILD)/%/views.stamp
 	@rm -f $@
 	@for corner in $(call view_corners,$*); do \
 	    echo "layout: $* run_views.tcl at $$corner > $(@D)/views_$$corner.log"; \
-	    VIEW_CORNER=$$corner $(call pnr_cmd,$*,flow/lib/run_views.tcl,$(@D)/views_$$corner.log) \
+	    VIEW_CORNER=$$corner $(flow_env) $(call pnr_cmd,$*,flow/lib/run_views.tcl,$(@D)/views_$$corner.log) \
 	        || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@cd $(@D) && sha256sum $*.lef $*_*.lib > views.sha256
@@ -202,6 +209,10 @@ test-check-floorplan-%: $(BUILD)/%/global_place.odb
 early-%: $(BUILD)/%/global_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/global_place.def
 
+# The 1.25 GHz grade judges the mission grade's built files.
+early-corr_tile_1250: $(BUILD)/corr_tile/global_place.odb
+	signoff run signoff/corr_tile_1250.toml --early $(BUILD)/corr_tile/global_place.def
+
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 global-place-%: $(BUILD)/%/global_place.odb ;
@@ -216,21 +227,29 @@ equiv-%: $(BUILD)/%/equiv.pass ;
 
 # CI: the function checks of both levels, the model's self-test, the tile
 # through global placement with its checks and proof, and the early sign-off
-# of both levels (the top on its synthesized netlist)
-ci: ci-function ci-model ci-flow views-corr_tile early-synth-ahvaz_sdm test-eco-changes
-ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile
+# of both levels at both speed grades (the top on its synthesized netlist).
+# The bench, coverage and mutants run once, under the mission grade's
+# configurations: the 1.25 GHz grade has the same RTL and bench, and its
+# configurations are compared with the locked limits alone.
+ci: ci-function ci-model ci-flow views-corr_tile early-synth-ahvaz_sdm early-synth-ahvaz_sdm_1250 test-eco-changes
+ci-flow: global-place-corr_tile check-floorplan-corr_tile test-check-floorplan-corr_tile equiv-corr_tile early-corr_tile early-corr_tile_1250
 
 SIGNOFF_CORES := 8
 
 ci-function:
 	signoff run signoff/ahvaz_sdm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-ahvaz_sdm
 	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-corr_tile
+	signoff run signoff/ahvaz_sdm_1250.toml --only lock --out $(BUILD)/signoff/ci-ahvaz_sdm_1250
+	signoff run signoff/corr_tile_1250.toml --only lock --out $(BUILD)/signoff/ci-corr_tile_1250
 
 ci-model:
 	python3 model/test_model.py
 
 early-synth-%: $(BUILD)/%/synth.v
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/synth.v
+
+early-synth-ahvaz_sdm_1250: $(BUILD)/ahvaz_sdm/synth.v
+	signoff run signoff/ahvaz_sdm_1250.toml -j $(SIGNOFF_CORES) --early $(BUILD)/ahvaz_sdm/synth.v
 
 .PHONY: ci-function ci-model
 

@@ -1,7 +1,11 @@
 # ahvaz_sdm functional mode (times in ps, loads in fF)
 
 # clocks
-create_clock -name clk_corr -period 889 [get_ports clk_corr]
+# clk_corr's functional period: the mission grade's 889 ps, or the period
+# that CLK_CORR_PERIOD gives (the 1.25 GHz grade's 800 ps), from the sign-off
+# configuration's mode variables or the layout flow's environment
+set clk_corr_period [expr {[info exists ::env(CLK_CORR_PERIOD)] ? $::env(CLK_CORR_PERIOD) : 889}]
+create_clock -name clk_corr -period $clk_corr_period [get_ports clk_corr]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk_corr pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_corr pclk}]
@@ -52,9 +56,10 @@ set_output_delay {*}$corr_outside -min 0 [get_ports {mem_wr_out[*]}]
 # pclk registers, so it is timed with APB.
 set corr_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set corr_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$corr_outside -max 89 $corr_scan_inputs
+set scan_budget [expr {round(0.1 * $clk_corr_period)}]
+set_input_delay {*}$corr_outside -max $scan_budget $corr_scan_inputs
 set_input_delay {*}$corr_outside -min 0 $corr_scan_inputs
-set_output_delay {*}$corr_outside -max 89 $corr_scan_outputs
+set_output_delay {*}$corr_outside -max $scan_budget $corr_scan_outputs
 set_output_delay {*}$corr_outside -min 0 $corr_scan_outputs
 
 # APB
@@ -74,8 +79,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 # The clocks are asynchronous and meet only in the APB bridge (handshake, held address and data, and
 # the view of each side's reset). Each crossing is held to one clk_corr period of wire and logic, which
 # keeps the held bus settled before its synchronised request is seen, and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_corr]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks pclk]
+set_max_delay $clk_corr_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_corr]
+set_max_delay $clk_corr_period -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_corr]
 set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks pclk]
 
@@ -84,5 +89,5 @@ set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks pclk]
 # no hold check.
 set_input_delay 0 -clock clk_corr [get_ports rst_corr_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_corr_n presetn}]
+set_max_delay $clk_corr_period -ignore_clock_latency -from [get_ports {rst_corr_n presetn}]
 set_false_path -hold -from [get_ports {rst_corr_n presetn}]

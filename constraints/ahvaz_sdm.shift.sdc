@@ -1,6 +1,11 @@
 # ahvaz_sdm scan shift mode (times in ps, loads in fF)
 
 # clocks
+# clk_corr's functional period, which bounds the crossings below: the
+# mission grade's 889 ps, or the period that CLK_CORR_PERIOD gives (the
+# 1.25 GHz grade's 800 ps), from the sign-off configuration's mode variables
+# or the layout flow's environment
+set clk_corr_func_period [expr {[info exists ::env(CLK_CORR_PERIOD)] ? $::env(CLK_CORR_PERIOD) : 889}]
 create_clock -name clk_corr -period 10000 [get_ports clk_corr]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk_corr pclk}]
@@ -53,8 +58,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # The clocks are asynchronous and meet only in the APB bridge (handshake, held address and data, and
 # the view of each side's reset). Each crossing is held to one clk_corr period of wire and logic, which
 # keeps the held bus settled before its synchronised request is seen, and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_corr]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks pclk]
+set_max_delay $clk_corr_func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_corr]
+set_max_delay $clk_corr_func_period -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_corr]
 set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks pclk]
 
@@ -63,5 +68,5 @@ set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks pclk]
 # no hold check.
 set_input_delay 0 -clock clk_corr [get_ports rst_corr_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_corr_n presetn}]
+set_max_delay $clk_corr_func_period -ignore_clock_latency -from [get_ports {rst_corr_n presetn}]
 set_false_path -hold -from [get_ports {rst_corr_n presetn}]

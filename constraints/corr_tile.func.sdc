@@ -1,7 +1,10 @@
 # corr_tile, functional mode (times in ps, loads in fF)
 
 # clk_corr
-set clk_corr_period 889
+# clk_corr's functional period: the mission grade's 889 ps, or the period
+# that CLK_CORR_PERIOD gives (the 1.25 GHz grade's 800 ps), from the sign-off
+# configuration's mode variables or the layout flow's environment
+set clk_corr_period [expr {[info exists ::env(CLK_CORR_PERIOD)] ? $::env(CLK_CORR_PERIOD) : 889}]
 create_clock -name clk_corr -period $clk_corr_period [get_ports clk_corr]
 set_clock_uncertainty -setup 27 [get_clocks clk_corr]
 set_clock_uncertainty -hold 8 [get_clocks clk_corr]
@@ -15,7 +18,7 @@ set_timing_derate -late -net_delay 1.05
 # mode
 # Scan shift is timed in its own mode at 10 ns. Here the enable is held low,
 # so the scan inputs of the flops and the clock gates' test pins are not
-# timed at 889 ps.
+# timed at the functional period.
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
@@ -24,7 +27,7 @@ set_load 3 [all_outputs]
 
 # port budgets
 # The top's broadcast, configuration and drain registers stand in the spine
-# right at the tile pins. An input gets 40% of the period (356 ps) outside the
+# right at the tile pins. An input gets 40% of the period (356 ps at 889 ps) outside the
 # tile for the spine register's clock to output (about 130 ps for a scan flop
 # at SS), its buffer and the short wire to the pin. That leaves 533 ps, less
 # uncertainty and setup, to the first register inside. An output is needed
