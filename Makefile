@@ -303,12 +303,12 @@ handoff-%: $(BUILD)/handoff/%/MANIFEST ;
 .PHONY: handoff signoff
 handoff: handoff-corr_tile handoff-ahvaz_sdm
 
-# Sign-off of every level from the committed files: releases 1.0 and 1.1
-# rebuilt from their own commits and held to their records (their final
-# DEFs are the frozen tables' starts), each level built to GDS and its views,
-# the sign-off command on each, whole, then the project's own checks on the
-# final layouts and their tests on bad inputs. Every part runs even when one
-# before it fails, and the target fails if any did.
+# Sign-off of every level from the committed files: releases 1.0, 1.1 and
+# 1.2 rebuilt from their own commits and held to their records (release
+# 1.2's final DEFs are the frozen tables' starts), each level built to GDS
+# and its views, the sign-off command on each, whole, then the project's own
+# checks on the final layouts and their tests on bad inputs. Every part runs
+# even when one before it fails, and the target fails if any did.
 # RECORD=--record writes the figures of the sign-off runs to runs/signoff.csv.
 SIGNOFF_LEVELS := corr_tile ahvaz_sdm
 RECORD ?=

@@ -3,6 +3,7 @@
 RELEASES := $(BUILD)/releases
 RELEASE_COMMIT_1.0 := 1cb95be189ba2f3477d8f6f2234a9a5d97aa0307
 RELEASE_COMMIT_1.1 := 3b6f1977eda8c80a66a3933fecd65848146eef73
+RELEASE_COMMIT_1.2 := 76cf68a176580ed9b01e6d29ef72a86db1405b22
 
 # what each release's make builds and what is compared
 # Release 1.1's eco-handoff builds the tile's views but not its hand-off set,
@@ -11,19 +12,21 @@ RELEASE_COMMIT_1.1 := 3b6f1977eda8c80a66a3933fecd65848146eef73
 # its record's SPEF hashes are those of the line written empty.
 RELEASE_GOALS_1.0 := handoff
 RELEASE_GOALS_1.1 := handoff-corr_tile eco-handoff
+RELEASE_GOALS_1.2 := handoff
 RELEASE_COMPARE_1.0 := --empty-spef-date --manifest handoff/corr_tile/MANIFEST --manifest handoff/ahvaz_sdm/MANIFEST
 RELEASE_COMPARE_1.1 := --manifest handoff/corr_tile/MANIFEST --manifest eco/handoff/ahvaz_sdm/MANIFEST \
     --require eco/ahvaz_sdm/equiv.pass
+RELEASE_COMPARE_1.2 := --manifest handoff/corr_tile/MANIFEST --manifest handoff/ahvaz_sdm/MANIFEST
 
 compare_release = python3 scripts/compare_release.py
 
-.PHONY: releases release-1.0 release-1.1 test-compare-release
+.PHONY: releases release-1.0 release-1.1 release-1.2 test-compare-release
 
 # A worktree of the release's commit under build/releases, reused when it is
 # already there at that commit, with a build folder of its own. Its make
 # gets none of this make's flags or variables, so it runs on the commit's
 # own settings (THREADS among them) and serially, as the release run did.
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-1.2: release-%:
 	@source=$(RELEASES)/$*/src; commit=$(RELEASE_COMMIT_$*); \
 	if ! git rev-parse --quiet --verify "$$commit^{commit}" > /dev/null; then \
 	    echo "release $*: commit $$commit is not in this repository"; exit 1; \
@@ -55,6 +58,7 @@ releases:
 	@status=0; \
 	$(MAKE) --no-print-directory release-1.0 || status=1; \
 	$(MAKE) --no-print-directory release-1.1 || status=1; \
+	$(MAKE) --no-print-directory release-1.2 || status=1; \
 	exit $$status
 
 # The comparison must pass on a set that matches its list, and fail on a
