@@ -164,7 +164,7 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
 | `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
 | `make doc-images` | the layout pictures under doc/images/ |
-| `make releases` | releases 1.0 and 1.1 rebuilt from their own commits under build/releases/ and held to their records (`make release-1.0`, `make release-1.1` for one; `make test-compare-release` is the comparison's failing-input test) |
+| `make releases` | releases 1.0, 1.1 and 1.2 rebuilt one after the other from their own commits under build/releases/ and held to their records (`make release-1.0`, `make release-1.1` or `make release-1.2` for one; `make test-compare-release` is the comparison's failing-input test) |
 | `make tile-pins` | flow/corr_tile/pins.tcl, the tile's pins as release 1.0 has them, from its rebuilt final DEF |
 | `make buffer-counts` | hold cells and repair buffers of both final layouts, and the buffers from each crossing-bus third-stage flop to its port (`make test-buffer-counts` is its failing-input test) |
 | `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly (it stops while eco/ holds no patch) |
