@@ -64,28 +64,26 @@ Each figure is from that release's own sign-off run, on its own commit.
 
 Release 1.2 is commit 76cf68a, and it is signed off. On a clean clone,
 `make signoff RECORD=--record` gave SIGNOFF PASS for `corr_tile` and
-`ahvaz_sdm`, and both `--release` runs then passed with nothing open. Every
-own check passed there, and the hand-off timing check's failing-input test
-missed, which a stronger check has since mended (below). It keeps release 1.1's
-function, outlines, ports and pins (both LEFs are byte-identical to release
-1.1's) and recovers power and area. The tile's slot configuration registers
-are clock-gated, and repair moved ahead of detailed routing with margins
-measured against the extracted wires: hold once on the global routes with
-the kit's delay cells, and the ECO stage only where the routed wires miss.
-The crossing bus's third stage gets a clock buffer of its own, which took
-its outputs' hold strings from up to nine cells a bit to at most three.
-The run and its figures are in [Release 1.2](runs/release_1.2.rst), and the
-trials that shaped the flow in [Release 1.2 trials](runs/release_1.2_trials.rst).
-The commits after 76cf68a change documents, the ECO scripts' structure
-(not their commands) and own checks. On a clean clone of commit 7af1aba,
+`ahvaz_sdm`, and both `--release` runs then passed with nothing open. It keeps
+release 1.1's function, outlines, ports and pins (both LEFs are byte-identical
+to release 1.1's) and recovers power and area. The tile's slot configuration
+registers are clock-gated, and repair moved ahead of detailed routing with
+margins measured against the extracted wires: hold once on the global routes
+with the kit's delay cells, and the ECO stage only where the routed wires miss.
+The crossing bus's third stage gets a clock buffer of its own, which took its
+outputs' hold strings from up to nine cells a bit to at most three. The trials
+that shaped the flow are in [Release 1.2 trials](runs/release_1.2_trials.rst).
+The commits after 76cf68a change documents, the ECO scripts' structure (not
+their commands) and own checks. On a clean clone of commit 7af1aba,
 `make signoff` gave the release's final DEFs byte for byte, SIGNOFF PASS at
-both levels with the release's figures, the release rebuilds as recorded,
-and every own check but the new hand-off timing check at the top. That
-check now holds each port's slacks to those of the level's own constraints,
-and from commit 0d5b1fc it passes on that build at both levels, with its
-failing-input test failing it as it must ([Release 1.2](runs/release_1.2.rst),
-"Rebuild of commit 7af1aba"). Every endpoint's slack on the global routes'
-estimate was set against the extracted wires on the same build
+both levels with the release's figures, the release rebuilds as recorded, and
+every own check but the new hand-off timing check at the top. That check now
+holds each port's slacks to those of the level's own constraints. From commit
+0d5b1fc it passes on that build at both levels, and its failing-input test,
+which the release run had missed, now fails it
+([Release 1.2](runs/release_1.2.rst), "Rebuild of commit 7af1aba"). Every
+endpoint's slack on the global routes' estimate was set against the extracted
+wires on the same build
 ([Endpoint correlation](runs/endpoint_correlation.rst)).
 
 | Release 1.2 target | Goal | Measured |
@@ -144,31 +142,7 @@ layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. `build/` holds every result and can be a link to a cache folder.
 
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: the bench at both levels, mutants and coverage at the top, the model's self-test, the tile's whole flow to its views (ECO stage included), equivalence of its placed netlist with the RTL, the floorplan check and its failing-input test, the ECO change list's test, the bench checks and their failing-input tests (the engine bench with SAT_COUNT saturated among them), the release comparison's failing-input test, and the early sign-off of both levels |
-| `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
-| `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
-| `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
-| `make signoff` | the release rebuilds, every level from a clean checkout to GDS, the sign-off command on each, whole, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
-| `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
-| `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
-| `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
-| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json; `make test-handoff-timing` is its failing-input test) |
-| `make endpoint-correlation` | each endpoint's setup slack at SS and hold slack at FF on the global routes' estimate against the final layout's extracted wires, at both levels, against the repair margins (`make test-endpoint-correlation` is its failing-input test) |
-| `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
-| `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt |
-| `make pin-map` | the pin map by edge, doc/pin_map.rst, from the final DEFs (`make check-pin-map` compares the committed one) |
-| `make bench-checks` | the bench runs with the register-file checkers, the schedule's proof and the engine bench |
-| `make formal-schedule-reads` | the k-induction proof that the tile's schedule keeps its reads inside the accumulator file |
-| `make engine-bench` | the engine alone, with the lost-drain counter saturated and read back (`make test-engine-bench` is its failing-input test) |
-| `make test-straddle-landing` | the `reassign` run with one bus stage more and then one less, each of which must fail it |
-| `make doc-images` | the layout pictures under doc/images/ |
-| `make releases` | releases 1.0, 1.1 and 1.2 rebuilt one after the other from their own commits under build/releases/ and held to their records (`make release-1.0`, `make release-1.1` or `make release-1.2` for one; `make test-compare-release` is the comparison's failing-input test) |
-| `make tile-pins` | flow/corr_tile/pins.tcl, the tile's pins as release 1.0 has them, from its rebuilt final DEF |
-| `make buffer-counts` | hold cells and repair buffers of both final layouts, and the buffers from each crossing-bus third-stage flop to its port (`make test-buffer-counts` is its failing-input test) |
-| `make eco-sources` | the sources copied to build/eco/src with every patch of eco/ applied exactly (it stops while eco/ holds no patch) |
-| `make eco-layout`, `make eco-handoff` | a functional ECO from eco/ on the released top's final database, through its final database, then its GDS, views, hand-off set (build/eco/handoff/) and equivalence proof |
+`make ci` is the test command and `make signoff` the release run. Every make command is listed in [Building and checking](doc/building.rst).
 
 ## Documents
 
@@ -177,4 +151,5 @@ step. `build/` holds every result and can be a link to a cache folder.
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and what covers each
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with the hand-off files
 - [doc/pin_map.rst](doc/pin_map.rst): pin groups of both levels by edge, generated
+- [doc/building.rst](doc/building.rst): the make commands and what each builds or checks
 - [runs/README.rst](runs/README.rst): the table of runs and their records
