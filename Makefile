@@ -47,6 +47,15 @@ endef
 FLOW_CLK_CORR_PERIOD := 800
 flow_env := CLK_CORR_PERIOD=$(FLOW_CLK_CORR_PERIOD)
 
+# Speed grades, named as their sign-off configurations: LEVEL for the
+# mission grade and LEVEL_1250 for the 1.25 GHz grade. An own check whose
+# result follows the period runs once for each, with its period given.
+MISSION_PERIOD := 889
+GRADE_1250_PERIOD := 800
+grade_period = $(if $(filter %_1250,$1),$(GRADE_1250_PERIOD),$(MISSION_PERIOD))
+grade_level = $(patsubst %_1250,%,$1)
+level_grades = $1 $1_1250
+
 # Runs layout script $2 on block $1, logging to $3, and shows the log's end on failure
 define layout
 	@rm -f $@
@@ -282,9 +291,9 @@ include scripts/correlation.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
-# stand-alone constraints of each mode and corner, with a list of their
-# hashes once every view has been read back by the tool that consumes it
-# (scripts/handoff_views.mk)
+# stand-alone constraints of each speed grade, mode and corner, with a list
+# of their hashes once every view has been read back by the tool that
+# consumes it (scripts/handoff_views.mk)
 $(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUILD)/%/final.spef \
     $(BUILD)/%/handoff_sdc/sdc.sha256
 	@rm -rf $(@D)
@@ -293,7 +302,7 @@ $(BUILD)/handoff/%/MANIFEST: $(BUILD)/%/final.gds $(BUILD)/%/views.sha256 $(BUIL
 	@cp $(BUILD)/$*/$*.lef $(BUILD)/$*/$*_*.lib $(@D)/
 	@cp $(BUILD)/$*/final.v $(@D)/$*.v
 	@cp $(BUILD)/$*/final.spef $(@D)/$*.spef
-	@cp $(BUILD)/$*/handoff_sdc/$*.*.sdc $(@D)/
+	@cp $(foreach name,$(call level_grades,$*),$(BUILD)/$*/handoff_sdc/$(name).*.sdc) $(@D)/
 	@$(call handoff_set,$*,$(@D))
 	@cd $(@D) && sha256sum $$(ls | grep -v '^MANIFEST$$') > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@echo "hand-off: $*"; sed 's/^[0-9a-f]* */  /' $@

@@ -10,12 +10,20 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff
 # uses. The router's own timer reads clock arrivals a few hundredths of a ps
 # apart from it, which is enough to pick another register near the mean,
 # and the tile's setup at FF then came out 1.8 ps from the sign-off's.
-handoff_sdc_cmd = BLOCK=$1 HANDOFF_CORNER=$2 \
+#
+# The registers are found once and serve both speed grades, because the
+# register nearest the mean arrival follows the tree and not the period.
+# The session is given the mission grade's period so that the caller's
+# environment cannot set it. Each grade's files are then written from the
+# writer's, with clk_corr's period fixed: LEVEL.MODE[.CORNER].sdc at 889 ps
+# and LEVEL_1250.MODE[.CORNER].sdc at 800 ps.
+handoff_sdc_cmd = BLOCK=$1 HANDOFF_CORNER=$2 CLK_CORR_PERIOD=$(MISSION_PERIOD) \
     $(OPENROAD) -no_init -no_splash -threads $(check_threads) -exit flow/lib/run_handoff_sdc.tcl > $3 2>&1
+handoff_grades = $(foreach name,$(call level_grades,$1),--grade $(name)=$(call grade_period,$(name)))
 handoff_sdc_inputs_ahvaz_sdm := $(BUILD)/corr_tile/views.sha256
 
 $(BUILD)/%/handoff_sdc.stamp: $(BUILD)/%/final.spef FORCE
-	$(call stamp,$@,$(shell $(OPENROAD) -version) $(call handoff_sdc_cmd,$*,CORNER,log) $(HANDOFF_MODES) $(HANDOFF_CORNERS),$(@D)/handoff.stamp flow/lib/kit.tcl flow/lib/run_handoff_sdc.tcl flow/lib/write_handoff_sdc.tcl flow/$*/setup.tcl $(call mode_sdc,$*) /opt/signoff/sdc.tcl $(handoff_sdc_inputs_$*))
+	$(call stamp,$@,$(shell $(OPENROAD) -version) $(call handoff_sdc_cmd,$*,CORNER,log) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(call handoff_grades,$*),$(@D)/handoff.stamp flow/lib/kit.tcl flow/lib/run_handoff_sdc.tcl flow/lib/write_handoff_sdc.tcl scripts/grade_handoff_sdc.py flow/$*/setup.tcl $(call mode_sdc,$*) /opt/signoff/sdc.tcl $(handoff_sdc_inputs_$*))
 
 $(BUILD)/%/handoff_sdc/sdc.sha256: $(BUILD)/%/handoff_sdc.stamp
 	@rm -rf $(@D)
@@ -28,7 +36,8 @@ $(BUILD)/%/handoff_sdc/sdc.sha256: $(BUILD)/%/handoff_sdc.stamp
 	@for mode in $(HANDOFF_MODES); do \
 	    tclsh flow/lib/write_handoff_sdc.tcl $* $$mode "$(HANDOFF_CORNERS)" || exit 1; \
 	done
-	@cd $(@D) && sha256sum $*.*.sdc > sdc.sha256
+	@python3 scripts/grade_handoff_sdc.py --level $* $(call handoff_grades,$*) $(@D)/$*.*.sdc
+	@cd $(@D) && sha256sum $(foreach name,$(call level_grades,$*),$(name).*.sdc) > sdc.sha256
 
 handoff-sdc-%: $(BUILD)/%/handoff_sdc/sdc.sha256 ;
 
