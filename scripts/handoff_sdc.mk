@@ -41,7 +41,7 @@ $(BUILD)/%/handoff_sdc/sdc.sha256: $(BUILD)/%/handoff_sdc.stamp
 
 handoff-sdc-%: $(BUILD)/%/handoff_sdc/sdc.sha256 ;
 
-.PHONY: handoff-sdc handoff-timing test-handoff-timing
+.PHONY: handoff-sdc handoff-timing handoff-timing-1250 test-handoff-timing test-handoff-timing-1250
 handoff-sdc: handoff-sdc-corr_tile handoff-sdc-ahvaz_sdm
 
 # Clock gate models for the timer
@@ -62,15 +62,18 @@ $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # setup and hold WNS with the hand-off SDC alone, against the sign-off's, and
 # each port's slacks against those of the level's own constraints, which
 # handoff_ports_cmd writes to a file ($4) first, in OpenROAD as the
-# hand-off SDC's reference registers are found
-handoff_timing_cmd = LEVEL=$1 MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
+# hand-off SDC's reference registers are found. Each speed grade ($1, the
+# name of its sign-off configuration) has its own hand-off SDC and sign-off
+# report, and its own constraints are timed at its period.
+handoff_grade_env = LEVEL=$(call grade_level,$1) HANDOFF_NAME=$1 CLK_CORR_PERIOD=$(call grade_period,$1)
+handoff_timing_cmd = $(call handoff_grade_env,$1) MODE=$2 CORNER=$3 SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/$1/report.json $4 \
     $(STA) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1
-handoff_ports_cmd = { LEVEL=$1 MODE=$2 CORNER=$3 PORT_SLACKS_OUT=$4 \
+handoff_ports_cmd = { $(call handoff_grade_env,$1) MODE=$2 CORNER=$3 PORT_SLACKS_OUT=$4 \
     $(OPENROAD) -no_init -no_splash -threads $(check_threads) -exit scripts/checks/handoff_timing.tcl > $5 2>&1 \
     && grep '^check handoff-timing .*: reference port slacks' $5; } \
     || { echo "check handoff-timing $1 $2 $3: FAIL no reference port slacks, see $5"; false; }
 
-handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256 $(gate_liberty)
+handoff-timing-%: $(gate_liberty)
 	@mkdir -p $(CHECKS_BUILD)/handoff-timing
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    log=$(CHECKS_BUILD)/handoff-timing/$*.$$mode.$$corner.log; \
@@ -80,21 +83,31 @@ handoff-timing-%: $(BUILD)/%/handoff_sdc/sdc.sha256 $(gate_liberty)
 	    grep '^check handoff-timing' $$log || { echo "check handoff-timing $* $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
 
+handoff-timing-corr_tile handoff-timing-corr_tile_1250: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256
+handoff-timing-ahvaz_sdm handoff-timing-ahvaz_sdm_1250: $(BUILD)/ahvaz_sdm/handoff_sdc/sdc.sha256
+
 handoff-timing: handoff-timing-corr_tile handoff-timing-ahvaz_sdm
+handoff-timing-1250: handoff-timing-corr_tile_1250 handoff-timing-ahvaz_sdm_1250
 
 # The check must fail on a copy of the tile's SS constraints without the
-# configuration bus's maximum input delay, and name a configuration port.
-# The worst slacks alone do not move, since the tile's worst path is not on
-# that bus; the ports' slacks do.
-handoff_timing_test_folder = $(CHECKS_BUILD)/test-handoff-timing
+# configuration bus's maximum input delay, and name a configuration port,
+# at grade $1 (in folder $2). The worst slacks alone do not move, since the
+# tile's worst path is not on that bus; the ports' slacks do.
+define handoff_timing_test
+	@mkdir -p $2
+	@sdc=$(BUILD)/corr_tile/handoff_sdc/$1.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/$1.func.sdc; \
+	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $2/no_cfg_delay.sdc; \
+	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $2/no_cfg_delay.sdc) )) -eq 1
+	@$(call handoff_ports_cmd,$1,func,SS,$2/own.ports,$2/own.log)
+	$(call expect_failure,{ $(call handoff_timing_cmd,$1,func,SS,PORT_SLACKS=$2/own.ports HANDOFF_SDC=$2/no_cfg_delay.sdc,$2/check.log); status=$$?; grep '^check' $2/check.log; test $$status -eq 0; },handoff-timing $1,an SDC without the configuration bus's maximum input delay)
+	@grep -q '^check handoff-timing $1 func SS: port cfg_.* setup no timed path, own constraints' $2/check.log \
+	    || { echo "test handoff-timing $1: FAIL the check did not name a configuration port's setup"; false; }
+endef
+
 test-handoff-timing: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256 $(gate_liberty)
-	@mkdir -p $(handoff_timing_test_folder)
-	@sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.SS.sdc; test -f $$sdc || sdc=$(BUILD)/corr_tile/handoff_sdc/corr_tile.func.sdc; \
-	    grep -v -F -- '-max $$port_budget [get_ports {cfg_valid' $$sdc > $(handoff_timing_test_folder)/no_cfg_delay.sdc; \
-	    test $$(( $$(wc -l < $$sdc) - $$(wc -l < $(handoff_timing_test_folder)/no_cfg_delay.sdc) )) -eq 1
-	@$(call handoff_ports_cmd,corr_tile,func,SS,$(handoff_timing_test_folder)/own.ports,$(handoff_timing_test_folder)/own.log)
-	$(call expect_failure,{ $(call handoff_timing_cmd,corr_tile,func,SS,PORT_SLACKS=$(handoff_timing_test_folder)/own.ports HANDOFF_SDC=$(handoff_timing_test_folder)/no_cfg_delay.sdc,$(handoff_timing_test_folder)/check.log); status=$$?; grep '^check' $(handoff_timing_test_folder)/check.log; test $$status -eq 0; },handoff-timing,an SDC without the configuration bus's maximum input delay)
-	@grep -q '^check handoff-timing corr_tile func SS: port cfg_.* setup no timed path, own constraints' $(handoff_timing_test_folder)/check.log \
-	    || { echo "test handoff-timing: FAIL the check did not name a configuration port's setup"; false; }
+	$(call handoff_timing_test,corr_tile,$(CHECKS_BUILD)/test-handoff-timing)
+
+test-handoff-timing-1250: $(BUILD)/corr_tile/handoff_sdc/sdc.sha256 $(gate_liberty)
+	$(call handoff_timing_test,corr_tile_1250,$(CHECKS_BUILD)/test-handoff-timing-1250)
 
 .NOTINTERMEDIATE: $(BUILD)/%/handoff_sdc.stamp $(BUILD)/%/handoff_sdc/sdc.sha256

@@ -1,7 +1,9 @@
 # Times a level's hand-off netlist, parasitics and Liberty with its hand-off
 # SDC alone, in one mode and corner (LEVEL, MODE, CORNER), and holds setup
 # and hold WNS to the sign-off's figures in SIGNOFF_REPORT within 1 ps.
-# HANDOFF_SDC names another SDC to time with.
+# HANDOFF_NAME is the speed grade's sign-off configuration, whose hand-off
+# SDC is timed, and CLK_CORR_PERIOD its period. HANDOFF_SDC names another
+# SDC to time with.
 #
 # A worst slack moves only when the worst path changes, so the check also
 # holds each port's worst setup and hold slack to those of the level's own
@@ -15,14 +17,21 @@
 package require json
 
 set level $::env(LEVEL)
+set handoff_name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $level}]
 set mode $::env(MODE)
 set check_corner $::env(CORNER)
-set name "check handoff-timing $level $mode $check_corner"
+set name "check handoff-timing $handoff_name $mode $check_corner"
 set tolerance_ps 1.0
 
 proc fail {message} {
     puts "$::name: FAIL $message"
     exit 1
+}
+
+# The own constraints take clk_corr's period from the environment, which
+# the caller must set for the grade.
+if {![info exists ::env(CLK_CORR_PERIOD)]} {
+    fail "CLK_CORR_PERIOD is not set"
 }
 
 set reference [info exists ::env(PORT_SLACKS_OUT)]
@@ -44,9 +53,9 @@ if {!$reference && [catch {
 }
 
 set folder build/$level/handoff_sdc
-set sdc $folder/$level.$mode.$check_corner.sdc
+set sdc $folder/$handoff_name.$mode.$check_corner.sdc
 if {![file exists $sdc]} {
-    set sdc $folder/$level.$mode.sdc
+    set sdc $folder/$handoff_name.$mode.sdc
 }
 if {[info exists ::env(HANDOFF_SDC)]} {
     set sdc $::env(HANDOFF_SDC)
@@ -60,7 +69,7 @@ if {![file exists $sdc]} {
 set channel [open $sdc]
 set text [read $channel]
 close $channel
-if {!$reference && [regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built).*$} $text line]} {
+if {!$reference && [regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_tree_built|env\().*$} $text line]} {
     fail "$sdc does not stand alone: $line"
 }
 
