@@ -33,12 +33,12 @@ BROADCAST_TILE_NETLIST ?= $(BUILD)/corr_tile/synth.v
 TILE_DEF ?= $(or $(TILE_FINAL_DEF),$(BUILD)/corr_tile/place.def)
 TOP_PLACED_DEF ?= $(BUILD)/ahvaz_sdm/place.def
 
-.PHONY: checks test-checks read-ports test-read-ports broadcast-crossing-writeback \
+.PHONY: checks test-checks read-ports test-read-ports read-ports-1250 test-read-ports-1250 broadcast-crossing-writeback \
     test-broadcast-crossing-writeback utilization-channels test-utilization-channels
 
-checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports \
+checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports read-ports-1250 \
     scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm broadcast-crossing-writeback utilization-channels
-test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports \
+test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports test-read-ports-1250 \
     test-scan-shift-ahvaz_sdm test-four-state-ahvaz_sdm test-slvt-ahvaz_sdm \
     test-broadcast-crossing-writeback test-utilization-channels test-eco-changes
 
@@ -89,21 +89,38 @@ test-slvt-%:
 	@python3 tests/checks/slvt_swap.py $(SLVT_DEF_$*) $(CHECKS_BUILD)/$@/slvt.def
 	$(call expect_failure,$(check_script)/slvt.py --name slvt-$* $(CHECKS_BUILD)/$@/slvt.def,slvt-$*,a DEF with a third of its cells on SLVT masters)
 
-# read ports of the tile's files, timed at SS
-read-ports test-read-ports: THREADS = $(check_threads)
+# read ports of the tile's files, timed at SS at each speed grade ($3 is
+# the grade's sign-off configuration)
+read-ports test-read-ports read-ports-1250 test-read-ports-1250: THREADS = $(check_threads)
 read_ports = CHECK_LAYOUT=$(READ_PORTS_LAYOUT) CHECK_SDC="$1" CHECK_SPEF="$(READ_PORTS_SPEF)" \
+    CHECK_GRADE=$3 CLK_CORR_PERIOD=$(call grade_period,$3) \
     $(call pnr_cmd,corr_tile,scripts/checks/read_ports.tcl,$2); status=$$?; \
     grep -E '^(accumulator|context)-' $2; \
-    grep '^check' $2 || echo "check read-ports: FAIL the timing session ended early (see $2)"; \
-    test $$status -eq 0 && grep -q '^check read-ports: PASS' $2
+    grep '^check' $2 || echo "check read-ports $3: FAIL the timing session ended early (see $2)"; \
+    test $$status -eq 0 && grep -q '^check read-ports $3: PASS' $2
 
 read-ports:
 	@mkdir -p $(CHECKS_BUILD)/$@
-	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log)
+	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log,corr_tile)
+
+read-ports-1250:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log,corr_tile_1250)
+
+# The check must fail on constraints with a multicycle path on a read port,
+# and name the exception, at each grade
+define read_ports_test
+	@mkdir -p $(CHECKS_BUILD)/$@
+	$(call expect_failure,{ $(call read_ports,$(READ_PORTS_SDC) tests/checks/read_ports_multicycle.sdc,$(CHECKS_BUILD)/$@/read_ports.log,$1); },read-ports $1,constraints with a multicycle path on a read port)
+	@grep -q '^check read-ports $1: FAIL .*covered by set_multicycle_path' $(CHECKS_BUILD)/$@/read_ports.log \
+	    || { echo "test read-ports $1: FAIL the check did not name the multicycle path"; false; }
+endef
 
 test-read-ports:
-	@mkdir -p $(CHECKS_BUILD)/$@
-	$(call expect_failure,{ $(call read_ports,$(READ_PORTS_SDC) tests/checks/read_ports_multicycle.sdc,$(CHECKS_BUILD)/$@/read_ports.log); },read-ports,constraints with a multicycle path on a read port)
+	$(call read_ports_test,corr_tile)
+
+test-read-ports-1250:
+	$(call read_ports_test,corr_tile_1250)
 
 # broadcast latency, crossing bus delay and write-back, top and tile together
 broadcast_crossing = $(check_script)/broadcast_crossing.py --bench tests/checks/broadcast_crossing_tb.sv \

@@ -8,9 +8,17 @@ source flow/lib/report.tcl
 source flow/$block/setup.tcl
 set_thread_count $::env(THREADS)
 
+# CHECK_GRADE names the speed grade's sign-off configuration, and the
+# constraints take its period from CLK_CORR_PERIOD.
+set name "check read-ports [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : {}}]"
+
 proc give_up {reason} {
-    puts "check read-ports: FAIL $reason"
+    puts "$::name: FAIL $reason"
     exit 1
+}
+
+if {![info exists ::env(CHECK_GRADE)] || ![info exists ::env(CLK_CORR_PERIOD)]} {
+    give_up "CHECK_GRADE and CLK_CORR_PERIOD must be set"
 }
 
 # layout (database or DEF), constraints, and parasitics from SPEF, the
@@ -70,6 +78,9 @@ if {$tree} {
     set_propagated_clock [all_clocks]
 }
 set period [get_property [get_clocks $scan_clock] period]
+if {abs($period - $::env(CLK_CORR_PERIOD)) > 0.01} {
+    give_up "$scan_clock has a period of $period ps, not the grade's $::env(CLK_CORR_PERIOD) ps"
+}
 
 # read ports: address registers and the registers that take the data. The
 # drain port is the accumulator file's third read port.
@@ -203,9 +214,9 @@ foreach {port from_pattern to_pattern} $ports {
     }
 }
 
-set figure "worst slack (ps) [join $figures {, }] at $corner"
+set figure "worst slack (ps) [join $figures {, }] at $corner, clk_corr [format %g $period] ps"
 if {[llength $failures] > 0} {
-    puts "check read-ports: FAIL $figure: [join $failures {; }]"
+    puts "$name: FAIL $figure: [join $failures {; }]"
     exit 1
 }
-puts "check read-ports: PASS $figure"
+puts "$name: PASS $figure"
