@@ -164,30 +164,55 @@ $(BUILD)/%/final.spef: $(BUILD)/%/handoff.stamp
 spef-%: $(BUILD)/%/final.spef ;
 
 # flat timing of the top with the tiles' own netlists and parasitics, in
-# each mode at SS and FF
+# each mode at SS and FF, at each speed grade ($4 or $1 is the grade's
+# sign-off configuration), into build/checks/flat and flat-1250
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_GRADE=$4 CLK_CORR_PERIOD=$(call grade_period,$4) \
+    $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+flat_folder = $(CHECKS_BUILD)/flat$(if $(filter %_1250,$1),-1250)
 
-.PHONY: flat-timing test-flat-timing
-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
-	@mkdir -p $(CHECKS_BUILD)/flat
+define flat_timing
+	@mkdir -p $(call flat_folder,$1)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    log=$(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
-	    $(call flat_cmd,$$mode,$$corner,$$log) || status=1; \
-	    grep '^check flat-timing' $$log || { echo "check flat-timing $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
+	    log=$(call flat_folder,$1)/$$mode.$$corner.log; \
+	    $(call flat_cmd,$$mode,$$corner,$$log,$1) || status=1; \
+	    grep '^check flat-timing' $$log || { echo "check flat-timing $1 $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
+endef
 
-# The check must fail on constraints whose clk_corr period is cut to 500 ps,
-# and on top parasitics without those of an input port's loaded net
+.PHONY: flat-timing test-flat-timing flat-timing-1250 test-flat-timing-1250
+flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing,ahvaz_sdm)
+
+flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing,ahvaz_sdm_1250)
+
+# The check must fail on constraints whose clk_corr clock is cut to 500 ps
+# (the port budgets stay the grade's), and on top parasitics without those
+# of an input port's loaded net, which it must name. At 800 ps the release
+# 1.2 layouts fail setup without the cut, so there the first test shows only
+# that the check fails.
+define flat_timing_test
+	@mkdir -p $(call flat_folder,$1)
+	@sed 's/-name clk_corr -period \$$clk_corr_period /-name clk_corr -period 500 /' constraints/ahvaz_sdm.func.sdc \
+	    > $(call flat_folder,$1)/short_period.sdc
+	@grep -q -- '-name clk_corr -period 500 ' $(call flat_folder,$1)/short_period.sdc
+	$(call expect_failure,FLAT_SDC=$(call flat_folder,$1)/short_period.sdc $(call flat_cmd,func,SS,$(call flat_folder,$1)/short_period.log,$1),flat-timing $1,a 500 ps clk_corr period)
+	@grep '^check flat-timing .*: FAIL setup -' $(call flat_folder,$1)/short_period.log \
+	    || { echo "test flat-timing $1: FAIL the check gave no negative setup slack"; false; }
+	@python3 tests/checks/drop_spef_net.py $(BUILD)/ahvaz_sdm/final.spef sample_valid $(call flat_folder,$1)/no_port_net.spef
+	$(call expect_failure,FLAT_TOP_SPEF=$(call flat_folder,$1)/no_port_net.spef $(call flat_cmd,func,SS,$(call flat_folder,$1)/no_port_net.log,$1),flat-timing $1,top parasitics without the net of input port sample_valid)
+	@grep '^check flat-timing' $(call flat_folder,$1)/no_port_net.log
+	@grep -q '^flat-timing: no parasitics on the loaded net of sample_valid$$' $(call flat_folder,$1)/no_port_net.log \
+	    || { echo "test flat-timing $1: FAIL the check did not name the net of sample_valid"; false; }
+endef
+
 test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
-	@mkdir -p $(CHECKS_BUILD)/flat
-	@sed 's/-period 889 /-period 500 /' constraints/ahvaz_sdm.func.sdc > $(CHECKS_BUILD)/flat/short_period.sdc
-	@grep -q -- '-period 500 ' $(CHECKS_BUILD)/flat/short_period.sdc
-	$(call expect_failure,FLAT_SDC=$(CHECKS_BUILD)/flat/short_period.sdc $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/short_period.log),flat-timing,a 500 ps clk_corr period)
-	@python3 tests/checks/drop_spef_net.py $(BUILD)/ahvaz_sdm/final.spef sample_valid $(CHECKS_BUILD)/flat/no_port_net.spef
-	$(call expect_failure,FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat/no_port_net.spef $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/no_port_net.log),flat-timing,top parasitics without the net of input port sample_valid)
-	@grep '^check flat-timing' $(CHECKS_BUILD)/flat/no_port_net.log
+	$(call flat_timing_test,ahvaz_sdm)
+
+test-flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing_test,ahvaz_sdm_1250)
 
 # the ECO stage's change list and its misses, on made-up snapshots
 .PHONY: test-eco-changes

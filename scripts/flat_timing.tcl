@@ -1,7 +1,8 @@
 # Flat timing of the top with every tile's own netlist and parasitics in
 # place of its timing view, one mode and corner a session (FLAT_MODE,
-# FLAT_CORNER). Fails on negative setup or hold slack, or on a net that the
-# parasitics leave out.
+# FLAT_CORNER) at one speed grade (FLAT_GRADE, with its CLK_CORR_PERIOD).
+# Fails on negative setup or hold slack, or on a net that the parasitics
+# leave out.
 
 source flow/lib/kit.tcl
 source flow/lib/hooks.tcl
@@ -10,6 +11,12 @@ set_thread_count $::env(THREADS)
 
 set mode $::env(FLAT_MODE)
 set view_corner $::env(FLAT_CORNER)
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : {}}]
+set check "check flat-timing $grade $mode $view_corner"
+if {$grade eq "" || ![info exists ::env(CLK_CORR_PERIOD)]} {
+    puts "$check: FAIL FLAT_GRADE and CLK_CORR_PERIOD must be set"
+    exit 1
+}
 set top_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/ahvaz_sdm
 set tile_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/corr_tile
 
@@ -47,7 +54,7 @@ for {set index 0} {$index < 12} {incr index} {
     }
 }
 if {[llength $tiles] != 12} {
-    puts "check flat-timing $mode $view_corner: FAIL found [llength $tiles] tiles, not 12"
+    puts "$check: FAIL found [llength $tiles] tiles, not 12"
     exit 1
 }
 foreach tile $tiles {
@@ -61,6 +68,11 @@ if {[info exists ::env(FLAT_SDC)]} {
 }
 source $sdc
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk_corr] period]
+if {$mode eq "func" && $sdc eq "constraints/ahvaz_sdm.func.sdc" && abs($period - $::env(CLK_CORR_PERIOD)) > 0.01} {
+    puts "$check: FAIL clk_corr has a period of $period ps, not the grade's $::env(CLK_CORR_PERIOD) ps"
+    exit 1
+}
 
 # every loaded net must carry parasitics
 # Synthesis leaves some outputs unconnected (an adder's CON where only SN
@@ -71,7 +83,7 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    puts "check flat-timing $mode $view_corner: FAIL the annotation report could not be read"
+    puts "$check: FAIL the annotation report could not be read"
     exit 1
 }
 set unannotated 0
@@ -100,11 +112,11 @@ foreach line [split $annotation \n] {
         set net [get_nets -quiet $name]
         set own_pins 0
         if {[llength $net] != 1} {
-            puts "check flat-timing $mode $view_corner: FAIL no net of the unannotated input port $name"
+            puts "$check: FAIL no net of the unannotated input port $name"
             exit 1
         }
     } else {
-        puts "check flat-timing $mode $view_corner: FAIL unannotated driver $name not found"
+        puts "$check: FAIL unannotated driver $name not found"
         exit 1
     }
     if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] > $own_pins} {
@@ -117,7 +129,7 @@ foreach line [split $annotation \n] {
     }
 }
 if {$unannotated + $unloaded != $listed} {
-    puts "check flat-timing $mode $view_corner: FAIL read $unannotated loaded and $unloaded unloaded drivers of $listed listed"
+    puts "$check: FAIL read $unannotated loaded and $unloaded unloaded drivers of $listed listed"
     exit 1
 }
 puts "flat-timing: $listed drivers without parasitics, $unloaded of them with no load"
@@ -130,6 +142,6 @@ set verdict PASS
 if {$setup < 0 || $hold < 0 || $unannotated > 0 || $partial > 0} {
     set verdict FAIL
 }
-puts [format "check flat-timing %s %s: %s setup %.1f ps hold %.1f ps, %d loaded nets without parasitics" \
-    $mode $view_corner $verdict $setup $hold [expr {$unannotated + $partial}]]
+puts [format "%s: %s setup %.1f ps hold %.1f ps, %d loaded nets without parasitics" \
+    $check $verdict $setup $hold [expr {$unannotated + $partial}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
