@@ -8,8 +8,12 @@ integration_levels := corr_tile ahvaz_sdm
 # report $4, logged to $5. The sessions take fewer threads than the flow,
 # and only their own: the variable is private, so that the stamps of the
 # stages behind a report keep the flow's command lines.
+# The figures are arrivals and the port registers that the case analysis
+# leaves, none of which follows clk_corr's period, so one report serves both
+# speed grades. The session is given the mission grade's period, so that
+# the caller's environment cannot set it.
 clock_figures_cmd = CLOCK_CORNER=$2 CLOCK_DB=$3 CLOCK_REPORT=$4 CLOCK_TILE_FIGURES=$(BUILD)/corr_tile/clock_figures_$2.txt \
-    $(call pnr_cmd,$1,scripts/clock_figures.tcl,$5)
+    CLK_CORR_PERIOD=$(MISSION_PERIOD) $(call pnr_cmd,$1,scripts/clock_figures.tcl,$5)
 
 define clock_figures
 	@echo "clock figures: $1 at $2 > $(@D)/clock_figures_$2.log"
