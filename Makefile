@@ -315,34 +315,52 @@ handoff: handoff-corr_tile handoff-ahvaz_sdm
 # Sign-off of every level from the committed files: releases 1.0 and 1.1
 # rebuilt from their own commits and held to their records (their final
 # DEFs are the frozen tables' starts), each level built to GDS and its views,
-# the sign-off command on each, whole, then the project's own checks on the
-# final layouts and their tests on bad inputs. Every part runs even when one
-# before it fails, and the target fails if any did.
+# the sign-off command on each level at both speed grades, whole, then the
+# project's own checks on the final layouts and their tests on bad inputs.
+# Every part runs even when one before it fails, and the target fails if any
+# did.
 # RECORD=--record writes the figures of the sign-off runs to runs/signoff.csv.
 SIGNOFF_LEVELS := corr_tile ahvaz_sdm
+SIGNOFF_CONFIGS := corr_tile corr_tile_1250 ahvaz_sdm ahvaz_sdm_1250
 RECORD ?=
-OWN_CHECKS := checks test-checks flat-timing test-flat-timing \
+OWN_CHECKS := checks test-checks flat-timing test-flat-timing flat-timing-1250 test-flat-timing-1250 \
     check-floorplan-corr_tile test-check-floorplan-corr_tile \
     clock-figures test-clock-figures check-pin-map test-check-pin-map \
-    handoff-timing test-handoff-timing test-handoff-views buffer-counts test-buffer-counts
+    $(foreach config,$(SIGNOFF_CONFIGS),handoff-timing-$(config)) test-handoff-timing test-handoff-timing-1250 \
+    test-handoff-views buffer-counts test-buffer-counts
 
-# The rebuilds of the releases run beside the build, and the own checks
-# beside the top's sign-off; hand-off timing reads both sign-off reports, so
-# it comes last. The top's sign-off reads the tile's power from the tile's.
+# The rebuilds of the releases run beside the build. The sign-off runs go
+# one at a time, each top after its tile at the same grade, whose power it
+# counts. The own checks run beside them in batches, one make at a time,
+# because every make rewrites the stamps that it reads: those that need no
+# sign-off report beside the first run, and each grade's hand-off timing,
+# which reads that run's report, beside the next. Only the last run's
+# hand-off timing is left after the sign-off runs.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-OWN_CHECKS_LAST := handoff-timing test-handoff-timing
+own_checks_after_corr_tile := handoff-timing-corr_tile test-handoff-timing
+own_checks_after_corr_tile_1250 := handoff-timing-corr_tile_1250 test-handoff-timing-1250
+own_checks_after_ahvaz_sdm := handoff-timing-ahvaz_sdm
+own_checks_after_ahvaz_sdm_1250 := handoff-timing-ahvaz_sdm_1250
+OWN_CHECKS_LAST := $(own_checks_after_$(lastword $(SIGNOFF_CONFIGS)))
+own_checks_first := $(filter-out $(foreach config,$(SIGNOFF_CONFIGS),$(own_checks_after_$(config))),$(OWN_CHECKS))
+own_checks_summary = grep -E '^(check|test) |BENCH (PASS|FAIL)|passed, [0-9]+ failed' $1
+
+# Runs the sign-off of configuration $1, then waits for the batch of own
+# checks beside it, shows its verdicts and starts the next
+signoff_config = signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$1 || status=1; \
+    wait $$checks || status=1; $(call own_checks_summary,$$log); \
+    log=$(SIGNOFF_LOGS)/own_checks_after_$1.log; \
+    $(MAKE) --no-print-directory -k TOP_STAGE=final $(own_checks_after_$1) > $$log 2>&1 & checks=$$!;
 
 signoff:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory releases > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait $$releases || status=1; grep -E '^release .*(items|FAIL|not)' $(SIGNOFF_LOGS)/releases.log; \
-	signoff run signoff/corr_tile.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/corr_tile || status=1; \
-	$(MAKE) --no-print-directory -k TOP_STAGE=final $(filter-out $(OWN_CHECKS_LAST),$(OWN_CHECKS)) \
-	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/ahvaz_sdm.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/ahvaz_sdm || status=1; \
-	wait $$checks || status=1; grep -E '^(check|test) |BENCH (PASS|FAIL)|passed, [0-9]+ failed' $(SIGNOFF_LOGS)/own_checks.log; \
-	$(MAKE) --no-print-directory -k TOP_STAGE=final $(OWN_CHECKS_LAST) || status=1; \
+	log=$(SIGNOFF_LOGS)/own_checks.log; \
+	$(MAKE) --no-print-directory -k TOP_STAGE=final $(own_checks_first) > $$log 2>&1 & checks=$$!; \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config))) \
+	wait $$checks || status=1; $(call own_checks_summary,$$log); \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above and $(SIGNOFF_LOGS))"; fi; \
 	exit $$status
 
