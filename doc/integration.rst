@@ -326,8 +326,18 @@ File                                      Level  Corner or mode   Made by       
                                                                                                      constraints themselves by the
                                                                                                      sign-off's ``sdc``, ``constrained``
                                                                                                      and ``exceptions``
+``LEVEL_1250.MODE.CORNER.sdc``            both   func, shift;     as above, for the 1.25 GHz         hand-off timing at 800 ps (``make
+                                                 SS, TT, FF       grade                              handoff-timing-1250``), against the
+                                                                                                     sign-off runs of that grade
 ``MANIFEST``                              both                    ``make handoff``                   the SHA-256 of every file above
 ========================================  =====  ===============  =================================  ==========================================
+
+The files of the 1.25 GHz grade, ``LEVEL_1250.MODE.CORNER.sdc``, are new in
+the hand-off set, and the MANIFEST lists them beside the mission grade's.
+Every hand-off SDC gives clk_corr's functional period as a number, 889 ps in
+the mission grade's files and 800 ps in the new ones, where the committed
+constraints read it from ``CLK_CORR_PERIOD``. Both grades share the
+reference registers, which follow the clock tree and not the period.
 
 The view read-back is part of ``make handoff``. It reads the LEF with the
 placer, each Liberty with the timer and the GDS with KLayout, and compares

@@ -150,14 +150,14 @@ step. `build/` holds every result and can be a link to a cache folder.
 | `bash tb/run.sh` | every bench run on the RTL, with the register-file checkers |
 | `make place-corr_tile`, `make place-ahvaz_sdm` | a level through placement |
 | `make eco-corr_tile`, `make eco-ahvaz_sdm` | a level through routing and its ECO stage, with the change list in build/LEVEL/eco_changes.rpt |
-| `make signoff` | the release rebuilds, every level from a clean checkout to GDS, the sign-off command on each, whole, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
+| `make signoff` | the release rebuilds, every level from a clean checkout to GDS, the sign-off command on each level at both speed grades, whole and one at a time, and the own checks with their failing-input tests (`RECORD=--record` writes the figures to runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml --release` | the sign-off command's release bars on a level, after `make signoff` |
 | `make handoff` | both levels to GDS and their hand-off views under build/handoff/, each view read back before the MANIFEST of hashes is written (`make test-handoff-views` is the read-back's failing-input test) |
-| `make handoff-sdc` | the stand-alone hand-off SDC of each level, mode and corner, under build/LEVEL/handoff_sdc/ |
-| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json; `make test-handoff-timing` is its failing-input test) |
+| `make handoff-sdc` | the stand-alone hand-off SDC of each level, speed grade, mode and corner, under build/LEVEL/handoff_sdc/ (LEVEL.MODE.CORNER.sdc at 889 ps, LEVEL_1250.MODE.CORNER.sdc at 800 ps) |
+| `make handoff-timing` | the hand-off netlist, SPEF and Liberty timed with the hand-off SDC alone and held to the sign-off's WNS, and each port's worst setup and hold slack to those of the level's own constraints, within 1 ps in each mode at SS and FF (needs build/signoff/LEVEL/report.json; `make test-handoff-timing` is its failing-input test); `make handoff-timing-1250` and `make test-handoff-timing-1250` do the same at 800 ps with build/signoff/LEVEL_1250/report.json |
 | `make endpoint-correlation` | each endpoint's setup slack at SS and hold slack at FF on the global routes' estimate against the final layout's extracted wires, at both levels, against the repair margins (`make test-endpoint-correlation` is its failing-input test) |
-| `make flat-timing` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF |
-| `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt |
+| `make flat-timing`, `make flat-timing-1250` | the top timed with each tile's own netlist and parasitics, each mode at SS and FF, at 889 and at 800 ps |
+| `make clock-figures` | clock insertion and skew of both levels at SS and FF on the final layouts, to build/LEVEL/clock_figures_CORNER.txt (the figures do not depend on clk_corr's period, so they serve both speed grades) |
 | `make pin-map` | the pin map by edge, doc/pin_map.rst, from the final DEFs (`make check-pin-map` compares the committed one) |
 | `make bench-checks` | the bench runs with the register-file checkers, the schedule's proof and the engine bench |
 | `make formal-schedule-reads` | the k-induction proof that the tile's schedule keeps its reads inside the accumulator file |
