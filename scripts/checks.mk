@@ -33,12 +33,12 @@ BROADCAST_TILE_NETLIST ?= $(BUILD)/corr_tile/synth.v
 TILE_DEF ?= $(or $(TILE_FINAL_DEF),$(BUILD)/corr_tile/place.def)
 TOP_PLACED_DEF ?= $(BUILD)/ahvaz_sdm/place.def
 
-.PHONY: checks test-checks read-ports test-read-ports broadcast-crossing-writeback \
+.PHONY: checks test-checks read-ports test-read-ports read-ports-1250 test-read-ports-1250 broadcast-crossing-writeback \
     test-broadcast-crossing-writeback utilization-channels test-utilization-channels
 
-checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports \
+checks: scan-shift-corr_tile four-state-corr_tile slvt-corr_tile read-ports read-ports-1250 \
     scan-shift-ahvaz_sdm four-state-ahvaz_sdm slvt-ahvaz_sdm broadcast-crossing-writeback utilization-channels
-test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports \
+test-checks: test-scan-shift-corr_tile test-four-state-corr_tile test-slvt-corr_tile test-read-ports test-read-ports-1250 \
     test-scan-shift-ahvaz_sdm test-four-state-ahvaz_sdm test-slvt-ahvaz_sdm \
     test-broadcast-crossing-writeback test-utilization-channels test-eco-changes
 
@@ -89,21 +89,38 @@ test-slvt-%:
 	@python3 tests/checks/slvt_swap.py $(SLVT_DEF_$*) $(CHECKS_BUILD)/$@/slvt.def
 	$(call expect_failure,$(check_script)/slvt.py --name slvt-$* $(CHECKS_BUILD)/$@/slvt.def,slvt-$*,a DEF with a third of its cells on SLVT masters)
 
-# read ports of the tile's files, timed at SS
-read-ports test-read-ports: THREADS = $(check_threads)
+# read ports of the tile's files, timed at SS at each speed grade ($3 is
+# the grade's sign-off configuration)
+read-ports test-read-ports read-ports-1250 test-read-ports-1250: THREADS = $(check_threads)
 read_ports = CHECK_LAYOUT=$(READ_PORTS_LAYOUT) CHECK_SDC="$1" CHECK_SPEF="$(READ_PORTS_SPEF)" \
+    CHECK_GRADE=$3 CLK_CORR_PERIOD=$(call grade_period,$3) \
     $(call pnr_cmd,corr_tile,scripts/checks/read_ports.tcl,$2); status=$$?; \
     grep -E '^(accumulator|context)-' $2; \
-    grep '^check' $2 || echo "check read-ports: FAIL the timing session ended early (see $2)"; \
-    test $$status -eq 0 && grep -q '^check read-ports: PASS' $2
+    grep '^check' $2 || echo "check read-ports $3: FAIL the timing session ended early (see $2)"; \
+    test $$status -eq 0 && grep -q '^check read-ports $3: PASS' $2
 
 read-ports:
 	@mkdir -p $(CHECKS_BUILD)/$@
-	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log)
+	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log,corr_tile)
+
+read-ports-1250:
+	@mkdir -p $(CHECKS_BUILD)/$@
+	@$(call read_ports,$(READ_PORTS_SDC),$(CHECKS_BUILD)/$@/read_ports.log,corr_tile_1250)
+
+# The check must fail on constraints with a multicycle path on a read port,
+# and name the exception, at each grade
+define read_ports_test
+	@mkdir -p $(CHECKS_BUILD)/$@
+	$(call expect_failure,{ $(call read_ports,$(READ_PORTS_SDC) tests/checks/read_ports_multicycle.sdc,$(CHECKS_BUILD)/$@/read_ports.log,$1); },read-ports $1,constraints with a multicycle path on a read port)
+	@grep -q '^check read-ports $1: FAIL .*covered by set_multicycle_path' $(CHECKS_BUILD)/$@/read_ports.log \
+	    || { echo "test read-ports $1: FAIL the check did not name the multicycle path"; false; }
+endef
 
 test-read-ports:
-	@mkdir -p $(CHECKS_BUILD)/$@
-	$(call expect_failure,{ $(call read_ports,$(READ_PORTS_SDC) tests/checks/read_ports_multicycle.sdc,$(CHECKS_BUILD)/$@/read_ports.log); },read-ports,constraints with a multicycle path on a read port)
+	$(call read_ports_test,corr_tile)
+
+test-read-ports-1250:
+	$(call read_ports_test,corr_tile_1250)
 
 # broadcast latency, crossing bus delay and write-back, top and tile together
 broadcast_crossing = $(check_script)/broadcast_crossing.py --bench tests/checks/broadcast_crossing_tb.sv \
@@ -147,30 +164,55 @@ $(BUILD)/%/final.spef: $(BUILD)/%/handoff.stamp
 spef-%: $(BUILD)/%/final.spef ;
 
 # flat timing of the top with the tiles' own netlists and parasitics, in
-# each mode at SS and FF
+# each mode at SS and FF, at each speed grade ($4 or $1 is the grade's
+# sign-off configuration), into build/checks/flat and flat-1250
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_GRADE=$4 CLK_CORR_PERIOD=$(call grade_period,$4) \
+    $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+flat_folder = $(CHECKS_BUILD)/flat$(if $(filter %_1250,$1),-1250)
 
-.PHONY: flat-timing test-flat-timing
-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
-	@mkdir -p $(CHECKS_BUILD)/flat
+define flat_timing
+	@mkdir -p $(call flat_folder,$1)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    log=$(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
-	    $(call flat_cmd,$$mode,$$corner,$$log) || status=1; \
-	    grep '^check flat-timing' $$log || { echo "check flat-timing $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
+	    log=$(call flat_folder,$1)/$$mode.$$corner.log; \
+	    $(call flat_cmd,$$mode,$$corner,$$log,$1) || status=1; \
+	    grep '^check flat-timing' $$log || { echo "check flat-timing $1 $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
+endef
 
-# The check must fail on constraints whose clk_corr period is cut to 500 ps,
-# and on top parasitics without those of an input port's loaded net
+.PHONY: flat-timing test-flat-timing flat-timing-1250 test-flat-timing-1250
+flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing,ahvaz_sdm)
+
+flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing,ahvaz_sdm_1250)
+
+# The check must fail on constraints whose clk_corr clock is cut to 500 ps
+# (the port budgets stay the grade's), and on top parasitics without those
+# of an input port's loaded net, which it must name. At 800 ps the release
+# 1.2 layouts fail setup without the cut, so there the first test shows only
+# that the check fails.
+define flat_timing_test
+	@mkdir -p $(call flat_folder,$1)
+	@sed 's/-name clk_corr -period \$$clk_corr_period /-name clk_corr -period 500 /' constraints/ahvaz_sdm.func.sdc \
+	    > $(call flat_folder,$1)/short_period.sdc
+	@grep -q -- '-name clk_corr -period 500 ' $(call flat_folder,$1)/short_period.sdc
+	$(call expect_failure,FLAT_SDC=$(call flat_folder,$1)/short_period.sdc $(call flat_cmd,func,SS,$(call flat_folder,$1)/short_period.log,$1),flat-timing $1,a 500 ps clk_corr period)
+	@grep '^check flat-timing .*: FAIL setup -' $(call flat_folder,$1)/short_period.log \
+	    || { echo "test flat-timing $1: FAIL the check gave no negative setup slack"; false; }
+	@python3 tests/checks/drop_spef_net.py $(BUILD)/ahvaz_sdm/final.spef sample_valid $(call flat_folder,$1)/no_port_net.spef
+	$(call expect_failure,FLAT_TOP_SPEF=$(call flat_folder,$1)/no_port_net.spef $(call flat_cmd,func,SS,$(call flat_folder,$1)/no_port_net.log,$1),flat-timing $1,top parasitics without the net of input port sample_valid)
+	@grep '^check flat-timing' $(call flat_folder,$1)/no_port_net.log
+	@grep -q '^flat-timing: no parasitics on the loaded net of sample_valid$$' $(call flat_folder,$1)/no_port_net.log \
+	    || { echo "test flat-timing $1: FAIL the check did not name the net of sample_valid"; false; }
+endef
+
 test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
-	@mkdir -p $(CHECKS_BUILD)/flat
-	@sed 's/-period 889 /-period 500 /' constraints/ahvaz_sdm.func.sdc > $(CHECKS_BUILD)/flat/short_period.sdc
-	@grep -q -- '-period 500 ' $(CHECKS_BUILD)/flat/short_period.sdc
-	$(call expect_failure,FLAT_SDC=$(CHECKS_BUILD)/flat/short_period.sdc $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/short_period.log),flat-timing,a 500 ps clk_corr period)
-	@python3 tests/checks/drop_spef_net.py $(BUILD)/ahvaz_sdm/final.spef sample_valid $(CHECKS_BUILD)/flat/no_port_net.spef
-	$(call expect_failure,FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat/no_port_net.spef $(call flat_cmd,func,SS,$(CHECKS_BUILD)/flat/no_port_net.log),flat-timing,top parasitics without the net of input port sample_valid)
-	@grep '^check flat-timing' $(CHECKS_BUILD)/flat/no_port_net.log
+	$(call flat_timing_test,ahvaz_sdm)
+
+test-flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+	$(call flat_timing_test,ahvaz_sdm_1250)
 
 # the ECO stage's change list and its misses, on made-up snapshots
 .PHONY: test-eco-changes
