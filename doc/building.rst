@@ -31,8 +31,13 @@ Command                                       What it does
                                               engine bench with ``SAT_COUNT``
                                               saturated among them), the release
                                               comparison's failing-input test,
-                                              and the early sign-off of both
-                                              levels.
+                                              and the lock comparison and early
+                                              sign-off of both levels at both
+                                              speed grades. The bench, coverage
+                                              and mutants run once, under the
+                                              mission grade's configurations,
+                                              since the 1.25 GHz grade has the
+                                              same RTL and bench.
 ``bash tb/run.sh``                            Every bench run on the RTL, with
                                               the register-file checkers.
 ``make place-LEVEL``                          A level (``corr_tile`` or
@@ -42,11 +47,14 @@ Command                                       What it does
                                               ``build/LEVEL/eco_changes.rpt``.
 ``make signoff``                              The release rebuilds, every level
                                               from a clean checkout to GDS, the
-                                              sign-off command on each, whole,
-                                              and the own checks with their
-                                              failing-input tests.
-                                              ``RECORD=--record`` writes the
-                                              figures to ``runs/signoff.csv``.
+                                              sign-off command on each level at
+                                              both speed grades (four
+                                              configurations), whole and one at
+                                              a time, and the own checks at both
+                                              grades with their failing-input
+                                              tests. ``RECORD=--record`` writes
+                                              the figures to
+                                              ``runs/signoff.csv``.
 ``signoff run signoff/LEVEL.toml --release``  The sign-off command's release
                                               bars on a level, after
                                               ``make signoff``.
@@ -58,8 +66,12 @@ Command                                       What it does
                                               ``make test-handoff-views`` is the
                                               read-back's failing-input test.
 ``make handoff-sdc``                          The stand-alone hand-off SDC of
-                                              each level, mode and corner, under
-                                              ``build/LEVEL/handoff_sdc/``.
+                                              each level, speed grade, mode and
+                                              corner, under
+                                              ``build/LEVEL/handoff_sdc/``
+                                              (``LEVEL.MODE.CORNER.sdc`` at 889
+                                              ps, ``LEVEL_1250.MODE.CORNER.sdc``
+                                              at 800 ps).
 ``make handoff-timing``                       The hand-off netlist, SPEF and
                                               Liberty timed with the hand-off
                                               SDC alone and held to the
@@ -67,10 +79,13 @@ Command                                       What it does
                                               worst setup and hold slack to
                                               those of the level's own
                                               constraints, within 1 ps in each
-                                              mode at SS and FF. It needs
-                                              ``build/signoff/LEVEL/report.json``,
-                                              and ``make test-handoff-timing``
-                                              is its failing-input test.
+                                              mode at SS and FF. It needs ``buil
+                                              d/signoff/LEVEL/report.json``, and
+                                              ``make test-handoff-timing`` is
+                                              its failing-input test. ``make
+                                              handoff-timing-1250`` and ``make
+                                              test-handoff-timing-1250`` do the
+                                              same at 800 ps.
 ``make endpoint-correlation``                 Each endpoint's setup slack at SS
                                               and hold slack at FF on the global
                                               routes' estimate against the final
@@ -81,11 +96,14 @@ Command                                       What it does
                                               is its failing-input test.
 ``make flat-timing``                          The top timed with each tile's own
                                               netlist and parasitics, each mode
-                                              at SS and FF.
+                                              at SS and FF, at 889 ps (``make
+                                              flat-timing-1250`` at 800 ps).
 ``make clock-figures``                        Clock insertion and skew of both
                                               levels at SS and FF on the final
-                                              layouts, to
-                                              ``build/LEVEL/clock_figures_CORNER.txt``.
+                                              layouts, to ``build/LEVEL/clock_fi
+                                              gures_CORNER.txt``. The figures do
+                                              not depend on the period, so they
+                                              serve both speed grades.
 ``make pin-map``                              The pin map by edge,
                                               ``doc/pin_map.rst``, from the
                                               final DEFs. ``make check-pin-map``
