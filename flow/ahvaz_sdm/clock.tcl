@@ -88,18 +88,21 @@ foreach item $sram_clocks {
     puts "clock: [[$pin getInst] getName] on $name, from [$leaf_input getName] beside [$leaf_driver getName]"
 }
 
-# crossing bus's last stage
-# Its flops stand along the south edge, where the tree reaches them first.
-# In the first build of release 1.2 they were clocked up to 48.6 ps before
-# the registers' mean at SS, past the port skew limit of 44.45 ps, and their
-# outputs to mem_wr_out took hold strings of up to eight cells. Each leaf net
-# that reaches them drives them through a buffer of their own, which clocks
-# them about one leaf stage later, as the SRAMs' buffers above do.
-set crossing_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# crossing bus's first stage
+# Its flops are port registers, which sign-off holds within 5% of the period
+# of the registers' mean clock arrival (40 ps at 800 ps), and they stand
+# along the north and south edges under the tile pins, where the routed tree
+# reaches them first: in the first builds for 800 ps they were clocked 39.7
+# to 43.1 ps before the mean at SS, while the same stage came within 2.4 ps
+# of it on this stage's estimates. Each leaf net that reaches the stage
+# drives it through a buffer of its own, which clocks it about one leaf
+# stage later, as the SRAMs' buffers above do. The third stage came 30.6 ps
+# early to 16 ps late and keeps its leaf nets.
+set crossing_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set crossing_loads [dict create]
 foreach inst [$top getInsts] {
     set pin [$inst findITerm CLK]
-    if {[string match {u_crossing.u_stage3_bit*} [$inst getName]] && $pin ne "NULL"} {
+    if {[string match {u_crossing.u_stage1_bit*} [$inst getName]] && $pin ne "NULL"} {
         if {[$pin getNet] eq "NULL"} {
             error "clock: [$inst getName] has no clock net"
         }
@@ -107,7 +110,7 @@ foreach inst [$top getInsts] {
     }
 }
 if {[dict size $crossing_loads] == 0} {
-    error "clock: no third-stage crossing flop on the tree"
+    error "clock: no first-stage crossing flop on the tree"
 }
 set crossing_index 0
 dict for {leaf pins} $crossing_loads {
@@ -130,4 +133,4 @@ dict for {leaf pins} $crossing_loads {
     $buffer setLocation [expr {round($xs / [llength $pins])}] [expr {round($ys / [llength $pins])}]
     $buffer setPlacementStatus PLACED
 }
-puts "clock: [dict size $crossing_loads] leaf nets drive the third crossing stage through buffers of their own"
+puts "clock: [dict size $crossing_loads] leaf nets drive the first crossing stage through buffers of their own"

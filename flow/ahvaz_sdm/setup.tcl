@@ -79,8 +79,9 @@ set place_timing_driven 0
 # first whole sign-off of release 1.0 found 75 pins over the slew limit at
 # SS, on long nets from single-strength flops, that estimates had passed, and
 # a 15% margin on the extracted wires cured them. Hold is repaired once, on
-# the global routes, to 4 ps, since the worst hold slack fell 2.6 ps from the
-# global routes to the extracted wires in release 1.0. The SRAM pins need
+# the global routes, to 8 ps: in release 1.2's layouts two endpoints near the
+# 4 ps used then fell 4.5 and 7.4 ps from the global routes to the extracted
+# wires. The SRAM pins need
 # their own 50 ps of hold at every corner, which the Liberty view carries.
 # Hold takes the smallest delay cell alone: the larger ones are 3.7 times
 # slower at SS than at FF, and with them the hold strings on the crossing
@@ -89,8 +90,19 @@ set modes {func shift}
 set corners {SS FF}
 set setup_margin 5
 set slew_margin 15
-set hold_margin 4
+set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_*}
+
+# Output ports are left to sign-off once the tree is built. The layout
+# tool times an output's budget from the reference register's arrival as a
+# capturing clock (early for setup, late for hold, with reconvergence credit),
+# and sign-off's timer from the arrival of the same edge as the launch (late
+# for setup, early for hold). With about 780 ps of insertion at SS, the tool
+# read mem_wr_out about 100 ps worse than sign-off for setup and 35 to 60 ps
+# worse for hold: it put up to six hold cells on 106 crossing-bus outputs
+# that sign-off read at +47 ps or more without any, and the ECO stage
+# rebuffered the third stage for setup that sign-off read at +105 ps.
+set untimed_outputs 1
 
 # routing
 # Design repair on the global routes did not finish in 15 minutes at the

@@ -30,16 +30,25 @@ proc repair_hold {margin} {
     if {[info exists ::hold_cells]} {
         unset_dont_use $::hold_cells
     }
-    repair_timing -hold -hold_margin $margin
+    # The top's 8 ps margin took more than the default cap of 20% of the
+    # instances (6,461 buffers), and stopped with misses left.
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 30
     if {[info exists ::hold_cells]} {
         set_dont_use $::hold_cells
     }
 }
 
-# Reads the constraints of every mode, each into its own mode
+# Reads the constraints of every mode, each into its own mode. A block that
+# sets untimed_outputs leaves its output ports to sign-off once the tree is
+# built (see its setup).
 proc read_mode_constraints {} {
     foreach mode $::modes {
         read_constraints constraints/$::block.$mode.sdc $mode
+        if {[info exists ::untimed_outputs] && $::untimed_outputs
+            && [info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_false_path -to [all_outputs]
+        }
     }
 }
 
