@@ -90,15 +90,15 @@ foreach item $sram_clocks {
 
 # crossing bus's first stage
 # Its flops are port registers, which sign-off holds within 5% of the period
-# of the registers' mean clock arrival (40 ps at 800 ps), and they stand
-# along the north and south edges under the tile pins, where the routed tree
+# of the registers' mean clock arrival (40 ps at 800 ps). They stand along
+# the north and south edges under the tile pins, where the routed tree
 # reaches them first: in the first builds for 800 ps they were clocked 39.7
-# to 43.1 ps before the mean at SS, while the same stage came within 2.4 ps
-# of it on this stage's estimates. Each leaf net that reaches the stage
-# drives it through a buffer of its own, which clocks it about one leaf
-# stage later, as the SRAMs' buffers above do. The third stage came 30.6 ps
-# early to 16 ps late and keeps its leaf nets.
-set crossing_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+# to 43.1 ps before the mean at SS, though within 2.4 ps of it on this
+# stage's estimates. Each leaf net that reaches the stage drives it through
+# a buffer of its own beside the leaf buffer, one cell later. A buffer in the
+# middle of the flops had moved them 40 to 58 ps, past the mean, and the
+# inputs' hold strings then had too little room at SS.
+source flow/ahvaz_sdm/crossing_clock.tcl
 set crossing_loads [dict create]
 foreach inst [$top getInsts] {
     set pin [$inst findITerm CLK]
@@ -112,25 +112,7 @@ foreach inst [$top getInsts] {
 if {[dict size $crossing_loads] == 0} {
     error "clock: no first-stage crossing flop on the tree"
 }
-set crossing_index 0
 dict for {leaf pins} $crossing_loads {
-    set name clkbuf_crossing_$crossing_index
-    incr crossing_index
-    set buffer [odb::dbInst_create $top $crossing_buffer $name]
-    set net [odb::dbNet_create $top ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$top findNet $leaf]
-    [$buffer findITerm Y] connect $net
-    set xs 0
-    set ys 0
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-        lassign [inst_centre [$pin getInst]] cx cy
-        set xs [expr {$xs + $cx}]
-        set ys [expr {$ys + $cy}]
-    }
-    $buffer setLocation [expr {round($xs / [llength $pins])}] [expr {round($ys / [llength $pins])}]
-    $buffer setPlacementStatus PLACED
+    delay_clock_loads clkbuf_crossing_first_[incr crossing_index] $leaf $pins
 }
 puts "clock: [dict size $crossing_loads] leaf nets drive the first crossing stage through buffers of their own"

@@ -20,6 +20,10 @@ report_scenes global_route_before_repair
 # A block may leave design repair to the placement and tree stages
 # (repair_design_routed 0), where it runs on estimates of its own.
 global_route -start_incremental
+if {[file exists flow/$block/global_route.tcl]} {
+    source flow/$block/global_route.tcl
+    propagate_clocks
+}
 if {![info exists repair_design_routed] || $repair_design_routed} {
     repair_design
 }
