@@ -54,6 +54,12 @@ corr_tile, rebuild                7af1aba   sign-off       +46.2    0           
 ahvaz_sdm, rebuild                7af1aba   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6, hand-off timing failed
 both, hand-off timing check       0d5b1fc   timing only    +20.9    0           +1.9 (FF)    n/a                 n/a                passed on 7af1aba's build
 both, endpoint correlation        1c15b6c   analysis       n/a      n/a         n/a          n/a                 n/a                see endpoint_correlation.rst
+ahvaz_sdm 800 ps trial 0          433cd01   timing only    +21.8    0           +4.5 (FF)    n/a                 n/a                port skew 43.1 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 1          scratch   timing only    +11.4    0           +1.9 (FF)    n/a                 n/a                port skew 53.0 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 2          scratch   timing only    +17.9    0           +5.2 (FF)    n/a                 n/a                six hold cells on outputs, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 3          b0364c7   timing only    +23.7    0           -0.6 (FF)    n/a                 n/a                port skew 41.1 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 4          4befc3d   timing only    +4.1     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
+corr_tile 800 ps                  433cd01   timing only    +35.1    0           +5.8 (FF)    n/a                 n/a                see release_1.3_trials.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region
@@ -66,7 +72,9 @@ changes, on 2 to 8 threads, and their figures are the flow's own reports.
 The sign-off of a3416f0 was stopped after its clocks part failed, before
 its DRC and mutants parts ended. The rebuild of 7af1aba ran ``make signoff`` on a clean clone and
 gave release 1.2's final DEFs; the hand-off timing check and the endpoint
-correlation then ran on its build folder.
+correlation then ran on its build folder. The 800 ps trials of release
+1.3 ran in the working build folder on 8 threads, and their figures are
+sign-off's timing at 800 ps (``--only timing``).
 
 RTL freeze
 ----------
