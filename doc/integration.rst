@@ -21,8 +21,9 @@ Clocks and resets
 ==============  ==============================  ================================
 Input           Needs                           Minimum reset low time
 ==============  ==============================  ================================
-``clk_corr``    889 ps functional, 10 ns in
-                scan shift
+``clk_corr``    889 ps functional (800 ps at
+                the 1.25 GHz grade), 10 ns
+                in scan shift
 ``pclk``        10 ns, asynchronous to
                 ``clk_corr``
 ``rst_corr_n``  active low, may be asserted     32 ``clk_corr`` and 4 ``pclk``

@@ -34,7 +34,7 @@ Top ports
 ===================  =====  ======  =====================================================
 Port                 Dir    Width   Function
 ===================  =====  ======  =====================================================
-``clk_corr``         in     1       correlator clock, 889 ps
+``clk_corr``         in     1       correlator clock, 889 ps (800 ps at the 1.25 GHz grade)
 ``rst_corr_n``       in     1       asynchronous active-low reset of the ``clk_corr`` domain
 ``pclk``             in     1       APB clock, 10 ns, asynchronous to ``clk_corr``
 ``presetn``          in     1       asynchronous active-low reset of the ``pclk`` domain
@@ -199,6 +199,7 @@ Clocks and resets
 Clock          Period      Logic
 =============  ==========  ==================================================
 ``clk_corr``   889 ps      everything except the APB side of the bridge
+               or 800 ps   (the 1.25 GHz grade)
 ``pclk``       10 ns       the APB side of the bridge
 =============  ==========  ==================================================
 

@@ -271,13 +271,22 @@ Clocks, resets and modes
 ============  ======================  ==========  =====================================
 Clock         Period                  Source      Logic
 ============  ======================  ==========  =====================================
-``clk_corr``  889 ps (func), 10 ns    west edge   everything except the APB side of
-              (shift)                             the bridge
+``clk_corr``  889 ps or 800 ps        west edge   everything except the APB side of
+              (func), 10 ns (shift)               the bridge
 ``pclk``      10 ns                   west edge   APB side of the bridge
 ============  ======================  ==========  =====================================
 
 The clocks are asynchronous. The only crossings are the bridge's request and
 acknowledge lines, its held address and data, and the two reset inputs.
+
+``clk_corr`` has two speed grades on one layout. The mission grade runs at
+889 ps (1.125 GHz), and the 1.25 GHz grade at 800 ps, which gives 125 Msamples/s
+at one sample every 10 cycles. The layout is closed at 800 ps and signed off
+at both periods. Every figure derived from the period follows it: the tile's
+port budgets (40% of the period outside), the top's scan ports in the
+functional mode (10%) and the bound on each clock-domain crossing (one
+period). The top's other port budgets keep their absolute values at both
+grades, because the neighbouring blocks' paths do not get shorter.
 
 ``clk_corr`` is balanced over the whole die. Each tile builds its own tree, and the
 top's tree treats the tile clock pin as a sink with the tile's insertion delay, so
@@ -294,7 +303,7 @@ given in *Ahvaz-SDM interface*, section "Clocks and resets".
 =========  ============  =============================================
 Mode       ``scan_en``   Clocks
 =========  ============  =============================================
-func       0             ``clk_corr`` 889 ps, ``pclk`` 10 ns
+func       0             ``clk_corr`` 889 or 800 ps, ``pclk`` 10 ns
 shift      1             both at 10 ns
 =========  ============  =============================================
 
@@ -499,20 +508,21 @@ Sizes and budgets
 Register-to-register budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A path between two flip-flops at SS has about 670 ps for logic and wire:
+A path between two flip-flops at SS has about 670 ps for logic and wire at the
+mission grade, and about 580 ps at the 1.25 GHz grade:
 
-====================================================  ===========
-Item                                                  ps
-====================================================  ===========
-Clock period                                          889
-Setup uncertainty                                     -27
-Clock derate (5% on the unshared part of the tree)    about -20
-Setup of the capturing flop                           -20
-Left for the data path                                822
-After the 5% data derate (822 / 1.05)                 783
-Clock to output of a scan flop                        -110 to -130
-Left for logic and wire                               653 to 673
-====================================================  ===========
+====================================================  ============  ============
+Item                                                  889 ps        800 ps
+====================================================  ============  ============
+Clock period                                          889           800
+Setup uncertainty                                     -27           -27
+Clock derate (5% on the unshared part of the tree)    about -20     about -20
+Setup of the capturing flop                           -20           -20
+Left for the data path                                822           733
+After the 5% data derate (divided by 1.05)            783           698
+Clock to output of a scan flop                        -110 to -130  -110 to -130
+Left for logic and wire                               653 to 673    568 to 588
+====================================================  ============  ============
 
 This is why no top path crosses more than one tile row or half the spine
 without a register.
@@ -583,17 +593,19 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each port's outside delay is given against its clock, and what is left inside
-is the period less that delay and the 27 ps uncertainty, before derates.
+is the period less that delay and the 27 ps uncertainty, before derates. The
+outside delays are the same at both grades.
 
-==============================  ============  ============  ==========================
-Ports                           Outside       Inside        Register
-==============================  ============  ============  ==========================
-``sample_*`` (in)               355 ps        507 ps        port register, west strip
-``metric_*`` (in and out)       310 ps        552 ps        FIFO output, east edge
-``mem_wr_in``                   445 ps        417 ps        stage 1, north strip
-``mem_wr_out``                  445 ps        417 ps        stage 3, south strip
-``apb_*`` (in and out)          5 ns          4,973 ps      bridge, west strip
-==============================  ============  ============  ==========================
+==============================  ============  ===========  ===========  ==========================
+Ports                           Outside       Inside,      Inside,      Register
+                                              889 ps       800 ps
+==============================  ============  ===========  ===========  ==========================
+``sample_*`` (in)               355 ps        507 ps       418 ps       port register, west strip
+``metric_*`` (in and out)       310 ps        552 ps       463 ps       FIFO output, east edge
+``mem_wr_in``                   445 ps        417 ps       328 ps       stage 1, north strip
+``mem_wr_out``                  445 ps        417 ps       328 ps       stage 3, south strip
+``apb_*`` (in and out)          5 ns          4,973 ps     4,973 ps     bridge, west strip
+==============================  ============  ===========  ===========  ==========================
 
 Every port except the clocks, resets and scan ports meets its first or last
 register in the strip or region next to its pin. The crossing bus has the least
