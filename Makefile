@@ -288,6 +288,7 @@ include scripts/checks.mk
 include scripts/handoff_sdc.mk
 include scripts/handoff_views.mk
 include scripts/correlation.mk
+include scripts/eco_checks.mk
 
 # Hand-off views of a routed level, for the level above or for integration:
 # GDS, abstract, the SS, TT and FF timing models, netlist, parasitics and
@@ -327,7 +328,7 @@ OWN_CHECKS := checks test-checks flat-timing test-flat-timing flat-timing-1250 t
     check-floorplan-corr_tile test-check-floorplan-corr_tile \
     clock-figures test-clock-figures check-pin-map test-check-pin-map \
     $(foreach config,$(SIGNOFF_CONFIGS),handoff-timing-$(config)) test-handoff-timing test-handoff-timing-1250 \
-    test-handoff-views buffer-counts test-buffer-counts
+    test-handoff-views buffer-counts test-buffer-counts eco-hold-calls test-eco-hold-calls
 
 # The rebuilds of the releases run beside the build. The sign-off runs go
 # one at a time, each top after its tile at the same grade, whose power it
