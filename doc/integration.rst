@@ -12,8 +12,8 @@ every pin group of both levels by edge, with its layer, span and pitch.
 
 The layouts described here are those of release 1.0, commit 1cb95be, built
 from a clean clone by its release run, unless a section names a later
-release; section "Release 1.2" gives the clock figures of the current one. Their final DEFs are byte-identical
-to those of commit e84a395. Figures name the run that made them.
+release; section "Release 1.3" gives the clock figures of the current one.
+Release 1.0's final DEFs are byte-identical to those of commit e84a395. Figures name the run that made them.
 
 Clocks and resets
 -----------------
@@ -480,10 +480,55 @@ Tile's own registers     SS      228.8  237.5  246.4  17.6
 The crossing bus's first stage is the earliest port register and its third
 stage, which has clock buffers of its own, the latest.
 
-Each release stays rebuildable from its own commit: ``make release-1.0`` and
-``make release-1.1`` check the commit out as a worktree under
-build/releases/, build its hand-off set there and hold every file to the
-hashes of its record (``make releases`` runs both). A sign-off run of either
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function and is closed at 800 ps, so the same
+layouts serve the mission grade (889 ps) and the 1.25 GHz grade (800 ps).
+Both levels were placed and routed again inside release 1.2's outlines, with
+every port and pin where release 1.2 has it, and both LEFs are
+byte-identical to release 1.2's. Against release 1.2's hand-off sets:
+
+=================================  ========================================================
+File                               Against release 1.2
+=================================  ========================================================
+``corr_tile.lef``,                 the same files
+``ahvaz_sdm.lef``
+``LEVEL.gds``, ``LEVEL.v``,        changed: new layouts of both levels
+``LEVEL.spef``
+``LEVEL_CORNER.lib``               changed: the models are written again from the new layouts
+``LEVEL.MODE.CORNER.sdc``          changed: the register nearest the mean clock arrival, that
+                                   mean, and the period given as a number (889 ps)
+``LEVEL_1250.MODE.CORNER.sdc``     new: the 1.25 GHz grade's constraints (800 ps)
+=================================  ========================================================
+
+The clock figures of release 1.3's final layouts (``make clock-figures``,
+nominal, in ps from the block's clock port) replace those of the tables
+above for this release. They do not depend on the period.
+
+=======================  ======  =====  =====  =====  =====
+Pins                     Corner  Min    Mean   Max    Skew
+=======================  ======  =====  =====  =====  =====
+Top ``clk_corr`` port    SS      766.7  792.6  832.8  66.1
+registers
+Top, every own register  SS      766.5  798.0  832.8  66.3
+Tile clock pins          SS      513.1  539.7  553.0  39.9
+Tile flops, all tiles    SS      749.3         812.6  63.3
+Top ``clk_corr`` port    FF      399.8  423.2  447.3  47.5
+registers
+Tile flops, all tiles    FF      402.9         443.9  41.0
+Tile's own registers     SS      236.2  252.3  259.6  23.5
+=======================  ======  =====  =====  =====  =====
+
+The top's tree reaches its registers about 130 ps later than release 1.2's,
+so the tiles and the port budgets see a longer insertion delay. The crossing
+bus's first stage is clocked through buffers of its own and is now the
+latest port register.
+
+Each release stays rebuildable from its own commit: ``make release-1.0``,
+``make release-1.1`` and ``make release-1.2`` check the commit out as a
+worktree under build/releases/, build its hand-off set there and hold every
+file to the hashes of its record (``make releases`` runs all three). A sign-off run of either
 old commit now fails its ``lock`` part, because the locked bench is release
 1.1's and the command compares the project with the lock as it stands. The
 rebuilds compare hashes instead, so they serve as the record of those
