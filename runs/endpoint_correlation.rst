@@ -256,3 +256,29 @@ What was not measured
   the top's 1.6 ps setup gap to the sign-off.
 - A session that finds no endpoints, which the script fails, was not
   tried.
+
+Release 1.3's layouts at 800 ps
+-------------------------------
+
+The same comparison ran on release 1.3's layouts (the build of commit
+4befc3d, whose final DEFs the release run gave byte for byte), with
+``CLK_CORR_PERIOD=800`` so that every session timed the 1.25 GHz grade. The
+top's global route stage now repairs hold to 8 ps.
+
+============================  ==================  ====================  ======================================
+Check                         Near the margin     Worst fall            Fell more than the margin
+============================  ==================  ====================  ======================================
+Tile setup at SS, 5 ps        none                n/a                   n/a
+Tile hold at FF, 8 ps         2,372               -4.7 ps               none
+Top setup at SS, 5 ps         91                  -6.1 ps (OpenSTA      7 (OpenSTA 4); final at least +4.1 ps
+                                                  -5.7)                 (+4.6)
+Top hold at FF, 8 ps          1,458               -6.9 ps (OpenSTA)     none
+============================  ==================  ====================  ======================================
+
+The top's 8 ps hold margin is borne out endpoint by endpoint, and the
+tile's margins are as in release 1.2. The top's 5 ps setup margin is not
+quite: four endpoints fell by up to 5.7 ps in OpenSTA, all of them crossing
+bus inputs estimated at about 14.5 ps, which ended near +9 ps. In the
+layout tool the top's final hold reads -12.0 ps on 240 endpoints, all of
+them ``mem_wr_out`` outputs, which its flow now leaves to the sign-off (OpenSTA reads
+the same layout at +1.0 ps worst).
