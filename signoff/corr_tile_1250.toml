@@ -13,6 +13,11 @@ max = 4.70
 figure = "cell_area_um2"
 max = 2903.2
 
+# The workload bench run at this grade's period, so that power and drop are
+# the 1.25 GHz grade's
+[power]
+workload = "test=workload +period_ns=0.8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile.func.sdc"]
