@@ -5,16 +5,17 @@ reference receiver. It tracks 48 wideband L5/E5a and E5b/B2b signals with 20
 correlator taps each, and streams (E-L)/P and (E+L)/2P per early/late spacing to
 the integrity processor. It is hardened in ASAP7 at 1.125 GHz (889 ps at SS,
 0.63 V, 100 C) as a top, `ahvaz_sdm`, holding twelve copies of one hardened
-correlator tile, `corr_tile`, and eight SRAM macros.
+correlator tile, `corr_tile`, and eight SRAM macros. The layouts of the next
+release are closed at 800 ps for a 1.25 GHz grade beside the mission grade.
 
 <img src="doc/images/ahvaz_sdm_routed.png" alt="Routed top" width="640">
 
-*The routed top of release 1.2, 471.3 x 229.0 um: twelve tiles in two rows
+*The routed top of the release 1.3 candidate (layouts of commit 4befc3d), 471.3 x 229.0 um: twelve tiles in two rows
 about the spine, the west strip, the crossing-bus strips north and south,
 and the engine between its two columns of four SRAMs in the east. M6 and M7
 are hidden so that the tiles show. Drawn by `make doc-images`, which runs
 flow/lib/picture.tcl with those layers off and scales the picture down,
-from release 1.2's run of commit 76cf68a.*
+from the build of commit 4befc3d.*
 
 ## Targets and results
 
@@ -47,6 +48,25 @@ estimates.
 | Clock insertion at SS | none given (release 1.2 aim: tile flops at most 620 ps, port skew at most 34.2 ps) | top `clk_corr` port registers 629.9 to 693.3 ps against a mean of 666.6 ps, tile flops 634.0 to 682.6 ps, tile's own registers 228.8 to 246.4 ps | own check `clock-figures` on the final layouts |
 
 ## Release
+
+### Release 1.3, not yet made
+
+Release 1.3 closes `clk_corr` at 800 ps so that one layout per level is
+signed off at 889 ps and at 800 ps. Its candidate is commit d2b7aac (flow of
+4befc3d); the run is in [Release 1.3 trials](runs/release_1.3_trials.rst).
+On a clean clone, `make signoff RECORD=--record` built both levels and
+rebuilt releases 1.0, 1.1 and 1.2 as recorded, and `corr_tile` passed its
+whole sign-off at both commits (SIGNOFF PASS, setup +88.1 ps, hold +5.8 ps,
+4.02 mW, 2,781.0 um2). The first whole run of `corr_tile_1250` failed power,
+drop and goals, because the workload bench ran at 889 ps; d2b7aac gives it
+the bench's period, and it was not run again. The whole sign-offs of both
+tops did not finish: the machine ran out of memory with the own checks
+beside them, which killed them. No `--release` run was made, so neither grade
+is signed off yet. The layouts' timing alone (`--only timing`) gave
+tile 1.25 GHz setup +35.1 ps and hold +5.8 ps, top 1.25 GHz setup +4.1 ps,
+hold +2.0 ps and port skew 28.3 ps, and top mission grade setup +93.1 ps and
+hold +2.0 ps. The figures below are release 1.2's.
+
 
 Each older release is rebuilt from its own commit by `make releases` and
 held to its record. The integration notes say which hand-off files changed.
@@ -105,6 +125,18 @@ nothing open ([Release 1.1](runs/release_1.1.rst),
 Release 1.1's change now stands in the main sources, with no patch step.
 
 ## Open
+
+- Release 1.3: the whole sign-offs of `corr_tile_1250`, `ahvaz_sdm` and
+  `ahvaz_sdm_1250` at d2b7aac, and the four `--release` runs.
+- The ECO stage chooses its hold cells by the layout tool's timing: on the
+  800 ps layouts the top's 30 ECO hold cells sit on crossing-bus inputs that
+  the sign-off's timer read at +5.2 to +33.2 ps before the ECO (own check
+  `eco-hold-calls` fails at both levels).
+- Flat timing on the 800 ps layouts fails hold at FF by 12.9 ps on
+  `mem_wr_out`, read by the layout tool against a tile register as the port
+  budgets' reference.
+- The top's tree on the 800 ps layouts is about 130 ps later than release
+  1.2's (tile flops 749.3 to 812.6 ps at SS), for a cause not found.
 
 - The top's 4 ps hold margin on the global routes is not borne out endpoint
   by endpoint: two endpoints near it fell 4.5 and 7.4 ps to the extracted
