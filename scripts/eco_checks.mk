@@ -6,14 +6,17 @@ ECO_HOLD_CORNERS := SS FF
 eco_hold_margin = $(shell echo 'set dont_use {}; source flow/$1/eco.tcl; puts $$eco_hold_margin' | tclsh)
 
 # Endpoints behind level $1's added hold cells in change list $2, into
-# folder $3, and their hold slack on the routed DEF before the ECO, each
-# mode and corner at the flow's period, held to margin $4
+# folder $3, and their hold slack on the routed DEF before the ECO, extracted
+# once as the hand-off parasitics are, each mode and corner at the flow's
+# period, held to margin $4
 define eco_hold_calls
 	@mkdir -p $3
 	@python3 scripts/checks/eco_hold_ends.py --name "eco-hold-calls $1" --changes $2 \
 	    --def $(BUILD)/$1/final.def --out $3/ends.txt
+	@EXTRACT_DEF=$(BUILD)/$1/route.def EXTRACT_SPEF=$3/route.spef $(call extract_handoff_cmd,$1,$3/extract.log) \
+	    || { tail -5 $3/extract.log; exit 1; }
 	@for mode in $(ECO_HOLD_MODES); do for corner in $(ECO_HOLD_CORNERS); do \
-	    LEVEL=$1 MODE=$$mode CORNER=$$corner $(flow_env) ROUTED_DEF=$(BUILD)/$1/route.def ENDS=$3/ends.txt \
+	    LEVEL=$1 MODE=$$mode CORNER=$$corner $(flow_env) ROUTED_DEF=$(BUILD)/$1/route.def ROUTED_SPEF=$3/route.spef ENDS=$3/ends.txt \
 	        SLACKS=$3/$$mode.$$corner.slacks $(OPENROAD) -no_init -no_splash -threads $(check_threads) -exit \
 	        scripts/checks/eco_hold_slacks.tcl > $3/$$mode.$$corner.log 2>&1 \
 	        || { tail -5 $3/$$mode.$$corner.log; exit 1; }; \
@@ -33,9 +36,8 @@ eco-hold-calls-%: $(BUILD)/%/final.def $(gate_liberty)
 # top's ECO hold cells missed before the ECO.
 test-eco-hold-calls: $(BUILD)/ahvaz_sdm/final.def $(gate_liberty)
 	@mkdir -p $(ECO_HOLD_BUILD)/test
-	@sed 's/^cells added: \([0-9]*\)$$/cells added: \1/' $(BUILD)/ahvaz_sdm/eco_changes.rpt \
-	    | awk '/^added:$$/ {print; print "  hold_missing BUFx2_ASAP7_75t_R"; next} \
-	           /^cells added: / {print "cells added: " $$3 + 1; next} {print}' > $(ECO_HOLD_BUILD)/test/missing.rpt
+	@awk '/^added:$$/ {print; print "  hold_missing BUFx2_ASAP7_75t_R"; next} \
+	           /^cells added: / {print "cells added: " $$3 + 1; next} {print}' $(BUILD)/ahvaz_sdm/eco_changes.rpt > $(ECO_HOLD_BUILD)/test/missing.rpt
 	$(call expect_failure,python3 scripts/checks/eco_hold_ends.py --name "eco-hold-calls test" \
 	    --changes $(ECO_HOLD_BUILD)/test/missing.rpt --def $(BUILD)/ahvaz_sdm/final.def \
 	    --out $(ECO_HOLD_BUILD)/test/ends.txt,eco-hold-calls,a change list naming a hold cell that the layout lacks)

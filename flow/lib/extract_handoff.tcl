@@ -1,13 +1,16 @@
 # Hand-off parasitics of a routed block, extracted by OpenROAD from the
-# final DEF with the kit's rules and via resistances
+# final DEF with the kit's rules and via resistances (EXTRACT_DEF and
+# EXTRACT_SPEF name another DEF and SPEF)
 
 source flow/lib/kit.tcl
 set block $::env(BLOCK)
 set build [expr {[info exists ::env(BUILD)] ? "$::env(BUILD)/$block" : "build/$block"}]
 source flow/$block/setup.tcl
+set def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$build/final.def"}]
+set spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "$build/final.spef"}]
 
 read_block_lefs $flavours
-read_def $build/final.def
+read_def $def
 
 # via resistances
 # The technology LEF gives the cut layers no resistance, so vias would
@@ -37,17 +40,17 @@ interp delete $kit_rc
 
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $spef
 
 # fixed date line
 # The writer stamps the time of writing, which would give each rebuild of an
 # unchanged layout a new hash in the hand-off MANIFEST.
-set channel [open $build/final.spef]
+set channel [open $spef]
 set parasitics [read $channel]
 close $channel
 if {![regsub -line {^\*DATE .*$} $parasitics {*DATE ""} parasitics]} {
-    error "extraction: no *DATE line in $build/final.spef"
+    error "extraction: no *DATE line in $spef"
 }
-set channel [open $build/final.spef w]
+set channel [open $spef w]
 puts -nonewline $channel $parasitics
 close $channel

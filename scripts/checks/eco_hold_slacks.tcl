@@ -1,8 +1,8 @@
 # Hold slack before the ECO stage, in one mode and corner, at each endpoint
 # that ENDS lists (cell and endpoint pin or port a line), as the sign-off
-# times it: OpenROAD on the routed DEF, extracted with the kit's rules and
-# via resistances, and the level's own constraints. Writes "endpoint slack"
-# lines in ps to SLACKS.
+# times it: OpenROAD on the routed DEF with the parasitics that the
+# hand-off extraction wrote from it (ROUTED_SPEF), and the level's own
+# constraints. Writes "endpoint slack" lines in ps to SLACKS.
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -14,7 +14,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach variable {CLK_CORR_PERIOD ROUTED_DEF ENDS SLACKS} {
+foreach variable {CLK_CORR_PERIOD ROUTED_DEF ROUTED_SPEF ENDS SLACKS} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         fail "$variable is not set"
     }
@@ -23,40 +23,11 @@ foreach variable {CLK_CORR_PERIOD ROUTED_DEF ENDS SLACKS} {
 if {[catch {
     source flow/lib/kit.tcl
     source flow/$level/setup.tcl
-    suppress_msg 1212
-    foreach lib [concat [kit_liberty $check_corner $flavours] [macro_liberty $check_corner]] {
-        if {[string match *_SEQ_* [file tail $lib]]} {
-            set lib build/liberty/[file tail $lib]
-        }
-        read_liberty $lib
-    }
+    source scripts/checks/check_liberty.tcl
+    read_check_liberty $check_corner $flavours
     read_block_lefs $flavours
     read_def $::env(ROUTED_DEF)
-
-    # via resistances, which the technology LEF leaves out (kilohms a cut
-    # in the kit's setRC.tcl)
-    set kit_rc [interp create -safe]
-    $kit_rc eval {
-        proc set_wire_rc {args} {}
-        proc set_layer_rc {args} {
-            global vias
-            set via [lsearch -exact $args -via]
-            set resistance [lsearch -exact $args -resistance]
-            if {$via >= 0 && $resistance >= 0} {
-                dict set vias [lindex $args $via+1] [lindex $args $resistance+1]
-            }
-        }
-        set vias {}
-    }
-    set channel [open [kit_dir]/setRC.tcl]
-    $kit_rc eval [read $channel]
-    close $channel
-    dict for {layer kilohms} [$kit_rc eval {set vias}] {
-        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    }
-    interp delete $kit_rc
-    define_process_corner -ext_model_index 0 rules
-    extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+    read_spef $::env(ROUTED_SPEF)
 
     set clock_tree_built 1
     source constraints/$level.$mode.sdc

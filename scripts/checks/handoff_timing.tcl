@@ -74,21 +74,10 @@ if {!$reference && [regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_ar
 }
 
 if {[catch {
-    # The kit's Liberty, with the SEQ libraries taken from the copies whose
-    # clock gates have no condition on their CLK to GCLK arcs (the make
-    # include says why)
     source flow/lib/kit.tcl
     source flow/$level/setup.tcl
-    suppress_msg 1212
-    foreach lib [concat [kit_liberty $check_corner $flavours] [macro_liberty $check_corner]] {
-        if {[string match *_SEQ_* [file tail $lib]]} {
-            set lib build/liberty/[file tail $lib]
-            if {![file exists $lib]} {
-                error "no clock gate copy $lib"
-            }
-        }
-        read_liberty $lib
-    }
+    source scripts/checks/check_liberty.tcl
+    read_check_liberty $check_corner $flavours
     # The own constraints' reference register leaves out the macros, which
     # the sign-off's at_mean_arrival knows only from a database, so that session
     # runs in OpenROAD on the final DEF. In plain OpenSTA the tiles and SRAMs

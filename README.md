@@ -129,9 +129,9 @@ Release 1.1's change now stands in the main sources, with no patch step.
 - Release 1.3: the whole sign-offs of `corr_tile_1250`, `ahvaz_sdm` and
   `ahvaz_sdm_1250` at d2b7aac, and the four `--release` runs.
 - The ECO stage chooses its hold cells by the layout tool's timing: on the
-  800 ps layouts the top's 30 ECO hold cells sit on crossing-bus inputs that
-  the sign-off's timer read at +5.2 to +33.2 ps before the ECO (own check
-  `eco-hold-calls` fails at both levels).
+  800 ps layouts 3 of the top's 30 ECO hold cells sit on crossing-bus inputs
+  that the sign-off's timing read at +1.0 to +1.3 ps before the ECO, over
+  its 1 ps margin (own check `eco-hold-calls` fails at the top).
 - Flat timing on the 800 ps layouts fails hold at FF by 12.9 ps on
   `mem_wr_out`, read by the layout tool against a tile register as the port
   budgets' reference.
