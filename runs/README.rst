@@ -60,6 +60,9 @@ ahvaz_sdm 800 ps trial 2          scratch   timing only    +17.9    0           
 ahvaz_sdm 800 ps trial 3          b0364c7   timing only    +23.7    0           -0.6 (FF)    n/a                 n/a                port skew 41.1 ps, see release_1.3_trials.rst
 ahvaz_sdm 800 ps trial 4          4befc3d   timing only    +4.1     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
 corr_tile 800 ps                  433cd01   timing only    +35.1    0           +5.8 (FF)    n/a                 n/a                see release_1.3_trials.rst
+corr_tile, 1.3 candidate         d2b7aac   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0, SIGNOFF PASS (also at 4befc3d)
+corr_tile_1250, 1.3 candidate    4befc3d   sign-off       +35.1    0           +5.8 (FF)    0                   0                  failed power, drop, goals (bench at 889 ps)
+ahvaz_sdm and _1250, 1.3         d2b7aac   sign-off       n/a      n/a         n/a          n/a                 n/a                killed, machine out of memory
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region
@@ -74,7 +77,10 @@ its DRC and mutants parts ended. The rebuild of 7af1aba ran ``make signoff`` on 
 gave release 1.2's final DEFs; the hand-off timing check and the endpoint
 correlation then ran on its build folder. The 800 ps trials of release
 1.3 ran in the working build folder on 8 threads, and their figures are
-sign-off's timing at 800 ps (``--only timing``).
+sign-off's timing at 800 ps (``--only timing``). The release 1.3 candidate's
+rows come from ``make signoff RECORD=--record`` on a clean clone, whose top
+sign-offs were killed when the machine ran out of memory with the own
+checks beside them.
 
 RTL freeze
 ----------

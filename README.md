@@ -138,22 +138,6 @@ Release 1.1's change now stands in the main sources, with no patch step.
 - The top's tree on the 800 ps layouts is about 130 ps later than release
   1.2's (tile flops 749.3 to 812.6 ps at SS), for a cause not found.
 
-- The top's 4 ps hold margin on the global routes is not borne out endpoint
-  by endpoint: two endpoints near it fell 4.5 and 7.4 ps to the extracted
-  wires, without missing sign-off. The tile's 8 ps and both setup margins
-  are borne out ([Endpoint correlation](runs/endpoint_correlation.rst)).
-- The layout tool's timer reads port paths otherwise than OpenSTA and the
-  sign-off (another reference register for the port budgets, and other
-  derates). The top's ECO stage put all its 56 hold buffers on crossing-bus
-  outputs that OpenSTA reads at about +36 ps.
-- The tile flops' clock insertion at SS (634.0 to 682.6 ps) misses the aim
-  of 620 ps. Stronger clock trees came 60 to 180 ps earlier on placement
-  estimates but missed setup by 12 to 115 ps after repair on the global
-  routes, also when evened out there, so the top keeps release 1.0's tree.
-- The top's port skew (36.2 ps at SS) misses the aim of 34.2 ps, though it
-  meets the 44.45 ps limit. The crossing bus's first stage is the earliest.
-- Hold at FF has little to spare: +5.6 ps in the tile, +1.9 ps at the top
-  and +0.1 ps in flat timing.
 - From release 1.0 ([Release 1.0](runs/release_1.0.rst), "Open items"): the
   SRAM-based figures are estimates; flat timing runs at SS and FF only; DRC
   is sampled and LVS traces metal without devices; equivalence holds
