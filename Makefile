@@ -133,12 +133,40 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/global_route.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call layout,$*,flow/lib/run_route.tcl,$(@D)/route.log)
 
+# Hold slack of the routed database in the sign-off's timer, for the ECO
+# stage's hold guard: the routed DEF extracted as the hand-off parasitics
+# are, then each of the ECO's modes and corners in a session of its own,
+# side by side at three threads each (flow/lib/eco_hold_guard.tcl)
+ECO_GUARD_MODES := func shift
+ECO_GUARD_CORNERS := SS FF
+eco_guard_files = $(foreach mode,$(ECO_GUARD_MODES),$(foreach corner,$(ECO_GUARD_CORNERS),$(BUILD)/$1/eco_guard/$(mode).$(corner).slacks))
+eco_guard_cmd = BLOCK=$1 MODE=$2 CORNER=$3 $(flow_env) ROUTED_DEF=$(BUILD)/$1/route.def ROUTED_SPEF=$(BUILD)/$1/eco_guard/route.spef \
+    SLACKS=$(BUILD)/$1/eco_guard/$2.$3.slacks $(OPENROAD) -no_init -no_splash -threads 3 -exit flow/lib/eco_hold_guard.tcl > $4 2>&1
+
+$(BUILD)/%/eco_guard/slacks.sha256: $(BUILD)/%/route.odb $(BUILD)/liberty/.copies flow/lib/eco_hold_guard.tcl flow/%/eco.tcl
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "timing: $* eco_hold_guard.tcl > $(@D)"
+	@EXTRACT_DEF=$(BUILD)/$*/route.def EXTRACT_SPEF=$(@D)/route.spef $(call extract_handoff_cmd,$*,$(@D)/extract.log) \
+	    || { tail -20 $(@D)/extract.log; exit 1; }
+	@for mode in $(ECO_GUARD_MODES); do for corner in $(ECO_GUARD_CORNERS); do \
+	    { $(call eco_guard_cmd,$*,$$mode,$$corner,$(@D)/$$mode.$$corner.log); echo $$? > $(@D)/$$mode.$$corner.status; } & \
+	done; done; wait; \
+	for mode in $(ECO_GUARD_MODES); do for corner in $(ECO_GUARD_CORNERS); do \
+	    test "$$(cat $(@D)/$$mode.$$corner.status)" = 0 || { tail -20 $(@D)/$$mode.$$corner.log; exit 1; }; \
+	    grep '^hold guard:' $(@D)/$$mode.$$corner.log; \
+	done; done
+	@cd $(@D) && sha256sum *.slacks > slacks.sha256
+
 # ECO: the last repairs on the routed database, and their change list
-$(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_eco.tcl,log),$(@D)/route.stamp $(lib_tcl) flow/lib/scenes.tcl flow/lib/eco.tcl flow/lib/run_eco.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(call mode_sdc,$*))
+$(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb $(BUILD)/%/eco_guard/slacks.sha256 FORCE
+	$(call stamp,$@,$(PNR_VERSION) $(call pnr_cmd,$*,flow/lib/run_eco.tcl,log),$(@D)/route.stamp $(@D)/eco_guard/slacks.sha256 $(lib_tcl) flow/lib/scenes.tcl flow/lib/eco.tcl flow/lib/run_eco.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(call mode_sdc,$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
-	$(call layout,$*,flow/lib/run_eco.tcl,$(@D)/eco.log)
+	@rm -f $@
+	@echo "layout: $* run_eco.tcl > $(@D)/eco.log"
+	@ECO_HOLD_GUARD="$(call eco_guard_files,$*)" $(flow_env) $(call pnr_cmd,$*,flow/lib/run_eco.tcl,$(@D)/eco.log) \
+	    || { tail -40 $(@D)/eco.log; false; }
 
 # fill and the final database
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco.odb FORCE
@@ -266,7 +294,7 @@ early-synth-ahvaz_sdm_1250: $(BUILD)/ahvaz_sdm/synth.v
 .NOTINTERMEDIATE: $(BUILD)/%/global_route.stamp $(BUILD)/%/route.stamp $(BUILD)/%/eco.stamp $(BUILD)/%/final.stamp $(BUILD)/%/gds.stamp $(BUILD)/%/picture.stamp $(BUILD)/%/views.stamp
 .NOTINTERMEDIATE: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.odb $(BUILD)/%/global_place.odb $(BUILD)/%/place.odb $(BUILD)/%/clock.odb $(BUILD)/%/equiv.pass
 .NOTINTERMEDIATE: $(BUILD)/%/scan_chains.txt
-.NOTINTERMEDIATE: $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/eco.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
+.NOTINTERMEDIATE: $(BUILD)/%/eco_guard/slacks.sha256 $(BUILD)/%/global_route.odb $(BUILD)/%/route.odb $(BUILD)/%/eco.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/views.sha256
 .NOTINTERMEDIATE: $(BUILD)/%/handoff.stamp $(BUILD)/%/final.spef $(BUILD)/handoff/%/MANIFEST
 .DELETE_ON_ERROR:
 FORCE:

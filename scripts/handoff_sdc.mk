@@ -53,6 +53,10 @@ handoff-sdc: handoff-sdc-corr_tile handoff-sdc-ahvaz_sdm
 kit_seq_liberty := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
 gate_liberty := $(addprefix $(BUILD)/liberty/,$(notdir $(kit_seq_liberty)))
 
+# all the copies, for rules that are read before this file
+$(BUILD)/liberty/.copies: $(gate_liberty)
+	@touch $@
+
 $(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new

@@ -292,3 +292,71 @@ proc hold_nets_but {names} {
     }
     return $nets
 }
+
+# Endpoints that the ECO's hold repair leaves alone: those that met the
+# margin before the ECO in every mode and corner of the sign-off's timer, as
+# flow/lib/eco_hold_guard.tcl lists them (each file holds the endpoints
+# under the margin and a band above it, so that one missing from a file met
+# both there). The stage's own timer read three crossing-bus inputs under
+# its 1 ps margin that the sign-off's timer read at +1.0 to +1.3 ps, and
+# padded them; guarded, an endpoint gets a hold cell only where the sign-off
+# calls for one. Returns the endpoints' names.
+proc read_hold_guard {files margin} {
+    set worst [dict create]
+    foreach file $files {
+        set channel [open $file]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {[lindex $lines end] ne "end"} {
+            error "hold guard: $file does not end with its end line"
+        }
+        foreach line [lrange $lines 0 end-1] {
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                error "hold guard: unparsed line in $file: $line"
+            }
+            lassign $line end slack
+            if {![dict exists $worst $end] || $slack < [dict get $worst $end]} {
+                dict set worst $end $slack
+            }
+        }
+    }
+    set guarded {}
+    dict for {end slack} $worst {
+        if {$slack >= $margin} {
+            lappend guarded $end
+        }
+    }
+    puts "eco: [llength $guarded] of [dict size $worst] endpoints near the hold margin met it in the sign-off's timer and are left alone"
+    return [lsort $guarded]
+}
+
+# Leaves the guarded endpoints out of hold repair in every mode; called
+# after each reading of the constraints
+proc guard_hold {names} {
+    if {[llength $names] == 0} {
+        return
+    }
+    set objects [hold_guard_objects $names]
+    foreach mode $::modes {
+        set_mode $mode
+        set_false_path -hold -to $objects
+    }
+    set_mode [lindex $::modes 0]
+}
+
+# The pins and ports of the guarded endpoints, each found once
+proc hold_guard_objects {names} {
+    set objects {}
+    foreach name $names {
+        if {[string first / $name] >= 0} {
+            set found [get_pins -quiet $name]
+        } else {
+            set found [get_ports -quiet $name]
+        }
+        if {[llength $found] != 1} {
+            error "hold guard: no single pin or port $name"
+        }
+        lappend objects $found
+    }
+    return $objects
+}

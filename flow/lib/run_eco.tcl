@@ -9,12 +9,15 @@ set modes $eco_modes
 set corners $eco_corners
 set dont_use $eco_dont_use
 set clock_tree_built 1
+set hold_guard [read_hold_guard [split [string trim $::env(ECO_HOLD_GUARD)]] $eco_hold_margin]
 load_stage_scenes route
+guard_hold $hold_guard
 
 # timing as routed
 set_extraction_rules_file [kit_dir]/rcx_patterns.rules
 layout_extract
 read_mode_constraints
+guard_hold $hold_guard
 propagate_clocks
 set timing_before [eco_timing]
 report_scenes eco_before
@@ -38,6 +41,7 @@ if {[tcl::mathop::+ {*}[dict get $timing_before limits]] > 0} {
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     layout_extract
     read_mode_constraints
+    guard_hold $hold_guard
     propagate_clocks
 }
 layout_routed_repair $eco_setup_margin $eco_hold_margin
@@ -51,6 +55,7 @@ save_stage eco
 # Extraction drops the router's patches, so it comes after the stage is saved.
 layout_extract
 read_mode_constraints
+guard_hold $hold_guard
 propagate_clocks
 set timing_after [eco_timing]
 report_scenes eco
