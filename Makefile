@@ -360,36 +360,25 @@ OWN_CHECKS := checks test-checks flat-timing test-flat-timing flat-timing-1250 t
 
 # The rebuilds of the releases run beside the build. The sign-off runs go
 # one at a time, each top after its tile at the same grade, whose power it
-# counts. The own checks run beside them in batches, one make at a time,
-# because every make rewrites the stamps that it reads: those that need no
-# sign-off report beside the first run, and each grade's hand-off timing,
-# which reads that run's report, beside the next. Only the last run's
-# hand-off timing is left after the sign-off runs.
+# counts, with nothing else running: beside them, the own checks' simulator
+# builds once ran the machine out of memory and the top's runs were killed.
+# The own checks follow in one make of two jobs, since the hand-off timing
+# checks read the sign-off runs' reports.
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-own_checks_after_corr_tile := handoff-timing-corr_tile test-handoff-timing
-own_checks_after_corr_tile_1250 := handoff-timing-corr_tile_1250 test-handoff-timing-1250
-own_checks_after_ahvaz_sdm := handoff-timing-ahvaz_sdm
-own_checks_after_ahvaz_sdm_1250 := handoff-timing-ahvaz_sdm_1250
-OWN_CHECKS_LAST := $(own_checks_after_$(lastword $(SIGNOFF_CONFIGS)))
-own_checks_first := $(filter-out $(foreach config,$(SIGNOFF_CONFIGS),$(own_checks_after_$(config))),$(OWN_CHECKS))
+OWN_CHECK_JOBS := 2
 own_checks_summary = grep -E '^(check|test) |BENCH (PASS|FAIL)|passed, [0-9]+ failed' $1
-
-# Runs the sign-off of configuration $1, then waits for the batch of own
-# checks beside it, shows its verdicts and starts the next
-signoff_config = signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$1 || status=1; \
-    wait $$checks || status=1; $(call own_checks_summary,$$log); \
-    log=$(SIGNOFF_LOGS)/own_checks_after_$1.log; \
-    $(MAKE) --no-print-directory -k TOP_STAGE=final $(own_checks_after_$1) > $$log 2>&1 & checks=$$!;
 
 signoff:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory releases > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait $$releases || status=1; grep -E '^release .*(items|FAIL|not)' $(SIGNOFF_LOGS)/releases.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
 	log=$(SIGNOFF_LOGS)/own_checks.log; \
-	$(MAKE) --no-print-directory -k TOP_STAGE=final $(own_checks_first) > $$log 2>&1 & checks=$$!; \
-	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config))) \
-	wait $$checks || status=1; $(call own_checks_summary,$$log); \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) TOP_STAGE=final $(OWN_CHECKS) > $$log 2>&1 || status=1; \
+	$(call own_checks_summary,$$log); \
 	if [ $$status -eq 0 ]; then echo "make signoff: every part passed"; else echo "make signoff: some part failed (see above and $(SIGNOFF_LOGS))"; fi; \
 	exit $$status
 

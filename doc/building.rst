@@ -50,7 +50,8 @@ Command                                       What it does
                                               sign-off command on each level at
                                               both speed grades (four
                                               configurations), whole and one at
-                                              a time, and the own checks at both
+                                              a time with nothing beside them,
+                                              then the own checks at both
                                               grades with their failing-input
                                               tests. ``RECORD=--record`` writes
                                               the figures to
@@ -97,7 +98,8 @@ Command                                       What it does
 ``make flat-timing``                          The top timed with each tile's own
                                               netlist and parasitics, each mode
                                               at SS and FF, at 889 ps (``make
-                                              flat-timing-1250`` at 800 ps).
+                                              flat-timing-1250`` at 800 ps),
+                                              with the top's hand-off SDC.
 ``make clock-figures``                        Clock insertion and skew of both
                                               levels at SS and FF on the final
                                               layouts, to ``build/LEVEL/clock_fi
