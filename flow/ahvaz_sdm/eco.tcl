@@ -7,12 +7,16 @@ set eco_corners {SS FF}
 # margins
 # Slew and load margins are taken before routing (setup.tcl), so the ECO
 # mends only what is left over the limits. Its extracted timing matched
-# sign-off's to 0.1 ps in release 1.0, so hold aims at 1 ps. Setup aims at
+# sign-off's to 0.1 ps in release 1.0, and hold aimed at 1 ps until release
+# 1.3, whose hold guard leaves every endpoint that the sign-off's timer reads
+# over the margin as it is: at 1 ps the 800 ps top then kept crossing-bus
+# inputs at +1.0 ps at FF, under release 1.2's +1.9 ps, so hold aims at
+# 2 ps. Setup aims at
 # 15 ps, because the slew and hold repairs of the same rounds cost setup:
 # aiming at 5 ps, the ECO took the routed top from 12.7 to 5.6 ps, and at
 # 15 ps to 16.5 ps.
 set eco_setup_margin 15
-set eco_hold_margin 1
+set eco_hold_margin 2
 set eco_slew_margin 0
 
 # cells
