@@ -165,39 +165,49 @@ spef-%: $(BUILD)/%/final.spef ;
 
 # flat timing of the top with the tiles' own netlists and parasitics, in
 # each mode at SS and FF, at each speed grade ($4 or $1 is the grade's
-# sign-off configuration), into build/checks/flat and flat-1250
+# sign-off configuration), into build/checks/flat and flat-1250, against the
+# top's hand-off SDC of that grade, mode and corner. The static timer that
+# the sign-off's timing uses runs it: the router's timer takes the port
+# budgets' reference register otherwise (tools/README.rst), and read
+# mem_wr_out's hold at FF 12.9 ps short on the 800 ps layouts, where this
+# one, with the same flat netlist and parasitics, read it with room. The four
+# sessions of a grade run side by side, at three threads each.
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-flat_cmd = FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_GRADE=$4 CLK_CORR_PERIOD=$(call grade_period,$4) \
-    $(call pnr_cmd,ahvaz_sdm,scripts/flat_timing.tcl,$3)
+flat_threads := 3
+flat_cmd = BLOCK=ahvaz_sdm FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_GRADE=$4 CLK_CORR_PERIOD=$(call grade_period,$4) \
+    $(STA) -no_init -no_splash -threads $(flat_threads) -exit scripts/flat_timing.tcl > $3 2>&1
 flat_folder = $(CHECKS_BUILD)/flat$(if $(filter %_1250,$1),-1250)
+flat_inputs = $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef $(BUILD)/ahvaz_sdm/handoff_sdc/sdc.sha256 $(gate_liberty)
 
 define flat_timing
 	@mkdir -p $(call flat_folder,$1)
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    log=$(call flat_folder,$1)/$$mode.$$corner.log; \
-	    $(call flat_cmd,$$mode,$$corner,$$log,$1) || status=1; \
+	    { $(call flat_cmd,$$mode,$$corner,$$log,$1); echo $$? > $$log.status; } & \
+	done; done; wait; \
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(call flat_folder,$1)/$$mode.$$corner.log; \
+	    test "$$(cat $$log.status)" = 0 || status=1; \
 	    grep '^check flat-timing' $$log || { echo "check flat-timing $1 $$mode $$corner: FAIL no verdict, see $$log"; status=1; }; \
 	done; done; exit $$status
 endef
 
 .PHONY: flat-timing test-flat-timing flat-timing-1250 test-flat-timing-1250
-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+flat-timing: $(flat_inputs)
 	$(call flat_timing,ahvaz_sdm)
 
-flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+flat-timing-1250: $(flat_inputs)
 	$(call flat_timing,ahvaz_sdm_1250)
 
 # The check must fail on constraints whose clk_corr clock is cut to 500 ps
 # (the port budgets stay the grade's), and on top parasitics without those
-# of an input port's loaded net, which it must name. At 800 ps the release
-# 1.2 layouts fail setup without the cut, so there the first test shows only
-# that the check fails.
+# of an input port's loaded net, which it must name.
 define flat_timing_test
 	@mkdir -p $(call flat_folder,$1)
-	@sed 's/-name clk_corr -period \$$clk_corr_period /-name clk_corr -period 500 /' constraints/ahvaz_sdm.func.sdc \
+	@sed 's/^set clk_corr_period [0-9]*$$/set clk_corr_period 500/' $(BUILD)/ahvaz_sdm/handoff_sdc/$1.func.SS.sdc \
 	    > $(call flat_folder,$1)/short_period.sdc
-	@grep -q -- '-name clk_corr -period 500 ' $(call flat_folder,$1)/short_period.sdc
+	@grep -q '^set clk_corr_period 500$$' $(call flat_folder,$1)/short_period.sdc
 	$(call expect_failure,FLAT_SDC=$(call flat_folder,$1)/short_period.sdc $(call flat_cmd,func,SS,$(call flat_folder,$1)/short_period.log,$1),flat-timing $1,a 500 ps clk_corr period)
 	@grep '^check flat-timing .*: FAIL setup -' $(call flat_folder,$1)/short_period.log \
 	    || { echo "test flat-timing $1: FAIL the check gave no negative setup slack"; false; }
@@ -208,10 +218,10 @@ define flat_timing_test
 	    || { echo "test flat-timing $1: FAIL the check did not name the net of sample_valid"; false; }
 endef
 
-test-flat-timing: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+test-flat-timing: $(flat_inputs)
 	$(call flat_timing_test,ahvaz_sdm)
 
-test-flat-timing-1250: $(BUILD)/corr_tile/final.spef $(BUILD)/ahvaz_sdm/final.spef
+test-flat-timing-1250: $(flat_inputs)
 	$(call flat_timing_test,ahvaz_sdm_1250)
 
 # the ECO stage's change list and its misses, on made-up snapshots

@@ -1,13 +1,18 @@
 # Flat timing of the top with every tile's own netlist and parasitics in
 # place of its timing view, one mode and corner a session (FLAT_MODE,
-# FLAT_CORNER) at one speed grade (FLAT_GRADE, with its CLK_CORR_PERIOD).
-# Fails on negative setup or hold slack, or on a net that the parasitics
-# leave out.
+# FLAT_CORNER) at one speed grade (FLAT_GRADE, with its CLK_CORR_PERIOD),
+# in the static timer that the sign-off's timing uses. Fails on negative
+# setup or hold slack, or on a net that the parasitics leave out.
+#
+# The constraints are the top's hand-off SDC of the grade, mode and corner,
+# whose port budgets count from the register that the top's own constraints
+# take as the reference after the tree. Recomputed on the flat netlist, the
+# mean clock arrival would count the tiles' registers too and move the
+# reference, so that the ports would be timed to other budgets than those
+# that the top is signed off and handed off with.
 
 source flow/lib/kit.tcl
-source flow/lib/hooks.tcl
 source flow/ahvaz_sdm/setup.tcl
-set_thread_count $::env(THREADS)
 
 set mode $::env(FLAT_MODE)
 set view_corner $::env(FLAT_CORNER)
@@ -21,31 +26,31 @@ set top_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/ahva
 set tile_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/corr_tile
 
 # kit and SRAM views, not the tile's own
-read_kit_lefs $flavours
-foreach lef [macro_lefs] {
-    if {![string match *corr_tile* $lef]} {
-        read_lef $lef
+suppress_msg 1212
+foreach lib [concat [kit_liberty $view_corner $flavours] [macro_liberty $view_corner]] {
+    if {[string match *corr_tile* $lib]} {
+        continue
     }
-}
-read_kit_liberty $view_corner $flavours
-foreach lib [macro_liberty $view_corner] {
-    if {![string match *corr_tile* $lib]} {
-        read_liberty $lib
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib build/liberty/[file tail $lib]
+        if {![file exists $lib]} {
+            puts "$check: FAIL no clock gate copy $lib"
+            exit 1
+        }
     }
+    read_liberty $lib
 }
 
 # both levels' netlists, linked into one hierarchy
 read_verilog $tile_build/final.v
 read_verilog $top_build/final.v
-link_design -hier ahvaz_sdm
+link_design ahvaz_sdm
 
 set top_spef $top_build/final.spef
 if {[info exists ::env(FLAT_TOP_SPEF)]} {
     set top_spef $::env(FLAT_TOP_SPEF)
 }
 read_spef $top_spef
-# The hierarchical link gives each copy of the tile a module of its own
-# (corr_tile_u_tile_1 and so on).
 set tiles {}
 for {set index 0} {$index < 12} {incr index} {
     set tile [get_cells -quiet u_tile_$index]
@@ -62,14 +67,18 @@ foreach tile $tiles {
 }
 
 set clock_tree_built 1
-set sdc constraints/ahvaz_sdm.$mode.sdc
+set sdc $top_build/handoff_sdc/$grade.$mode.$view_corner.sdc
 if {[info exists ::env(FLAT_SDC)]} {
     set sdc $::env(FLAT_SDC)
+}
+if {![file exists $sdc]} {
+    puts "$check: FAIL no constraints $sdc"
+    exit 1
 }
 source $sdc
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk_corr] period]
-if {$mode eq "func" && $sdc eq "constraints/ahvaz_sdm.func.sdc" && abs($period - $::env(CLK_CORR_PERIOD)) > 0.01} {
+if {$mode eq "func" && ![info exists ::env(FLAT_SDC)] && abs($period - $::env(CLK_CORR_PERIOD)) > 0.01} {
     puts "$check: FAIL clk_corr has a period of $period ps, not the grade's $::env(CLK_CORR_PERIOD) ps"
     exit 1
 }
