@@ -59,6 +59,9 @@ ahvaz_sdm 800 ps trial 1          scratch   timing only    +11.4    0           
 ahvaz_sdm 800 ps trial 2          scratch   timing only    +17.9    0           +5.2 (FF)    n/a                 n/a                six hold cells on outputs, see release_1.3_trials.rst
 ahvaz_sdm 800 ps trial 3          b0364c7   timing only    +23.7    0           -0.6 (FF)    n/a                 n/a                port skew 41.1 ps, see release_1.3_trials.rst
 ahvaz_sdm 800 ps trial 4          4befc3d   timing only    +4.1     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 5         a6dffd9   timing only    +4.1     0           +1.0 (FF)    n/a                 n/a                ECO hold guard, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 6         b1452de   timing only    +4.0     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
+ahvaz_sdm flat, OpenSTA          381b91a   flat timing    +4.0     0           +2.0 (FF)    n/a                 n/a                800 ps, see release_1.3_trials.rst
 corr_tile 800 ps                  433cd01   timing only    +35.1    0           +5.8 (FF)    n/a                 n/a                see release_1.3_trials.rst
 corr_tile, 1.3 candidate         d2b7aac   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0, SIGNOFF PASS (also at 4befc3d)
 corr_tile_1250, 1.3 candidate    4befc3d   sign-off       +35.1    0           +5.8 (FF)    0                   0                  failed power, drop, goals (bench at 889 ps)

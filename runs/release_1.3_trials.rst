@@ -8,7 +8,9 @@ of both levels on 8 threads in the working build folder, and each was judged
 by ``signoff run signoff/LEVEL_1250.toml --only timing`` (and the mission
 grade's configuration where a line says so). Slacks are setup at SS and hold
 at FF in ps. Trials 1 and 2 were not committed; trial 0 is commit 433cd01,
-trial 3 is b0364c7 and trial 4, the release flow, is 4befc3d.
+trial 3 is b0364c7, trial 4 is 4befc3d, trial 5 is a6dffd9 and trial 6,
+the release flow, is b1452de. Trials 5 and 6 redid only the top's ECO and
+final stages of trial 4's build.
 
 Where the margin went
 ---------------------
@@ -60,6 +62,13 @@ Trial  Change                                      Global route    Sign-off 800 
        buffers, third-stage leaf nets more than    (5,758)         port skew 28.3    +2.0; ECO stage added 34 cells
        25 ps early on the global routes buffered                                     and resized 26
        there (7 of 18)
+5      trial 4 with the ECO stage's hold guard     as trial 4      +4.1 / +1.0,      eco-hold-calls passed (27 hold
+       (endpoints that the sign-off's timer                        port skew 28.2    cells); crossing-bus inputs left
+       reads over the margin left alone), 1 ps                                       at +1.0 ps, under release 1.2's
+       aim                                                                           +1.9 ps
+6      trial 5 with the top ECO's hold aim at      as trial 4      +4.0 / +2.0,      chosen: 30 hold cells, 4 slew
+       2 ps                                                        port skew 28.2    buffers, 7 cells sized; flat
+                                                                                     timing +4.0 / +2.0
 =====  ==========================================  ==============  ================  ==================================
 
 The crossing stages are port registers, held to 5% of the period of the
@@ -105,3 +114,38 @@ narrow for more delay cells (RSZ-0064), and the ECO stage mends them to its
 with a minimum delay of 0 against the short ``pclk`` tree (85 ps), where the
 layout tool read the same inputs 5 ps better. Release 1.2's thinnest top
 hold was an APB input too (``apb_pwdata[0]``, +1.9 ps).
+
+ECO hold cells and the hold guard
+---------------------------------
+
+The own check ``eco-hold-calls`` holds each hold cell of the ECO stage to an
+endpoint that the sign-off's timer read under the stage's hold margin before
+the ECO, on the routed DEF with the hand-off extraction. On trial 4's top it
+failed: 3 of the 30 hold cells sat on crossing-bus inputs read at +1.0 to
++1.3 ps there, over the 1 ps margin, which the stage's own timer had read
+under it. From trial 5 on, the routed DEF is first timed so in each ECO mode
+and corner, and the endpoints that read within 5 ps above the margin, in
+every scene, are kept out of the ECO's hold repair (the hold guard). In
+trial 5 the guard kept 90 of 119 such endpoints out and the check passed,
+but the guarded inputs stayed at +1.0 ps at FF. Trial 6 aims the top's ECO at
+2 ps, and the guard then kept 104 of 140 out; the sign-off's timing read
+hold +2.0 ps at FF (an APB input, as in trial 4) and setup +4.0 ps at SS.
+The tile's ECO was the same in both (two hold cells, the guard keeping 324
+of 328 endpoints out at its 6 ps margin).
+
+Flat timing
+-----------
+
+The own check ``flat-timing`` failed on trial 4's layouts with hold at FF
+-12.9 ps on ``mem_wr_out[53]``. It ran in the layout tool, which takes the
+port budgets' reference as above, and it recomputed the mean clock arrival
+over the flat netlist, so the reference became a tile register
+(``u_tile_5`` at 451.0 ps at FF). Timed in OpenSTA on the same netlists and
+parasitics, with the same recomputed mean, the worst hold at FF was -1.4 ps
+on ``mem_wr_in[263]``, where the top's sign-off, against its own reference
+register, read +2.9 ps. The check now runs in OpenSTA with the top's hand-off
+SDC, whose reference registers are the top's own, so that the ports are timed
+to the budgets that the top is signed off and handed off with. On trial 4 it
+read setup +4.1 ps and hold +2.0 ps at 800 ps, and on trial 6 setup +4.0 ps
+and hold +2.0 ps: the tiles' own netlists and parasitics gave no path worse
+than their timing views did.
