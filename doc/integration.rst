@@ -483,11 +483,13 @@ stage, which has clock buffers of its own, the latest.
 Release 1.3
 -----------
 
-Release 1.3 has release 1.2's function and is closed at 800 ps, so the same
-layouts serve the mission grade (889 ps) and the 1.25 GHz grade (800 ps).
-Both levels were placed and routed again inside release 1.2's outlines, with
-every port and pin where release 1.2 has it, and both LEFs are
-byte-identical to release 1.2's. Against release 1.2's hand-off sets:
+Release 1.3 (commit 1c60680) has release 1.2's function and is closed at
+800 ps, so the same layouts serve the mission grade (889 ps) and the 1.25 GHz
+grade (800 ps). Both levels were placed and routed again inside release
+1.2's outlines, with every port and pin where release 1.2 has it, and both
+LEFs are byte-identical to release 1.2's. Against release 1.2's hand-off
+sets, as the release run of 1c60680 built both (its hand-off MANIFESTs
+against those of release 1.2's rebuild in the same run):
 
 =================================  ========================================================
 File                               Against release 1.2
@@ -502,9 +504,10 @@ File                               Against release 1.2
 ``LEVEL_1250.MODE.CORNER.sdc``     new: the 1.25 GHz grade's constraints (800 ps)
 =================================  ========================================================
 
-The clock figures of release 1.3's final layouts (``make clock-figures``,
-nominal, in ps from the block's clock port) replace those of the tables
-above for this release. They do not depend on the period.
+The clock figures of release 1.3's final layouts (own check
+``clock-figures`` in the release run of 1c60680, nominal, in ps from the
+block's clock port) replace those of the tables above for this release. They
+do not depend on the period.
 
 =======================  ======  =====  =====  =====  =====
 Pins                     Corner  Min    Mean   Max    Skew
