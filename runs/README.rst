@@ -66,6 +66,7 @@ corr_tile 800 ps                  433cd01   timing only    +35.1    0           
 corr_tile, 1.3 candidate         d2b7aac   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0, SIGNOFF PASS (also at 4befc3d)
 corr_tile_1250, 1.3 candidate    4befc3d   sign-off       +35.1    0           +5.8 (FF)    0                   0                  failed power, drop, goals (bench at 889 ps)
 ahvaz_sdm and _1250, 1.3         d2b7aac   sign-off       n/a      n/a         n/a          n/a                 n/a                killed, machine out of memory
+ahvaz_sdm, 1.3 candidate         d2b7aac   sign-off       +93.1    0           +2.0 (FF)    0                   0                  5,353.3, failed record only (figures of 1.2)
 corr_tile, release 1.3 run       1c60680   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0; at 800 ps +35.1, see release_1.3.rst
 ahvaz_sdm, release 1.3 run       1c60680   sign-off       +93.0    0           +2.0 (FF)    0                   0                  5,352.8; at 800 ps +4.0, see release_1.3.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
@@ -87,7 +88,12 @@ rows come from ``make signoff RECORD=--record`` on a clean clone, whose top
 sign-offs were killed when the machine ran out of memory with the own
 checks beside them. The release 1.3 rows are the sign-off runs of ``make
 signoff RECORD=--record`` on a clean clone of 1c60680, each configuration
-whole (both grades' figures in one row, since they share the layout).
+whole (both grades' figures in one row, since they share the layout). The
+second 1.3 candidate row for ``ahvaz_sdm`` is a whole run alone on the same
+clean clone's build, after the killed ones: every part passed but ``record``,
+which held the new layout's figures to release 1.2's recorded ones (setup
++93.1 ps against +20.9 ps); it showed that the top's DRC, LVS, drop, power
+and levels pass on the 800 ps layouts before the release run.
 
 RTL freeze
 ----------

@@ -118,9 +118,10 @@ Leakage         0.017       0.017       0.017       1.09        1.11        1.11
 Total           4.01        4.02        4.39        98.44       99.14       107.81
 ==============  ==========  ==========  ==========  ==========  ==========  ==========
 
-At 889 ps the tile draws what release 1.2's did (4.02 against 4.01 mW), its
-cell area 28.4 um2 more for the 800 ps closure. At 800 ps every dynamic
-group grows with the clock rate, by about 11% (889/800), and leakage stays.
+At 889 ps the tile draws what release 1.2's did (4.02 against 4.01 mW),
+with 28.4 um2 more cell area on the layout closed at 800 ps. At 800 ps the
+clock network and the registers draw about 10% more (the clock rate rises
+11%, 889/800), the combinational logic 4% more, and leakage stays.
 At the top, the tiles make 12 x 4.02 and 12 x 4.39 mW of the macros' figure;
 the top's own clock network draws 0.37 mW more than release 1.2's at
 889 ps. Its tree builder made 749 buffers where release 1.2's made 905 (the
@@ -132,8 +133,10 @@ Hold at FF
 
 Hold at FF is the thinnest figure, as in release 1.2. In the tile it is
 +5.8 ps, from ``g_unit[0].u_unit.write_data[41]`` into ``write_data[40]``,
-a register-to-register path with a short clock skew of its own; the tile's
-flow aims hold at 6 ps, which the flat timing of the top bore out.
+a register-to-register path; the tile's ECO stage aims hold at 6 ps. The
+flat timing's worst hold, +2.0 ps, is the top's APB input below, so no tile
+path read under that there; its reports list only the worst paths, so the
+tile's own worst hold inside the flat top was not read.
 At the top it is +2.0 ps at both grades, from ``apb_paddr[9]`` into
 ``u_bridge.held_addr[9]``: an APB input with a minimum delay of 0 against the
 short ``pclk`` tree (85 ps at SS), as release 1.2's thinnest top hold was an

@@ -65,7 +65,7 @@ estimates.
 | Setup at SS | slack >= 0 | 889 ps: tile +88.1 ps, top +93.0 ps, flat +93.0 ps; 800 ps: tile +35.1 ps, top +4.0 ps, flat +4.0 ps | whole sign-off of each configuration; own checks `flat-timing`, `flat-timing-1250` |
 | Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +5.8 ps, top +2.0 ps, flat +2.0 ps at both grades (all at FF) | same runs |
 | Tile utilization | 54% | 51.1% | own check `utilization-channels` on the routed tile |
-| Channels between tiles | at most 12 um | 11.88 um spine, 4 um gaps between tiles | same check, on the top's placement |
+| Channels between tiles | at most 12 um | widest 11.88 um (the spine, `u_tile_5` to `u_tile_6`) | same check, on the top's placement |
 | SLVT share | at most 28% at each level | tile 5.4%, top 8.9% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.23% (0.25% at 800 ps); top 0.59% (0.65%) on the worst rail, with the tiles' own power (estimate) | whole sign-off of each configuration |
 | Power | none given (goals: tile 4.60 and 4.70 mW, top 105.0 and 112.0 mW) | tile 4.02 and 4.39 mW; top 99.14 and 107.81 mW (estimate) at 889 and 800 ps | same runs |
