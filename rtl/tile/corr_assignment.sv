@@ -22,6 +22,8 @@ module corr_assignment
 
     // The drain is tagged with the number copied at the end of the last pass,
     // because a restart can land between a period's last sample and its drain.
+    // A restart that arrives during the pass takes effect at its end, with the
+    // copy, which still takes the number of the period that ends.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         period_assignment[s] <= '0;

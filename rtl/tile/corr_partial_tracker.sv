@@ -1,11 +1,10 @@
 // Partial drain tracking of each slot
 //
-// A write that disturbs a slot before its context is loaded for a sample
-// counts against that sample. A write during the pass can still reach part of
-// that sample through registers read later in the pass, and it counts against
-// both that sample and the next. A period is partial when the slot was
-// disabled or disturbed at one of its samples, or was disturbed at one of the
-// QUIET samples before the period's first.
+// A write that disturbs a slot takes effect at the slot's next context load,
+// since the slot configuration holds a write that arrives in the slot's pass
+// until the pass ends, and it counts against that sample alone. A period is
+// partial when the slot was disabled or disturbed at one of its samples, or
+// was disturbed at one of the QUIET samples before the period's first.
 module corr_partial_tracker
   import sdm_pkg::*;
 (
@@ -47,11 +46,11 @@ module corr_partial_tracker
       end
     end
 
+    // A tap map write that waited for the other slots' pass takes effect in
+    // this slot's load cycle, and counts against that load.
     always_ff @(posedge clk) begin
       if (load) begin
         disturbed <= disturb[s] || pending;
-      end else begin
-        disturbed <= disturb[s] || disturbed;
       end
     end
 
