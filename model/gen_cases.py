@@ -1006,8 +1006,74 @@ def registers(taps):
     return case
 
 
+def drain_write(taps):
+    case = Case("drain_write", taps, 10)
+    groups = sdm.groups(taps)
+    small_setup(case, [0, 1, 2, 3])
+    case.ready(READY_HIGH)
+
+    def first_edge(g):
+        return 1 if g % 2 == 0 else groups + 1
+
+    def last_sample(g, periods):
+        return sdm.period_start(g) + periods * sdm.PERIOD - 1
+
+    # Each write straddles the last sample of a period of tile 0 and reaches the tile in
+    # that slot's pass, so it lands after the sample and the ended period keeps its record.
+    # The first period of each slot is partial, from the configuration.
+    required = []
+
+    # a band change at the first edge of g 0's pass, a restart at the first edge of g 1's
+    last = last_sample(0, 2)
+    case.run_to(last)
+    case.straddle(slot_address(0, sdm.CONTROL), 0x3, first_edge(0))
+    required.append((last + 1, 0))
+    last = last_sample(1, 2)
+    case.run_to(last)
+    case.straddle(slot_address(1, sdm.CONTROL), 0x5, first_edge(1))
+    required.append((last + 1, 1))
+
+    # A tap of the last group changes halfway through g 2's pass. Slots 1 and 3 load after
+    # the write and take the new map at the straddled sample itself, which the model can't
+    # show, so their periods around it must be partial on either side.
+    tap = 4 * (groups - 1)
+    last = last_sample(2, 2)
+    case.run_to(last)
+    case.straddle(tap_address(0, tap), centred_map(taps, 1)[tap] + 2, first_edge(2) + groups // 2)
+    required.append((last + 1, 2))
+
+    # g 1 restarts again at a known sample, so that its later periods do not depend on where
+    # the straddling restart landed. The periods after these writes are partial, so the
+    # restarts of all four slots wait for the period after.
+    case.run_to(sdm.period_start(1) + 2 * sdm.PERIOD + 200)
+    case.write(slot_address(1, sdm.CONTROL), 0x5)
+    for g in range(4):
+        last = last_sample(g, 4)
+        case.run_to(last)
+        case.straddle(slot_address(g, sdm.CONTROL), 0x5, first_edge(g))
+        required.append((last + 1, g))
+
+    case.run_to(required[-1][0] + 40)
+    case.check_drops()
+    case.finish()
+
+    # The main model takes each write before its sample, so every required record is
+    # optional, and it must form where the writes landed as placed.
+    partial = {(number, g) for number, g, _, record in case.model.drains if record is None}
+    formed = {(number, g): record for number, g, _, record in case.placed.drains
+              if record is not None}
+    for number, g in required:
+        assert (number, g) in partial, "g %d at sample %d full with the write before" % (g, number)
+        assert (number, g) in formed, "no placed record of g %d at sample %d" % (g, number)
+        record = case.placed.records[formed[number, g]]
+        assert (record, True, True) in case.expected, "g %d at sample %d not required" % (g, number)
+    maybe = sorted((record[0] >> 32) & 0x3F for record, optional, _ in case.expected if optional)
+    assert maybe == sorted(g for _, g in required), "optional records of g %s" % maybe
+    return case
+
+
 RUNS = [workload, reset_corr, reset_apb, reset_both, lfsr_end, reassign, backpressure,
-        floor_sat, registers]
+        floor_sat, registers, drain_write]
 
 
 def package_taps(path="rtl/common/sdm_pkg.sv"):
