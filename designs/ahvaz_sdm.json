@@ -82,7 +82,8 @@
    "+test=reassign",
    "+test=backpressure",
    "+test=floor_sat",
-   "+test=registers"
+   "+test=registers",
+   "+test=drain_write"
   ]
  },
  "spec": "doc/interface.rst",
