@@ -160,7 +160,7 @@ class Slot:
             self.a = a_init
             self.b = b_init
             return
-        self.n += 1
+        self.n = (self.n + 1) & 0x3FFF
         if end_enable and self.a == end_state:
             self.a = a_init
         else:

@@ -117,6 +117,23 @@ class CodeGenerator(unittest.TestCase):
             slot.step_code()
         self.assertEqual((slot.a, slot.b, slot.n), start + (0,))
 
+    def test_chip_count_wraps(self):
+        # A code length written below the chip count is met only after the 14-bit count wraps.
+        slot = sdm.Slot(16)
+        slot.lfsr_a = (0x2011 << 16) | 0x0001
+        slot.lfsr_b = (0x0403 << 16) | 0x0005
+        slot.code_len = 0x3FFF
+        slot.load_context()
+        start = (slot.a, slot.b)
+        for _ in range(100):
+            slot.step_code()
+        slot.code_len = 10
+        for _ in range(0x4000 - 100 + 10):
+            slot.step_code()
+        self.assertEqual(slot.n, 10)
+        slot.step_code()
+        self.assertEqual((slot.a, slot.b, slot.n), start + (0,))
+
 
 class Drains(unittest.TestCase):
 
