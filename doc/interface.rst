@@ -122,7 +122,19 @@ example P = 1000, E = 600, L = 400 gives ``dl = 6553`` (``16'h1999``) and
 The metric FIFO holds 16 beats. A record is admitted only if the FIFO has room for
 all of its beats when its first beat is ready; otherwise the whole record is
 dropped, ``STATUS.dropped`` is set and ``DROP_COUNT`` is incremented. So a record
-either leaves whole or is counted as dropped. A ``clk_corr`` reset empties the FIFO:
+either leaves whole or is counted as dropped. A record's first beat is ready A
+cycles after its drain sample is presented at the port (the cycle in which
+``sample_valid`` is 1 is cycle 0), and with the FIFO empty it is on
+``metric_valid`` B cycles after it:
+
+- A = 34 + L + h*``TAPS``/4 and B = A + 2*``TAPS`` - 6;
+- h is 0 for slots 0 and 2 and 1 for slots 1 and 3;
+- L is the number of drain merge registers between the tile and the engine: 2
+  for tiles 0, 1, 6 and 7, 1 for tiles 2, 3, 8 and 9, and 0 for tiles 4, 5, 10
+  and 11.
+
+So A is at most ``TAPS``/4 + 36 and B at most 9*``TAPS``/4 + 30 (41 and 75 at
+``TAPS`` = 20). A ``clk_corr`` reset empties the FIFO:
 ``metric_valid`` falls within four ``clk_corr`` cycles after ``rst_corr_n`` falls, and a record of which some
 beats had already been sent is cut (the consumer must be reset with the block).
 
@@ -141,8 +153,9 @@ APB
 The APB slave follows APB3: a transfer has a setup cycle (``apb_psel`` 1,
 ``apb_penable`` 0) and one or more access cycles (``apb_penable`` 1), and ends in the
 access cycle in which ``apb_pready`` is 1. ``apb_prdata`` and ``apb_pslverr`` are valid
-only in that cycle. Every access crosses to ``clk_corr`` and back, so it takes about
-eight ``pclk`` cycles. A write completes only after the target register has been
+only in that cycle. Every access crosses to ``clk_corr`` and back. A normal access
+has a setup cycle and five or six access cycles, one more when it is held after
+``presetn`` rises, and one made while the ``clk_corr`` domain is in reset has two. A write completes only after the target register has been
 written, and a read returns the value after every earlier write.
 
 Addresses that the map below does not name read 0 and ignore writes, without an
@@ -207,6 +220,8 @@ In scan shift mode (``scan_en`` = 1) both clocks run at 100 MHz.
 
 Each reset input is synchronised by two flip-flops in its own domain and then
 acts synchronously. ``rst_corr_n`` reaches the tiles through a register pipeline.
+Cycles after a reset input changes are counted from the one in which it changes,
+which is cycle 1.
 
 A ``clk_corr`` reset alone clears every register of that domain that holds state:
 all configuration registers (so every slot is disabled and every signal's top
@@ -217,12 +232,15 @@ interval starts by writing, so their old contents are never used. While the
 ``clk_corr`` domain is in reset, samples are ignored, ``metric_valid`` is 0, and every
 APB access is answered after a few ``pclk`` cycles with ``apb_pslverr`` = 1 and no
 effect. An access that was in progress when the reset began is answered that way
-too, whether or not its write had been made (the reset then clears it). The
+too, whether or not its write had been made (the reset then clears it). An access
+that ends in ``pclk`` cycles 1 to 4 after ``rst_corr_n`` falls may complete normally,
+and its write may have been made. The
 bridge's ``clk_corr`` side accepts a new request only after it has seen the request
 line low since its reset ended, so a half-done transfer is never replayed.
 
-A ``pclk`` reset alone clears the APB side of the bridge. While it lasts
-``apb_pready`` is 0, so no transfer is accepted. A transfer cut by it ends without a
+A ``pclk`` reset alone clears the APB side of the bridge. From ``pclk`` cycle 5
+after ``presetn`` falls until it rises, ``apb_pready`` is 0, so no transfer is
+accepted. A transfer cut by it ends without a
 response; its write may or may not have been made. The ``clk_corr`` domain keeps
 running.
 
@@ -240,10 +258,9 @@ synchroniser and lets the ``clk_corr`` side see the request line fall.
 
 After ``rst_corr_n`` rises, samples presented in the first 8 ``clk_corr`` cycles are
 ignored, and from the 12th cycle on they are accepted. A sample in cycles 9 to 11
-may be either, depending on the synchroniser. APB accesses get
-``apb_pslverr`` until the ``pclk`` side has seen the reset end, which takes at most 4
-``pclk`` cycles; an access that starts in the first cycle after the reset ends may
-therefore be answered either way. After ``presetn`` rises, an access that starts in
+may be either, depending on the synchroniser. An APB access whose setup cycle is
+``pclk`` cycle 1 or 2 after ``rst_corr_n`` rises may be answered either way, and a
+later one completes normally. After ``presetn`` rises, an access that starts in
 the first cycle is held (``apb_pready`` 0) until the internal reset ends, and then
 completes normally.
 
@@ -402,10 +419,20 @@ Configuration timing
 
 A configuration write takes effect at the first sample that reaches the tile
 after it was made. The APB write completes after that point, so a sample presented
-at the port after the APB transfer has ended is processed with the new value. A
-write made while samples are flowing takes effect at one of the samples around its
-completion; which one is not specified, and the disturbance rule makes the drains
-concerned partial either way.
+at the port after the APB transfer has ended is processed with the new value. It
+takes effect at a sample presented at the port after its setup cycle began and no
+later than the first one after the transfer ended.
+
+The tile reads a slot's registers and the tap map while it processes the slot's
+sample, from the slot's context load to its last tap group. A write that reaches
+the tile during that pass is held until the pass ends, so for each slot a write
+takes effect whole at one sample, the first whose context load comes after the
+write, and it disturbs that sample alone. For example, a restart that reaches the
+tile while it processes the last sample of a slot's period takes effect at the
+next sample, the first of the new period. The drain of the period that ended is
+full and carries that period's assignment number, and the new period is partial.
+A tap map write that reaches the tile during the pass of slots 0 and 2 takes
+effect for slots 1 and 3 at that sample and for slots 0 and 2 at the next.
 
 Coherent, power and metric stages
 ---------------------------------
@@ -438,8 +465,10 @@ Where requests meet
 =======================================  ==================================================
 Case                                     Outcome
 =======================================  ==================================================
-APB write to a slot while it runs        Takes effect at a sample near completion (above);
-                                         the drains concerned are partial.
+APB write to a slot while it runs        Takes effect whole at one sample, the first
+                                         whose context load comes after the write
+                                         reaches the tile (see Configuration timing).
+                                         The periods that it disturbs are partial.
 Restart in the cycle of the slot's       The drain of the period that ends there is
 drain                                    unchanged; the restart is a disturbance of the
                                          new period, which is partial.
@@ -457,8 +486,13 @@ Two drains in one cycle                  Cannot happen; counted as a collision.
 Saturated record and a clear of          The record counts. The flag stays set and the
 ``STATUS.saturated`` or ``SAT_COUNT``    count becomes 1 (section "Saturated records").
 at one edge
-Write to ``SIG_CFG[g]`` during a drain   The counts clear; which of the two is seen by
-of g                                     that drain is free.
+Write to ``SIG_CFG[g]`` during a drain   That drain sees all of the write or none of it.
+of g                                     Either it is the first drain of new intervals
+                                         under the new configuration, or it is taken
+                                         under the old configuration and counts, which
+                                         the write then clears.
+``PROMPT_FLOOR`` write while a record    Every beat of the record uses the old value, or
+forms                                    every beat the new one.
 =======================================  ==================================================
 
 Tile ports
