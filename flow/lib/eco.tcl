@@ -151,9 +151,42 @@ proc eco_timing {} {
                 [worst_slack -min -scene $scene]]
         }
     }
+    set cases [case_ports]
+    hold_case_ports $cases 0
     dict set figures limits [list [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    hold_case_ports $cases 1
     return $figures
+}
+
+# Ports that a mode holds by case analysis, as {mode value ports}, from the
+# modes' constraints
+proc case_ports {} {
+    set cases {}
+    foreach mode $::modes {
+        set source [open constraints/$::block.$mode.sdc]
+        foreach line [split [read $source] \n] {
+            if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value ports]} {
+                lappend cases [list $mode $value $ports]
+            }
+        }
+        close $source
+    }
+    return $cases
+}
+
+# Sets (1) or removes (0) the case analysis of those ports in their modes
+proc hold_case_ports {cases hold} {
+    foreach case $cases {
+        lassign $case mode value ports
+        set_mode $mode
+        if {$hold} {
+            set_case_analysis $value [get_ports $ports]
+        } else {
+            unset_case_analysis [get_ports $ports]
+        }
+    }
+    set_mode [lindex $::modes 0]
 }
 
 # Writes the change list and returns the number of violations left
@@ -266,10 +299,17 @@ proc limit_violator_nets {} {
 
 # Design repair of the nets that break a limit alone, every other net held;
 # returns their names
+# The timer gives a net that case analysis holds constant no slew, so the
+# scan enable's buffer tree would never be seen, while sign-off holds it to
+# the slew limit like any net. Limits are found and repaired with the case
+# analysis taken off.
 proc repair_limit_violators {margin} {
+    set cases [case_ports]
+    hold_case_ports $cases 0
     set violators [limit_violator_nets]
     set held [hold_nets_but $violators]
     repair_design -slew_margin $margin -cap_margin $margin
+    hold_case_ports $cases 1
     foreach net $held {
         $net setDoNotTouch 0
     }
