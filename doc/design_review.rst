@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Each row below is a fault that was shown
 with a failing case, together with what changed and what covers it. Rows DR-1 to
 DR-10 come from the review of the plan and rows R2-1 to R2-4 from a second
-review. Row L-1 comes from the top's first whole sign-off.
+review. Row L-1 comes from the top's first whole sign-off, and row L-2 is a
+fault found in the tile of release 1.3.
 
 The bench runs are selected by ``+test=NAME``, and the crossing bus checker runs
 in all of them. All nine bench runs pass on the RTL at ``TAPS`` = 20. Against
@@ -186,6 +187,20 @@ yet" has its fix in the design but no result behind it so far.
        other across the spine, and so do the halves of the sample broadcast.
      - The top's whole sign-off (setup +8.8 ps at SS) and flat timing
        (+7.6 ps); bench runs and ``broadcast-crossing-writeback`` (pass).
+   * - L-2
+     - A configuration write that reached a tile while it processed the last
+       sample of a slot's period, from the slot's context load to its last tap
+       group, was seen by part of that sample's pass. The tile counted it
+       against that sample as well as the next, so the period that ended was
+       tagged partial and its record was lost, and a restart there gave the
+       drain the new assignment number.
+     - serious
+     - The tile's slot configuration holds a write that reaches a slot's pass
+       until the pass ends, so that it takes effect whole at the next sample
+       and disturbs that sample alone.
+     - Bench run ``drain_write``: restarts, a band change and a tap map change
+       over the last sample of a period, each of which loses its record on
+       the tile without the hold (fails there, passes now).
 
 The other bench runs cover the interface rather than a review finding:
 ``reset_corr``, ``reset_apb`` and ``reset_both`` test each reset alone and both
