@@ -531,7 +531,10 @@ Port                  Dir    Width  Function
 
 The top raises ``cfg_valid`` only for APB addresses 0x1000 to 0x1BFF, with
 ``cfg_addr`` = ``apb_paddr[11:0]``. A tile accepts a request whose ``cfg_addr[11:8]``
-equals ``tile_id``; a write is
-made at the end of its ``cfg_valid`` cycle. A drain is ``GROUPS`` beats in
+equals ``tile_id``. A write is made at the end of its ``cfg_valid`` cycle, or,
+when it reaches the pass of a slot that it concerns, at the end of that pass
+(see Configuration timing). The tile holds one such write at a time, so
+requests must be more than 2*``GROUPS`` cycles apart, which the top ensures by
+raising ``cfg_valid`` once for each APB access. A drain is ``GROUPS`` beats in
 consecutive cycles, groups 0 upwards, and ``drain_*`` outputs are 0 outside them.
 Every output is driven from a register.
