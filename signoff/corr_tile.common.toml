@@ -34,6 +34,17 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The top places each drain beat by drain_group, so it cannot see a tile that
+# sends its groups out of order, nor drain outputs left set between drains.
+# This bench drives the tile at its own ports as the top does and checks the
+# drain and read protocol of Ahvaz-SDM interface, "Tile ports", in every
+# cycle, at two tile numbers so that every tile_id bit is seen at 0 and at 1.
+[[extra_bench]]
+top = "corr_tile_tb"
+files = ["tb/corr_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+tile=5", "+tile=10"]
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
