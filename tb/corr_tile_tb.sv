@@ -18,7 +18,6 @@ module corr_tile_tb;
   localparam int MAX_MESSAGES = 20;
   localparam int SLOT_WORDS = 8;
   localparam int MAP_WORDS = 32;
-  localparam int ROUNDS = 3;
 
   // slot register words
   localparam int CARRIER_RATE = 0;
@@ -30,28 +29,28 @@ module corr_tile_tb;
   localparam int CONTROL = 6;
 
   // ports
-  logic           clk_corr = 1'b0;
-  logic           rst_n = 1'b0;
-  logic [3:0]     tile_id = '0;
-  logic           sample_valid = 1'b0;
-  logic [3:0]     sample_lower = '0;
-  logic [3:0]     sample_upper = '0;
-  logic [8:0]     sample_index = '0;
-  logic           cfg_valid = 1'b0;
-  logic           cfg_write = 1'b0;
-  logic [11:0]    cfg_addr = '0;
-  logic [31:0]    cfg_wdata = '0;
-  logic [31:0]    cfg_rdata;
-  logic           drain_valid;
-  logic           drain_first;
-  logic [1:0]     drain_slot;
-  logic [2:0]     drain_group;
-  logic           drain_partial;
-  logic [3:0]     drain_assign;
-  logic [111:0]   drain_data;
-  logic           scan_en = 1'b0;
-  logic [3:0]     scan_in = '0;
-  logic [3:0]     scan_out;
+  logic                  clk_corr = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic [3:0]            tile_id = '0;
+  logic                  sample_valid = 1'b0;
+  logic [3:0]            sample_lower = '0;
+  logic [3:0]            sample_upper = '0;
+  logic [8:0]            sample_index = '0;
+  logic                  cfg_valid = 1'b0;
+  logic                  cfg_write = 1'b0;
+  logic [11:0]           cfg_addr = '0;
+  logic [31:0]           cfg_wdata = '0;
+  logic [31:0]           cfg_rdata;
+  logic                  drain_valid;
+  logic                  drain_first;
+  logic [1:0]            drain_slot;
+  logic [2:0]            drain_group;
+  logic                  drain_partial;
+  logic [3:0]            drain_assign;
+  logic [ENTRY_BITS-1:0] drain_data;
+  logic                  scan_en = 1'b0;
+  logic [3:0]            scan_in = '0;
+  logic [3:0]            scan_out;
 
   corr_tile dut (
     .clk_corr      (clk_corr),
@@ -274,7 +273,7 @@ module corr_tile_tb;
   int           drain_expected_slot = 0;
   bit           drain_expected_partial = 1'b0;
   logic [3:0]   drain_expected_assign = '0;
-  logic [111:0] drain_expected_data [GROUPS];
+  logic [ENTRY_BITS-1:0] drain_expected_data [GROUPS];
   int           drains_due = 0;
   int           drains_seen = 0;
   int           sums_checked = 0;
@@ -428,6 +427,7 @@ module corr_tile_tb;
     logic [3:0]  tile;
     logic [7:0]  offset;
     logic [31:0] data;
+    bit          late;
   } request_t;
 
   request_t requests [$];
@@ -456,13 +456,14 @@ module corr_tile_tb;
 
   task automatic access(input bit write, input logic [3:0] tile, input logic [7:0] offset,
                         input logic [31:0] data);
-    request('{due: 0, write: write, tile: tile, offset: offset, data: data});
+    request('{due: 0, write: write, tile: tile, offset: offset, data: data, late: 1'b0});
     repeat (REQUEST_GAP - 1) tick();
   endtask
 
   task automatic schedule(input int due, input bit write, input logic [7:0] offset,
-                          input logic [31:0] data);
-    requests.push_back('{due: due, write: write, tile: tile_id, offset: offset, data: data});
+                          input logic [31:0] data, input bit late = 1'b0);
+    requests.push_back('{due: due, write: write, tile: tile_id, offset: offset, data: data,
+                         late: late});
   endtask
 
   function automatic logic [7:0] slot_offset(input int slot, input int word);
@@ -470,17 +471,21 @@ module corr_tile_tb;
   endfunction
 
   // Samples come at least 2*GROUPS cycles apart, and a request that is due takes the gap
-  // before the sample, widened so that requests stay more than 2*GROUPS cycles apart.
+  // before the sample, widened so that requests stay more than 2*GROUPS cycles apart. A late
+  // request lands in the pass of slots 1 and 3 with the next sample 2*GROUPS cycles on, so it
+  // is held and reaches slots 0 and 2 in their context load cycle.
   task automatic run_samples(input int last);
     while (sample_number <= last) begin
       int gap = SAMPLE_SPACING + $urandom_range(0, 2);
       int spent = 0;
+      bit late;
 
       if (requests.size() > 0 && requests[0].due <= sample_number) begin
-        repeat (3) tick();
+        late = requests[0].late;
+        repeat (late ? GROUPS + 1 : 3) tick();
         request(requests.pop_front());
-        spent = 4;
-        gap = gap < REQUEST_GAP ? REQUEST_GAP : gap;
+        spent = late ? GROUPS + 2 : 4;
+        gap = late ? SAMPLE_SPACING : (gap < REQUEST_GAP ? REQUEST_GAP : gap);
       end
       repeat (gap - spent - 1) tick();
 
@@ -492,11 +497,14 @@ module corr_tile_tb;
   endtask
 
   int          tile = 5;
+  string       test = "drains";
+  int          rounds = 3;
   int          first;
   logic [31:0] data;
 
   initial begin
     void'($value$plusargs("tile=%d", tile));
+    void'($value$plusargs("test=%s", test));
     tile_id = 4'(tile);
 
     // reset
@@ -558,14 +566,22 @@ module corr_tile_tb;
 
     // round 3: enable slot 1 again, then a tap map write disturbs all four
     schedule(first + 2 * PERIOD_SAMPLES + 50, 1'b1, slot_offset(1, CONTROL), 32'h1);
-    schedule(first + 2 * PERIOD_SAMPLES + 100, 1'b1, 8'(128 + 4 * $urandom_range(0, TAPS - 1)),
-             $urandom);
+    if (test == "map_commit") begin
+      // Held to slot 0's load at the 32nd sample before its next period, the write disturbs
+      // that sample alone, so slot 0's round 4 period is full.
+      rounds = 4;
+      schedule(first + 3 * PERIOD_SAMPLES - QUIET - 1, 1'b1,
+               8'(128 + 4 * $urandom_range(0, TAPS - 1)), $urandom, 1'b1);
+    end else begin
+      schedule(first + 2 * PERIOD_SAMPLES + 100, 1'b1, 8'(128 + 4 * $urandom_range(0, TAPS - 1)),
+               $urandom);
+    end
 
-    run_samples(first + ROUNDS * PERIOD_SAMPLES + SAMPLE_SPACING * (SLOTS - 1));
+    run_samples(first + rounds * PERIOD_SAMPLES + SAMPLE_SPACING * (SLOTS - 1));
     repeat (DRAIN_LATENCY + 2 * GROUPS + 4) tick();
 
     // every drain came, and full ones were compared
-    if (drains_seen != drains_due || drains_seen < SLOTS * (ROUNDS + 1)) begin
+    if (drains_seen != drains_due || drains_seen < SLOTS * (rounds + 1)) begin
       fail($sformatf("%0d drains seen, %0d due", drains_seen, drains_due));
     end
     if (sums_checked < SLOTS + 2) begin
