@@ -269,14 +269,14 @@ module corr_tile_tb;
   endtask
 
   // expected drain
-  int           drain_at = -1000;
-  int           drain_expected_slot = 0;
-  bit           drain_expected_partial = 1'b0;
-  logic [3:0]   drain_expected_assign = '0;
+  int                    drain_at = -1000;
+  int                    drain_expected_slot = 0;
+  bit                    drain_expected_partial = 1'b0;
+  logic [3:0]            drain_expected_assign = '0;
   logic [ENTRY_BITS-1:0] drain_expected_data [GROUPS];
-  int           drains_due = 0;
-  int           drains_seen = 0;
-  int           sums_checked = 0;
+  int                    drains_due = 0;
+  int                    drains_seen = 0;
+  int                    sums_checked = 0;
 
   // A write reaches a slot at the first context load after it, which is in the cycle after the
   // sample for slots 0 and 2 and GROUPS cycles later for slots 1 and 3.
