@@ -42,12 +42,12 @@ module corr_partial_tracker
       if (!rst_n) begin
         pending <= 1'b0;
       end else begin
-        pending <= disturb[s] || (pending && !load);
+        pending <= !load && (disturb[s] || pending);
       end
     end
 
     // A tap map write that waited for the other slots' pass takes effect in
-    // this slot's load cycle, and counts against that load.
+    // this slot's load cycle, and counts against that load alone.
     always_ff @(posedge clk) begin
       if (load) begin
         disturbed <= disturb[s] || pending;
