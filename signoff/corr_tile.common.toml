@@ -43,11 +43,10 @@ name = "fakeram7_256x32"
 top = "corr_tile_tb"
 files = ["tb/corr_tile_tb.sv"]
 timescale = "1ns/1ps"
-# The bench's +test=map_commit run is left out of this list while it fails: a
-# tap map write held through the pass of slots 1 and 3 reaches slot 0 in its
-# context load cycle and is counted against that sample and the next, where
-# "Configuration timing" has it disturb that sample alone.
-plusargs = ["+tile=5", "+tile=10"]
+# The map_commit run holds a tap map write through the pass of slots 1 and 3
+# to slot 0's context load, 32 samples before its next period, which must
+# stay full.
+plusargs = ["+tile=5", "+tile=10", "+test=map_commit +tile=5"]
 
 [[allow]]
 what = "unread_input"
