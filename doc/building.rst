@@ -112,8 +112,8 @@ Command                                       What it does
                                               compares the committed one.
 ``make bench-checks``                         The bench runs with the
                                               register-file checkers, the
-                                              schedule's proof and the engine
-                                              bench.
+                                              schedule's proof, the engine
+                                              bench and the tile bench.
 ``make formal-schedule-reads``                The k-induction proof that the
                                               tile's schedule keeps its reads
                                               inside the accumulator file.
@@ -121,6 +121,12 @@ Command                                       What it does
                                               lost-drain counter saturated and
                                               read back.
                                               ``make test-engine-bench`` is its
+                                              failing-input test.
+``make tile-bench``                           The tile's own bench
+                                              (``tb/corr_tile_tb.sv``), each of
+                                              the runs that the tile's sign-off
+                                              gives it. ``make
+                                              test-tile-bench`` is its
                                               failing-input test.
 ``make test-straddle-landing``                The ``reassign`` run with one bus
                                               stage more and then one less, each

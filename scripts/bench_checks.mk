@@ -9,11 +9,11 @@ engine_rtl = rtl/common/sdm_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_bit.
 
 .PHONY: bench-checks test-bench-checks register-file-reads test-register-file-reads \
     formal-schedule-reads test-formal-schedule-reads test-straddle-landing engine-bench test-engine-bench \
-    test-engine-bench-sat-count
+    test-engine-bench-sat-count tile-bench test-tile-bench
 
-bench-checks: register-file-reads formal-schedule-reads engine-bench
+bench-checks: register-file-reads formal-schedule-reads engine-bench tile-bench
 test-bench-checks: test-register-file-reads test-formal-schedule-reads test-straddle-landing test-engine-bench \
-    test-engine-bench-sat-count
+    test-engine-bench-sat-count test-tile-bench
 
 OWN_CHECKS += bench-checks test-bench-checks
 ci: bench-checks test-bench-checks
@@ -125,3 +125,31 @@ test-engine-bench-sat-count:
 	else \
 	    echo "test engine-bench-sat-count: PASS the engine bench failed on a SAT_COUNT that wraps"; \
 	fi
+
+# The tile's own bench, built with partial tracker $1 in folder $2, and each of its
+# sign-off runs there. The sign-off runs it in its coverage and mutants checks only.
+tile_bench_runs = +tile=5 +tile=10 +test=map_commit,+tile=5
+tile_bench_build = mkdir -p $2 && $(bench_tool) --top-module corr_tile_tb -Mdir $2/obj \
+    $(filter-out rtl/tile/corr_partial_tracker.sv,$(tile_rtl)) $1 tb/models/ICGx1_ASAP7_75t_R.v \
+    tb/corr_tile_tb.sv > $2/build.log 2>&1 || { tail -20 $2/build.log; false; }
+tile_bench_run = status=0; for run in $(tile_bench_runs); do \
+    log=$1/$$(echo $$run | tr -d '+=,').log; \
+    $1/obj/Vcorr_tile_tb $$(echo $$run | tr ',' ' ') +period_ns=0.889 > $$log 2>&1; \
+    grep -m 3 '^ERROR' $$log; \
+    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then echo "tile bench $$run: BENCH PASS"; \
+    else echo "tile bench $$run: BENCH FAIL"; status=1; fi; \
+    done; test $$status -eq 0
+
+tile-bench:
+	@$(call tile_bench_build,rtl/tile/corr_partial_tracker.sv,$(BENCH_CHECKS_BUILD)/tile)
+	@$(call tile_bench_run,$(BENCH_CHECKS_BUILD)/tile)
+
+# The bad input is a partial tracker that keeps a disturbance pending through the
+# context load at which it takes effect, so that it also counts at the next sample.
+test-tile-bench:
+	@mkdir -p $(BENCH_CHECKS_BUILD)/tile_twice
+	@sed 's/pending <= !load \&\& (disturb\[s\] || pending);/pending <= disturb[s] || (pending \&\& !load);/' \
+	    rtl/tile/corr_partial_tracker.sv > $(BENCH_CHECKS_BUILD)/tile_twice/corr_partial_tracker.sv
+	@! cmp -s rtl/tile/corr_partial_tracker.sv $(BENCH_CHECKS_BUILD)/tile_twice/corr_partial_tracker.sv
+	@$(call tile_bench_build,$(BENCH_CHECKS_BUILD)/tile_twice/corr_partial_tracker.sv,$(BENCH_CHECKS_BUILD)/tile_twice)
+	$(call expect_failure,{ $(call tile_bench_run,$(BENCH_CHECKS_BUILD)/tile_twice); },tile-bench,a partial tracker that counts a held tap map write at two samples)
