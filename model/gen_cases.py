@@ -1054,6 +1054,25 @@ def drain_write(taps):
         required.append((last + 1, g))
 
     case.run_to(required[-1][0] + 40)
+
+    # A tile that never commits a held write loses every write after it, so each tile holds
+    # a write to slot 3, takes a plain write after it, and both are read back. No record of
+    # slot 3 forms before the run ends, wherever the held write landed.
+    for tile in range(sdm.TILES):
+        g = 4 * tile + 3
+        length = slot_address(g, sdm.CODE_LEN)
+        carrier = slot_address(g, sdm.CARRIER_RATE)
+        length_value = 0x1000 + 0x111 * tile
+        carrier_value = 0x5A000000 | (tile << 16) | 0x3C3C
+        assert case.model.read(length) != length_value, "CODE_LEN of g %d unchanged" % g
+        assert case.model.read(carrier) != carrier_value, "CARRIER_RATE of g %d unchanged" % g
+        case.run(4)
+        case.straddle(length, length_value, groups + 2)
+        case.read(length)
+        case.write(carrier, carrier_value)
+        case.read(carrier)
+
+    case.run(20)
     case.check_drops()
     case.finish()
 
