@@ -9,7 +9,7 @@ review. Row L-1 comes from the top's first whole sign-off, and row L-2 is a
 fault found in the tile of release 1.3.
 
 The bench runs are selected by ``+test=NAME``, and the crossing bus checker runs
-in all of them. All nine bench runs pass on the RTL at ``TAPS`` = 20. Against
+in all of them. All ten bench runs pass on the RTL at ``TAPS`` = 20. Against
 them, the sign-off's mutation check catches 29 of 30 mutants and passes its
 control set, and its coverage check passes. The one surviving mutant sits in the
 lost-drain event, which a correct design never raises. A row marked "not run
@@ -200,7 +200,11 @@ yet" has its fix in the design but no result behind it so far.
        and disturbs that sample alone.
      - Bench run ``drain_write``: restarts, a band change and a tap map change
        over the last sample of a period, each of which loses its record on
-       the tile without the hold (fails there, passes now).
+       the tile without the hold (fails there, passes now), and a held write
+       in every tile, read back after its pass. The tile's own bench, run
+       ``map_commit``: a tap map write held to slot 0's context load 32
+       samples before its period, which must stay full (passes; fails on a
+       tracker that also counts it at the next sample).
 
 The other bench runs cover the interface rather than a review finding:
 ``reset_corr``, ``reset_apb`` and ``reset_both`` test each reset alone and both

@@ -12,7 +12,8 @@ every pin group of both levels by edge, with its layer, span and pitch.
 
 The layouts described here are those of release 1.0, commit 1cb95be, built
 from a clean clone by its release run, unless a section names a later
-release; section "Release 1.3" gives the clock figures of the current one.
+release; section "After release 1.3" gives the clock figures of the layouts
+now in the tree.
 Release 1.0's final DEFs are byte-identical to those of commit e84a395. Figures name the run that made them.
 
 Clocks and resets
@@ -529,6 +530,53 @@ The top's tree reaches its registers about 130 ps later than release 1.2's,
 so the tiles and the port budgets see a longer insertion delay. The crossing
 bus's first stage is clocked through buffers of its own and is now the
 latest port register.
+
+After release 1.3
+-----------------
+
+The layouts now in the tree are not a release. They add one change of
+function to release 1.3's: a configuration write that reaches a tile while
+it processes a slot's sample is held until that slot's pass ends, so that
+the write takes effect whole at one sample and the period that ends there
+keeps its record (*Ahvaz-SDM interface*, section "Configuration timing").
+Software sees no other difference. Both levels were placed and routed
+again inside release 1.2's outlines, with every port and pin where release
+1.2 has it, and both LEFs are byte-identical to release 1.3's. Against
+release 1.3's hand-off sets:
+
+=================================  ========================================================
+File                               Against release 1.3
+=================================  ========================================================
+``corr_tile.lef``,                 the same files
+``ahvaz_sdm.lef``
+``LEVEL.gds``, ``LEVEL.v``,        changed: new layouts of both levels
+``LEVEL.spef``
+``LEVEL_CORNER.lib``               changed: the models are written again from the new layouts
+``LEVEL.MODE.CORNER.sdc``,         changed: the register nearest the mean clock arrival, and
+``LEVEL_1250.MODE.CORNER.sdc``     that mean
+=================================  ========================================================
+
+The clock figures of these layouts (``make clock-figures`` on the build
+that the four sign-off runs judged, nominal, in ps from the block's clock
+port):
+
+=======================  ======  =====  =====  =====  =====
+Pins                     Corner  Min    Mean   Max    Skew
+=======================  ======  =====  =====  =====  =====
+Top ``clk_corr`` port    SS      563.1  591.3  606.6  43.5
+registers
+Top, every own register  SS      563.1  584.1  608.0  44.9
+Tile clock pins          SS      331.9  338.0  345.2  13.3
+Tile flops, all tiles    SS      555.1         593.2  38.1
+Top ``clk_corr`` port    FF      305.9  318.3  328.6  22.7
+registers
+Tile flops, all tiles    FF      298.4         328.7  30.4
+Tile's own registers     SS      223.2  236.7  248.0  24.8
+=======================  ======  =====  =====  =====  =====
+
+The tile's tree is built with a skew bound of 55 ps in place of release
+1.3's 25 ps, and the top's tree reaches the tile flops about 200 ps earlier
+than release 1.3's (749.3 to 812.6 ps at SS).
 
 Each release stays rebuildable from its own commit: ``make release-1.0``,
 ``make release-1.1`` and ``make release-1.2`` check the commit out as a
