@@ -69,6 +69,11 @@ ahvaz_sdm and _1250, 1.3         d2b7aac   sign-off       n/a      n/a         n
 ahvaz_sdm, 1.3 candidate         d2b7aac   sign-off       +93.1    0           +2.0 (FF)    0                   0                  5,353.3, failed record only (figures of 1.2)
 corr_tile, release 1.3 run       1c60680   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0; at 800 ps +35.1, see release_1.3.rst
 ahvaz_sdm, release 1.3 run       1c60680   sign-off       +93.0    0           +2.0 (FF)    0                   0                  5,352.8; at 800 ps +4.0, see release_1.3.rst
+corr_tile, write hold            3445608   sign-off       n/a      n/a         n/a          0                   0                  electrical failed (scan_en tree slew), see config_write_hold.rst
+corr_tile, limits with scan_en   f3b2ee7   sign-off       +91.0    0           +6.1 (FF)    0                   0                  2,852.9; at 800 ps goals failed (4.75 mW), see config_write_hold.rst
+corr_tile trial, skew bound 55   scratch   timing only    +32.6    0           +7.3 (FF)    n/a                 n/a                800 ps, 4.42 mW, see config_write_hold.rst
+corr_tile, write hold signed     a3b0ac0   sign-off       +82.1    0           +6.0 (FF)    0                   0                  2,783.9; at 800 ps +29.1, see config_write_hold.rst
+ahvaz_sdm, write hold signed     a3b0ac0   sign-off       +84.1    0           +5.8 (FF)   0                   0                  5,402.2; at 800 ps +4.1, see config_write_hold.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
 
 Each row names the commit whose files built the layout. The drain region
