@@ -128,11 +128,17 @@ test-engine-bench-sat-count:
 
 # The tile's own bench, built with partial tracker $1 in folder $2, and each of its
 # sign-off runs there. The sign-off runs it in its coverage and mutants checks only.
-tile_bench_runs = +tile=5 +tile=10 +test=map_commit,+tile=5
+# The runs are read from the tile's sign-off configuration, a run's plusargs joined
+# by commas.
+tile_bench_runs = $(shell python3 -c "import tomllib; \
+    benches = tomllib.load(open('signoff/corr_tile.common.toml', 'rb')).get('extra_bench', []); \
+    print(' '.join(run.replace(' ', ',') for bench in benches if bench['top'] == 'corr_tile_tb' for run in bench['plusargs']))")
 tile_bench_build = mkdir -p $2 && $(bench_tool) --top-module corr_tile_tb -Mdir $2/obj \
     $(filter-out rtl/tile/corr_partial_tracker.sv,$(tile_rtl)) $1 tb/models/ICGx1_ASAP7_75t_R.v \
     tb/corr_tile_tb.sv > $2/build.log 2>&1 || { tail -20 $2/build.log; false; }
-tile_bench_run = status=0; for run in $(tile_bench_runs); do \
+tile_bench_run = runs="$(tile_bench_runs)"; \
+    test -n "$$runs" || { echo "tile bench: no runs of corr_tile_tb in signoff/corr_tile.common.toml"; exit 1; }; \
+    status=0; for run in $$runs; do \
     log=$1/$$(echo $$run | tr -d '+=,').log; \
     $1/obj/Vcorr_tile_tb $$(echo $$run | tr ',' ' ') +period_ns=0.889 > $$log 2>&1; \
     grep -m 3 '^ERROR' $$log; \
