@@ -72,6 +72,7 @@ ahvaz_sdm, release 1.3 run       1c60680   sign-off       +93.0    0           +
 corr_tile, write hold            3445608   sign-off       n/a      n/a         n/a          0                   0                  electrical failed (scan_en tree slew), see config_write_hold.rst
 corr_tile, limits with scan_en   f3b2ee7   sign-off       +91.0    0           +6.1 (FF)    0                   0                  2,852.9; at 800 ps goals failed (4.75 mW), see config_write_hold.rst
 corr_tile trial, skew bound 55   scratch   timing only    +32.6    0           +7.3 (FF)    n/a                 n/a                800 ps, 4.42 mW, see config_write_hold.rst
+ahvaz_sdm, first on write hold   c00476e   sign-off       +84.1    0           +5.8 (FF)    0                   0                  passed; a tile 6 mutant survived, see config_write_hold.rst
 corr_tile, write hold signed     a3b0ac0   sign-off       +82.1    0           +6.0 (FF)    0                   0                  2,783.9; at 800 ps +29.1, see config_write_hold.rst
 ahvaz_sdm, write hold signed     a3b0ac0   sign-off       +84.1    0           +5.8 (FF)   0                   0                  5,402.2; at 800 ps +4.1, see config_write_hold.rst
 ===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================

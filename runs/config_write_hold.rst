@@ -150,4 +150,6 @@ Not run or open
   change of ece94a4, ``drain_write`` caught 103 in the final run; 110 was
   not drawn there, and every control mutant drawn was caught.
 - CI (``.ci/run`` on a clean clone with an empty HOME) passed at c00476e
-  (22 min) and at 86383d0 (27 min, beside a sign-off run).
+  (22 min), at 86383d0 (27 min, beside a sign-off run) and at 8ae20bc,
+  whose make rule reads the tile bench's runs from its sign-off
+  configuration.
