@@ -136,8 +136,9 @@ APB
 The block is an APB3 slave on ``pclk`` with a 5 ns budget at its pins for inputs
 and outputs. Every access crosses to ``clk_corr`` and back, so the host sees wait
 states on every access. A normal access has a setup cycle and five or six access
-cycles, one more when it is held after ``presetn`` rises, and one made while the
-``clk_corr`` domain is in reset has two.
+cycles, one more when it is held after ``presetn`` rises, and one refused while the
+``clk_corr`` domain is in reset has two when its setup cycle is ``pclk`` cycle 4 or
+later after ``rst_corr_n`` falls.
 ``apb_pslverr`` is only raised for an access made while the ``clk_corr`` domain is
 in reset. Status is polled, since the block has no interrupt.
 

@@ -155,8 +155,10 @@ The APB slave follows APB3: a transfer has a setup cycle (``apb_psel`` 1,
 access cycle in which ``apb_pready`` is 1. ``apb_prdata`` and ``apb_pslverr`` are valid
 only in that cycle. Every access crosses to ``clk_corr`` and back. A normal access
 has a setup cycle and five or six access cycles, one more when it is held after
-``presetn`` rises, and one made while the ``clk_corr`` domain is in reset has two. A write completes only after the target register has been
-written, and a read returns the value after every earlier write.
+``presetn`` rises, and one refused while the ``clk_corr`` domain is in reset has two
+when its setup cycle is ``pclk`` cycle 4 or later after ``rst_corr_n`` falls. A write
+completes only after the target register has been written, and a read returns the
+value after every earlier write.
 
 Addresses that the map below does not name read 0 and ignore writes, without an
 error. ``apb_pslverr`` is 1 only for an access made while the ``clk_corr`` domain is
