@@ -67,7 +67,7 @@ typical-only views and are estimates.
 | Hold, also at FF | slack >= 0 with 8 ps uncertainty | tile +6.0 ps, top +5.8 ps, flat +5.8 ps at both grades (all at FF) | same runs |
 | Tile utilization | 54% | 51.1% | own check `utilization-channels` on the routed tile |
 | Channels between tiles | at most 12 um | widest 11.88 um (the spine, `u_tile_5` to `u_tile_6`) | same check, on the top's placement |
-| tile 6.4%, top 12.6% (routed) share | at most 28% at each level | tile 6.4%, top 12.6% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
+| SLVT share | at most 28% at each level | tile 6.4%, top 12.6% (routed) | own checks `slvt-corr_tile`, `slvt-ahvaz_sdm` on the final layouts |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.18% (0.20% at 800 ps); top 0.58% (0.64%) on the worst rail, with the tiles' own power (estimate) | whole sign-off of each configuration |
 | Power | none given (goals: tile 4.60 and 4.70 mW, top 105.0 and 112.0 mW) | tile 3.95 and 4.31 mW; top 98.25 mW and 106.82 mW (estimate) at 889 and 800 ps | same runs |
 | Accumulator write-back | at most 8 cycles after the read | 3 cycles | own check `broadcast-crossing-writeback` on both synthesized netlists |
