@@ -1,7 +1,9 @@
 Runs
-===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+====
+
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ====================================================================
 Run                              Commit    Stage          WNS      TNS         Hold         Overflow            DRC                Area (cell um2)
-===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ====================================================================
 trial synthesis, TAPS            30bb443   synthesis      n/a      n/a         n/a          n/a                 n/a                see trial_synthesis.rst
 corr_tile trial placement        e8a733f   placement      +25.4    0           n/a          n/a                 n/a                2,493.5
 corr_tile clock tree             307a011   clock          +24.3    0           +10.0 (FF)   n/a                 n/a                2,888.3 (with taps)
@@ -16,16 +18,16 @@ ahvaz_sdm global route           456f6ef   global route   -220.7   -9,618.6    +
 ahvaz_sdm route and final        456f6ef   final          -54.6    -1,155.0    +10.3 (FF)   0                   8 router           35,654 cells
 ahvaz_sdm first sign-off         456f6ef   sign-off       -53.2    -875        met          0                   8 router, M6.W.2   see ahvaz_sdm_signoff.rst
 ahvaz_sdm flat timing            78fd231   extraction     n/a      n/a         n/a          n/a                 2 shorts           see ahvaz_sdm_flat_timing.rst
-ahvaz_sdm on placement views    c354afe   clock          n/a      n/a         n/a          n/a                 n/a                see ahvaz_sdm_placement_views.rst
+ahvaz_sdm on placement views     c354afe   clock          n/a      n/a         n/a          n/a                 n/a                see ahvaz_sdm_placement_views.rst
 corr_tile rebuild, hooks         b1406b3   final          +29.0    0           +10.2 (FF)   0                   0                  2,933.9 (with taps)
 corr_tile sign-off, run 5        b1406b3   sign-off       +26.9    0           +10.3 (FF)   0                   0                  2,903.4
 ahvaz_sdm timing run             b1406b3   timing only    +8.8     0           +7.6 (FF)    n/a                 n/a                see ahvaz_sdm_second_pass.rst
 ahvaz_sdm second pass            534b6fe   final          +7.3     0           +7.5 (FF)    0                   0                  37,172 cells
 ahvaz_sdm second sign-off        534b6fe   sign-off       +8.8     0           +7.6 (FF)    0                   0                  5,632 (cells)
 ahvaz_sdm flat timing            534b6fe   flat timing    +7.6     0           +6.6 (FF)    n/a                 n/a                see ahvaz_sdm_flat_timing.rst
-release make signoff, both      f4bebb7   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
-release make signoff, both      1d23745   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
-release make signoff, both      dbba539   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
+release make signoff, both       f4bebb7   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
+release make signoff, both       1d23745   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
+release make signoff, both       dbba539   sign-off       +8.8     0           +7.6 (FF)    0                   0                  see release_signoff.rst
 ahvaz_sdm drain region, 72 um    87bf481   global route   n/a      n/a         n/a          2.0% over 100%      n/a                see ahvaz_sdm_drain_region.rst
 ahvaz_sdm drain region, 120 um   87bf481   global route   n/a      n/a         n/a          5.0% over 100%      n/a                see ahvaz_sdm_drain_region.rst
 corr_tile ECO stage              5048711   ECO            +29.1    0           +10.2 (FF)   n/a                 n/a                see eco_first_runs.rst
@@ -38,7 +40,7 @@ release 1.0, make signoff        1cb95be   sign-off       +19.4    0           +
 release 1.0, --release runs      1cb95be   sign-off       +19.4    0           +11.8 (FF)   0                   0                  see release_1.0.rst
 ahvaz_sdm ECO trials             various   ECO            +2.0     0           +11.9 (FF)   n/a                 0                  see eco_saturation.rst
 ahvaz_sdm_eco first sign-off     5753576   sign-off       +7.6     0           +11.8 (FF)   0                   0                  parasitics failed, see eco_saturation.rst
-release 1.1, first run          8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
+release 1.1, first run           8db600d   sign-off       +7.6     0           +11.8 (FF)   0                   0                  1,351 cells added, see release_1.1.rst
 release 1.1, --release run       3b6f197   sign-off       +9.6     0           +11.8 (FF)   0                   0                  584 cells added, see release_1.1.rst
 ahvaz_sdm trial t1               scratch   ECO            -1.6     -1.6        +5.7 (FF)    n/a                 n/a                ECO failed, 2,003 cells added, see release_1.2_trials.rst
 ahvaz_sdm trial t2               scratch   global route   -99.2    n/a         +6.1 (FF)    n/a                 n/a                stopped, see release_1.2_trials.rst
@@ -50,19 +52,19 @@ ahvaz_sdm, routed to new pins    a3416f0   sign-off       +31.8    0           +
 ahvaz_sdm trial t7               scratch   final          +19.9    0           +1.2 (FF)    0                   n/a                5,322.6, see release_1.2_trials.rst
 corr_tile, release 1.2 run       76cf68a   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6
 ahvaz_sdm, release 1.2 run       76cf68a   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6
-corr_tile, rebuild                7af1aba   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6, see release_1.2.rst
-ahvaz_sdm, rebuild                7af1aba   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6, hand-off timing failed
-both, hand-off timing check       0d5b1fc   timing only    +20.9    0           +1.9 (FF)    n/a                 n/a                passed on 7af1aba's build
-both, endpoint correlation        1c15b6c   analysis       n/a      n/a         n/a          n/a                 n/a                see endpoint_correlation.rst
-ahvaz_sdm 800 ps trial 0          433cd01   timing only    +21.8    0           +4.5 (FF)    n/a                 n/a                port skew 43.1 ps, see release_1.3_trials.rst
-ahvaz_sdm 800 ps trial 1          scratch   timing only    +11.4    0           +1.9 (FF)    n/a                 n/a                port skew 53.0 ps, see release_1.3_trials.rst
-ahvaz_sdm 800 ps trial 2          scratch   timing only    +17.9    0           +5.2 (FF)    n/a                 n/a                six hold cells on outputs, see release_1.3_trials.rst
-ahvaz_sdm 800 ps trial 3          b0364c7   timing only    +23.7    0           -0.6 (FF)    n/a                 n/a                port skew 41.1 ps, see release_1.3_trials.rst
-ahvaz_sdm 800 ps trial 4          4befc3d   timing only    +4.1     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
+corr_tile, rebuild               7af1aba   sign-off       +46.2    0           +5.6 (FF)    0                   0                  2,752.6, see release_1.2.rst
+ahvaz_sdm, rebuild               7af1aba   sign-off       +20.9    0           +1.9 (FF)    0                   0                  5,322.6, hand-off timing failed
+both, hand-off timing check      0d5b1fc   timing only    +20.9    0           +1.9 (FF)    n/a                 n/a                passed on 7af1aba's build
+both, endpoint correlation       1c15b6c   analysis       n/a      n/a         n/a          n/a                 n/a                see endpoint_correlation.rst
+ahvaz_sdm 800 ps trial 0         433cd01   timing only    +21.8    0           +4.5 (FF)    n/a                 n/a                port skew 43.1 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 1         scratch   timing only    +11.4    0           +1.9 (FF)    n/a                 n/a                port skew 53.0 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 2         scratch   timing only    +17.9    0           +5.2 (FF)    n/a                 n/a                six hold cells on outputs, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 3         b0364c7   timing only    +23.7    0           -0.6 (FF)    n/a                 n/a                port skew 41.1 ps, see release_1.3_trials.rst
+ahvaz_sdm 800 ps trial 4         4befc3d   timing only    +4.1     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
 ahvaz_sdm 800 ps trial 5         a6dffd9   timing only    +4.1     0           +1.0 (FF)    n/a                 n/a                ECO hold guard, see release_1.3_trials.rst
 ahvaz_sdm 800 ps trial 6         b1452de   timing only    +4.0     0           +2.0 (FF)    n/a                 n/a                chosen, see release_1.3_trials.rst
 ahvaz_sdm flat, OpenSTA          381b91a   flat timing    +4.0     0           +2.0 (FF)    n/a                 n/a                800 ps, see release_1.3_trials.rst
-corr_tile 800 ps                  433cd01   timing only    +35.1    0           +5.8 (FF)    n/a                 n/a                see release_1.3_trials.rst
+corr_tile 800 ps                 433cd01   timing only    +35.1    0           +5.8 (FF)    n/a                 n/a                see release_1.3_trials.rst
 corr_tile, 1.3 candidate         d2b7aac   sign-off       +88.1    0           +5.8 (FF)    0                   0                  2,781.0, SIGNOFF PASS (also at 4befc3d)
 corr_tile_1250, 1.3 candidate    4befc3d   sign-off       +35.1    0           +5.8 (FF)    0                   0                  failed power, drop, goals (bench at 889 ps)
 ahvaz_sdm and _1250, 1.3         d2b7aac   sign-off       n/a      n/a         n/a          n/a                 n/a                killed, machine out of memory
@@ -74,8 +76,8 @@ corr_tile, limits with scan_en   f3b2ee7   sign-off       +91.0    0           +
 corr_tile trial, skew bound 55   scratch   timing only    +32.6    0           +7.3 (FF)    n/a                 n/a                800 ps, 4.42 mW, see config_write_hold.rst
 ahvaz_sdm, first on write hold   c00476e   sign-off       +84.1    0           +5.8 (FF)    0                   0                  passed; a tile 6 mutant survived, see config_write_hold.rst
 corr_tile, write hold signed     a3b0ac0   sign-off       +82.1    0           +6.0 (FF)    0                   0                  2,783.9; at 800 ps +29.1, see config_write_hold.rst
-ahvaz_sdm, write hold signed     a3b0ac0   sign-off       +84.1    0           +5.8 (FF)   0                   0                  5,402.2; at 800 ps +4.1, see config_write_hold.rst
-===============================  ========  =============  =======  ==========  ===========  ==================  =================  ===============================
+ahvaz_sdm, write hold signed     a3b0ac0   sign-off       +84.1    0           +5.8 (FF)    0                   0                  5,402.2; at 800 ps +4.1, see config_write_hold.rst
+===============================  ========  =============  =======  ==========  ===========  ==================  =================  ====================================================================
 
 Each row names the commit whose files built the layout. The drain region
 trials ran with the region added to that commit's floorplan script. The
