@@ -450,36 +450,45 @@ pins, pin order and outline to the rebuilt release DEFs). Both LEFs are
 byte-identical to release 1.1's, so the chip's floorplan does not change.
 Against release 1.1's hand-off sets (the tile's is release 1.0's):
 
-===============================  ==========================================================
-File                             Against release 1.1
-===============================  ==========================================================
-``corr_tile.lef``,               the same files
-``ahvaz_sdm.lef``
-``LEVEL.gds``, ``LEVEL.v``,      changed: new layouts of both levels
-``LEVEL.spef``
-``LEVEL_CORNER.lib``             changed: the models are written again from the new layouts
-``LEVEL.MODE.CORNER.sdc``        changed: the register nearest the mean clock arrival, and
-                                 that mean (func at SS: tile 226.4 against 260.6 ps, top
-                                 652.8 against 670.3 ps)
-===============================  ==========================================================
++---------------------------------+------------------------------------------------------------+
+| File                            | Against release 1.1                                        |
++=================================+============================================================+
+| ``corr_tile.lef``,              | the same files                                             |
+| ``ahvaz_sdm.lef``               |                                                            |
++---------------------------------+------------------------------------------------------------+
+| ``LEVEL.gds``, ``LEVEL.v``,     | changed: new layouts of both levels                        |
+| ``LEVEL.spef``                  |                                                            |
++---------------------------------+------------------------------------------------------------+
+| ``LEVEL_CORNER.lib``            | changed: the models are written again from the new layouts |
++---------------------------------+------------------------------------------------------------+
+| ``LEVEL.MODE.CORNER.sdc``       | changed: the register nearest the mean clock arrival, and  |
+|                                 | that mean (func at SS: tile 226.4 against 260.6 ps, top    |
+|                                 | 652.8 against 670.3 ps)                                    |
++---------------------------------+------------------------------------------------------------+
 
 The clock figures of release 1.2's final layouts (``make clock-figures``,
 nominal, in ps from the block's clock port) replace those of the tables
 above for this release:
 
-=======================  ======  =====  =====  =====  =====
-Pins                     Corner  Min    Mean   Max    Skew
-=======================  ======  =====  =====  =====  =====
-Top ``clk_corr`` port    SS      629.9  656.0  693.3  63.4
-registers
-Top, every own register  SS      629.9  666.6  694.4  64.5
-Tile clock pins          SS      405.2  423.0  436.2  31.0
-Tile flops, all tiles    SS      634.0         682.6  48.6
-Top ``clk_corr`` port    FF      333.8  348.3  369.7  35.9
-registers
-Tile flops, all tiles    FF      335.7         376.6  40.9
-Tile's own registers     SS      228.8  237.5  246.4  17.6
-=======================  ======  =====  =====  =====  =====
++-------------------------+--------+-------+-------+-------+-------+
+| Pins                    | Corner | Min   | Mean  | Max   | Skew  |
++=========================+========+=======+=======+=======+=======+
+| Top ``clk_corr`` port   | SS     | 629.9 | 656.0 | 693.3 | 63.4  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Top, every own register | SS     | 629.9 | 666.6 | 694.4 | 64.5  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile clock pins         | SS     | 405.2 | 423.0 | 436.2 | 31.0  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | SS     | 634.0 |       | 682.6 | 48.6  |
++-------------------------+--------+-------+-------+-------+-------+
+| Top ``clk_corr`` port   | FF     | 333.8 | 348.3 | 369.7 | 35.9  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | FF     | 335.7 |       | 376.6 | 40.9  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile's own registers    | SS     | 228.8 | 237.5 | 246.4 | 17.6  |
++-------------------------+--------+-------+-------+-------+-------+
 
 The crossing bus's first stage is the earliest port register and its third
 stage, which has clock buffers of its own, the latest.
@@ -495,37 +504,47 @@ LEFs are byte-identical to release 1.2's. Against release 1.2's hand-off
 sets, as the release run of 1c60680 built both (its hand-off MANIFESTs
 against those of release 1.2's rebuild in the same run):
 
-=================================  ========================================================
-File                               Against release 1.2
-=================================  ========================================================
-``corr_tile.lef``,                 the same files
-``ahvaz_sdm.lef``
-``LEVEL.gds``, ``LEVEL.v``,        changed: new layouts of both levels
-``LEVEL.spef``
-``LEVEL_CORNER.lib``               changed: the models are written again from the new layouts
-``LEVEL.MODE.CORNER.sdc``          changed: the register nearest the mean clock arrival, that
-                                   mean, and the period given as a number (889 ps)
-``LEVEL_1250.MODE.CORNER.sdc``     new: the 1.25 GHz grade's constraints (800 ps)
-=================================  ========================================================
++-----------------------------------+------------------------------------------------------------+
+| File                              | Against release 1.2                                        |
++===================================+============================================================+
+| ``corr_tile.lef``,                | the same files                                             |
+| ``ahvaz_sdm.lef``                 |                                                            |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL.gds``, ``LEVEL.v``,       | changed: new layouts of both levels                        |
+| ``LEVEL.spef``                    |                                                            |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL_CORNER.lib``              | changed: the models are written again from the new layouts |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL.MODE.CORNER.sdc``         | changed: the register nearest the mean clock arrival, that |
+|                                   | mean, and the period given as a number (889 ps)            |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL_1250.MODE.CORNER.sdc``    | new: the 1.25 GHz grade's constraints (800 ps)             |
++-----------------------------------+------------------------------------------------------------+
 
 The clock figures of release 1.3's final layouts (own check
 ``clock-figures`` in the release run of 1c60680, nominal, in ps from the
 block's clock port) replace those of the tables above for this release. They
 do not depend on the period.
 
-=======================  ======  =====  =====  =====  =====
-Pins                     Corner  Min    Mean   Max    Skew
-=======================  ======  =====  =====  =====  =====
-Top ``clk_corr`` port    SS      766.7  792.6  832.8  66.1
-registers
-Top, every own register  SS      766.5  798.0  832.8  66.3
-Tile clock pins          SS      513.1  539.7  553.0  39.9
-Tile flops, all tiles    SS      749.3         812.6  63.3
-Top ``clk_corr`` port    FF      399.8  423.2  447.3  47.5
-registers
-Tile flops, all tiles    FF      402.9         443.9  41.0
-Tile's own registers     SS      236.2  252.3  259.6  23.5
-=======================  ======  =====  =====  =====  =====
++-------------------------+--------+-------+-------+-------+-------+
+| Pins                    | Corner | Min   | Mean  | Max   | Skew  |
++=========================+========+=======+=======+=======+=======+
+| Top ``clk_corr`` port   | SS     | 766.7 | 792.6 | 832.8 | 66.1  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Top, every own register | SS     | 766.5 | 798.0 | 832.8 | 66.3  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile clock pins         | SS     | 513.1 | 539.7 | 553.0 | 39.9  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | SS     | 749.3 |       | 812.6 | 63.3  |
++-------------------------+--------+-------+-------+-------+-------+
+| Top ``clk_corr`` port   | FF     | 399.8 | 423.2 | 447.3 | 47.5  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | FF     | 402.9 |       | 443.9 | 41.0  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile's own registers    | SS     | 236.2 | 252.3 | 259.6 | 23.5  |
++-------------------------+--------+-------+-------+-------+-------+
 
 The top's tree reaches its registers about 130 ps later than release 1.2's,
 so the tiles and the port budgets see a longer insertion delay. The crossing
@@ -545,35 +564,44 @@ again inside release 1.2's outlines, with every port and pin where release
 1.2 has it, and both LEFs are byte-identical to release 1.3's. Against
 release 1.3's hand-off sets:
 
-=================================  ========================================================
-File                               Against release 1.3
-=================================  ========================================================
-``corr_tile.lef``,                 the same files
-``ahvaz_sdm.lef``
-``LEVEL.gds``, ``LEVEL.v``,        changed: new layouts of both levels
-``LEVEL.spef``
-``LEVEL_CORNER.lib``               changed: the models are written again from the new layouts
-``LEVEL.MODE.CORNER.sdc``,         changed: the register nearest the mean clock arrival, and
-``LEVEL_1250.MODE.CORNER.sdc``     that mean
-=================================  ========================================================
++-----------------------------------+------------------------------------------------------------+
+| File                              | Against release 1.3                                        |
++===================================+============================================================+
+| ``corr_tile.lef``,                | the same files                                             |
+| ``ahvaz_sdm.lef``                 |                                                            |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL.gds``, ``LEVEL.v``,       | changed: new layouts of both levels                        |
+| ``LEVEL.spef``                    |                                                            |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL_CORNER.lib``              | changed: the models are written again from the new layouts |
++-----------------------------------+------------------------------------------------------------+
+| ``LEVEL.MODE.CORNER.sdc``,        | changed: the register nearest the mean clock arrival, and  |
+| ``LEVEL_1250.MODE.CORNER.sdc``    | that mean                                                  |
++-----------------------------------+------------------------------------------------------------+
 
 The clock figures of these layouts (``make clock-figures`` on the build
 that the four sign-off runs judged, nominal, in ps from the block's clock
 port):
 
-=======================  ======  =====  =====  =====  =====
-Pins                     Corner  Min    Mean   Max    Skew
-=======================  ======  =====  =====  =====  =====
-Top ``clk_corr`` port    SS      563.1  591.3  606.6  43.5
-registers
-Top, every own register  SS      563.1  584.1  608.0  44.9
-Tile clock pins          SS      331.9  338.0  345.2  13.3
-Tile flops, all tiles    SS      555.1         593.2  38.1
-Top ``clk_corr`` port    FF      305.9  318.3  328.6  22.7
-registers
-Tile flops, all tiles    FF      298.4         328.7  30.4
-Tile's own registers     SS      223.2  236.7  248.0  24.8
-=======================  ======  =====  =====  =====  =====
++-------------------------+--------+-------+-------+-------+-------+
+| Pins                    | Corner | Min   | Mean  | Max   | Skew  |
++=========================+========+=======+=======+=======+=======+
+| Top ``clk_corr`` port   | SS     | 563.1 | 591.3 | 606.6 | 43.5  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Top, every own register | SS     | 563.1 | 584.1 | 608.0 | 44.9  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile clock pins         | SS     | 331.9 | 338.0 | 345.2 | 13.3  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | SS     | 555.1 |       | 593.2 | 38.1  |
++-------------------------+--------+-------+-------+-------+-------+
+| Top ``clk_corr`` port   | FF     | 305.9 | 318.3 | 328.6 | 22.7  |
+| registers               |        |       |       |       |       |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile flops, all tiles   | FF     | 298.4 |       | 328.7 | 30.4  |
++-------------------------+--------+-------+-------+-------+-------+
+| Tile's own registers    | SS     | 223.2 | 236.7 | 248.0 | 24.8  |
++-------------------------+--------+-------+-------+-------+-------+
 
 The tile's tree is built with a skew bound of 55 ps in place of release
 1.3's 25 ps, and the top's tree reaches the tile flops about 200 ps earlier

@@ -464,38 +464,48 @@ or fewer, within the 94 that separate drains.
 Where requests meet
 -------------------
 
-=======================================  ==================================================
-Case                                     Outcome
-=======================================  ==================================================
-APB write to a slot while it runs        Takes effect whole at one sample, the first
-                                         whose context load comes after the write
-                                         reaches the tile (see Configuration timing).
-                                         The periods that it disturbs are partial.
-Restart in the cycle of the slot's       The drain of the period that ends there is
-drain                                    unchanged; the restart is a disturbance of the
-                                         new period, which is partial.
-Drain and read-modify-write on one       The drain reads the old sums in the cycle in
-accumulator entry                        which the first pass of the new period reads the
-                                         entry; the write of the new value comes three
-                                         cycles later. Both happen exactly once.
-APB access during a ``clk_corr`` reset   ``apb_pslverr`` = 1, no effect.
-APB access during a ``pclk`` reset       Not accepted (``apb_pready`` = 0).
-Early sample                             Dropped, flagged and counted; the index and the
-                                         accepted sequence are unchanged.
-Metric record against a FIFO without     Dropped whole and counted.
-room for all its beats
-Two drains in one cycle                  Cannot happen; counted as a collision.
-Saturated record and a clear of          The record counts. The flag stays set and the
-``STATUS.saturated`` or ``SAT_COUNT``    count becomes 1 (section "Saturated records").
-at one edge
-Write to ``SIG_CFG[g]`` during a drain   That drain sees all of the write or none of it.
-of g                                     Either it is the first drain of new intervals
-                                         under the new configuration, or it is taken
-                                         under the old configuration and counts, which
-                                         the write then clears.
-``PROMPT_FLOOR`` write while a record    Every beat of the record uses the old value, or
-forms                                    every beat the new one.
-=======================================  ==================================================
++-----------------------------------------+----------------------------------------------------+
+| Case                                    | Outcome                                            |
++=========================================+====================================================+
+| APB write to a slot while it runs       | Takes effect whole at one sample, the first        |
+|                                         | whose context load comes after the write           |
+|                                         | reaches the tile (see Configuration timing).       |
+|                                         | The periods that it disturbs are partial.          |
++-----------------------------------------+----------------------------------------------------+
+| Restart in the cycle of the slot's      | The drain of the period that ends there is         |
+| drain                                   | unchanged; the restart is a disturbance of the     |
+|                                         | new period, which is partial.                      |
++-----------------------------------------+----------------------------------------------------+
+| Drain and read-modify-write on one      | The drain reads the old sums in the cycle in       |
+| accumulator entry                       | which the first pass of the new period reads the   |
+|                                         | entry; the write of the new value comes three      |
+|                                         | cycles later. Both happen exactly once.            |
++-----------------------------------------+----------------------------------------------------+
+| APB access during a ``clk_corr`` reset  | ``apb_pslverr`` = 1, no effect.                    |
++-----------------------------------------+----------------------------------------------------+
+| APB access during a ``pclk`` reset      | Not accepted (``apb_pready`` = 0).                 |
++-----------------------------------------+----------------------------------------------------+
+| Early sample                            | Dropped, flagged and counted; the index and the    |
+|                                         | accepted sequence are unchanged.                   |
++-----------------------------------------+----------------------------------------------------+
+| Metric record against a FIFO without    | Dropped whole and counted.                         |
+| room for all its beats                  |                                                    |
++-----------------------------------------+----------------------------------------------------+
+| Two drains in one cycle                 | Cannot happen; counted as a collision.             |
++-----------------------------------------+----------------------------------------------------+
+| Saturated record and a clear of         | The record counts. The flag stays set and the      |
+| ``STATUS.saturated`` or ``SAT_COUNT``   | count becomes 1 (section "Saturated records").     |
+| at one edge                             |                                                    |
++-----------------------------------------+----------------------------------------------------+
+| Write to ``SIG_CFG[g]`` during a drain  | That drain sees all of the write or none of it.    |
+| of g                                    | Either it is the first drain of new intervals      |
+|                                         | under the new configuration, or it is taken        |
+|                                         | under the old configuration and counts, which      |
+|                                         | the write then clears.                             |
++-----------------------------------------+----------------------------------------------------+
+| ``PROMPT_FLOOR`` write while a record   | Every beat of the record uses the old value, or    |
+| forms                                   | every beat the new one.                            |
++-----------------------------------------+----------------------------------------------------+
 
 Tile ports
 ----------

@@ -100,20 +100,26 @@ own combinational power fell 1.45 mW with about 2,700 fewer hold cells and
 Repair and clock figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============================================  ==============  ==============
-Figure                                           Release 1.0     Release 1.2
-===============================================  ==============  ==============
-Top ECO stage: cells added, resized, rerouted    3,377, 1,399,   56, 0, 112
-                                                 8,649
-Tile ECO stage: cells added                      262             0
-Hold cells, tile                                 1,250           842
-Hold cells, top                                  9,280 (9,293    6,559
-                                                 in 1.1)
-Buffers from a crossing third-stage flop to its  3 to 9, mean    1 to 3, mean
-port, the output buffer included                 5.89            1.96
-Tile flops' clock insertion at SS (ps)           653.7 to 686.9  634.0 to 682.6
-Top ``clk_corr`` port registers at SS (ps)       642.7 to 679.8  629.9 to 693.3
-===============================================  ==============  ==============
++-------------------------------------------------+----------------+----------------+
+| Figure                                          | Release 1.0    | Release 1.2    |
++=================================================+================+================+
+| Top ECO stage: cells added, resized, rerouted   | 3,377, 1,399,  | 56, 0, 112     |
+|                                                 | 8,649          |                |
++-------------------------------------------------+----------------+----------------+
+| Tile ECO stage: cells added                     | 262            | 0              |
++-------------------------------------------------+----------------+----------------+
+| Hold cells, tile                                | 1,250          | 842            |
++-------------------------------------------------+----------------+----------------+
+| Hold cells, top                                 | 9,280 (9,293   | 6,559          |
+|                                                 | in 1.1)        |                |
++-------------------------------------------------+----------------+----------------+
+| Buffers from a crossing third-stage flop to its | 3 to 9, mean   | 1 to 3, mean   |
+| port, the output buffer included                | 5.89           | 1.96           |
++-------------------------------------------------+----------------+----------------+
+| Tile flops' clock insertion at SS (ps)          | 653.7 to 686.9 | 634.0 to 682.6 |
++-------------------------------------------------+----------------+----------------+
+| Top ``clk_corr`` port registers at SS (ps)      | 642.7 to 679.8 | 629.9 to 693.3 |
++-------------------------------------------------+----------------+----------------+
 
 The hold cells and buffers were counted by ``make buffer-counts`` on each
 final layout (release 1.0's and 1.1's on their rebuilt databases). The

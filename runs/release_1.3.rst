@@ -149,21 +149,29 @@ release 1.2's flat figure was +0.1 ps in the layout tool's reading.
 Repair and clock figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============================================  ==============  ==============
-Figure                                           Release 1.2     Release 1.3
-===============================================  ==============  ==============
-Top ECO stage: cells added, resized, rerouted    56, 0, 112      34, 7, 100
-Tile ECO stage: cells added                      0               2
-Top ECO stage: endpoints kept out by the hold    n/a             104 of 140
-guard
-Hold cells, tile                                 842             774
-Hold cells, top                                  6,559           5,817
-Buffers from a crossing third-stage flop to its  1 to 3, mean    1 to 1, mean
-port, the output buffer included                 1.96            1.00
-Tile flops' clock insertion at SS (ps)           634.0 to 682.6  749.3 to 812.6
-Top ``clk_corr`` port registers at SS (ps)       629.9 to 693.3  766.7 to 832.8
-Tile clock pins at SS (ps)                       405 to 436      513.1 to 553.0
-===============================================  ==============  ==============
++-------------------------------------------------+----------------+----------------+
+| Figure                                          | Release 1.2    | Release 1.3    |
++=================================================+================+================+
+| Top ECO stage: cells added, resized, rerouted   | 56, 0, 112     | 34, 7, 100     |
++-------------------------------------------------+----------------+----------------+
+| Tile ECO stage: cells added                     | 0              | 2              |
++-------------------------------------------------+----------------+----------------+
+| Top ECO stage: endpoints kept out by the hold   | n/a            | 104 of 140     |
+| guard                                           |                |                |
++-------------------------------------------------+----------------+----------------+
+| Hold cells, tile                                | 842            | 774            |
++-------------------------------------------------+----------------+----------------+
+| Hold cells, top                                 | 6,559          | 5,817          |
++-------------------------------------------------+----------------+----------------+
+| Buffers from a crossing third-stage flop to its | 1 to 3, mean   | 1 to 1, mean   |
+| port, the output buffer included                | 1.96           | 1.00           |
++-------------------------------------------------+----------------+----------------+
+| Tile flops' clock insertion at SS (ps)          | 634.0 to 682.6 | 749.3 to 812.6 |
++-------------------------------------------------+----------------+----------------+
+| Top ``clk_corr`` port registers at SS (ps)      | 629.9 to 693.3 | 766.7 to 832.8 |
++-------------------------------------------------+----------------+----------------+
+| Tile clock pins at SS (ps)                      | 405 to 436     | 513.1 to 553.0 |
++-------------------------------------------------+----------------+----------------+
 
 The ECO figures come from each level's ``eco_changes.rpt`` and ``eco.log``,
 the hold cells and buffers from the own check ``buffer-counts`` and the
